@@ -1,0 +1,433 @@
+// ============================================================================
+// vba_intake.sv : stream slave, intake FIFO and packet parser
+// ============================================================================
+module vba_intake
+  import vba_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // Stream slave
+  input  logic [127:0] s_axis_tdata,
+  input  logic         s_axis_tvalid,
+  output logic         s_axis_tready,
+  input  logic         s_axis_tlast,
+  input  logic         s_axis_tuser,
+
+  // Head beat
+  output logic [127:0] head_data,
+
+  // Configuration beats
+  output logic         cfg_beat_valid,
+  output logic [2:0]   cfg_beat_index,
+  output logic         cfg_accept,
+  input  logic [7:0]   width_beats,
+  input  logic [10:0]  height,
+  input  logic         frame_start,
+
+  // Depth beats
+  output logic         depth_valid,
+  input  logic         depth_ready,
+
+  // Frame events
+  output logic         frame_close,
+  output logic         close_truncated,
+  output logic         close_length_error,
+  output logic [7:0]   close_discards,
+  input  logic         eof_sent
+);
+
+  localparam int BEAT_W     = 130;
+  localparam int FIFO_DEPTH = 256;
+
+  // ==========================================================================
+  // Port registers
+  // ==========================================================================
+  logic              ready_q;
+  logic              in_valid;
+  logic [127:0]      in_data;
+  logic              in_last;
+  logic              in_user;
+  logic [BEAT_W-1:0] in_beat;
+
+  // No beat completes while the intake is held in reset.
+  assign s_axis_tready = ready_q & rst_n;
+
+  always_ff @(posedge clk) begin
+    in_data <= s_axis_tdata;
+    in_last <= s_axis_tlast;
+    in_user <= s_axis_tuser;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= s_axis_tvalid & s_axis_tready;
+    end
+  end
+
+  assign in_beat = {in_user, in_last, in_data};
+
+  // ==========================================================================
+  // FIFO state
+  // ==========================================================================
+  logic [BEAT_W-1:0] stage [2];
+  logic [1:0]        stage_count;
+  logic [8:0]        sram_count;
+  logic [7:0]        write_ptr;
+  logic [7:0]        read_ptr;
+  logic              op_ce;
+  logic              op_we;
+  logic [7:0]        op_addr;
+  logic [127:0]      op_wdata;
+  logic [1:0]        side_mem [FIFO_DEPTH];
+  logic              read1_valid;
+  logic [1:0]        read1_side;
+  logic              read2_valid;
+  logic [1:0]        read2_side;
+  logic [127:0]      sram_rdata;
+  logic [BEAT_W-1:0] out_beat [2];
+  logic [1:0]        out_count;
+  logic [8:0]        fill;
+
+  logic              pop;
+  logic [1:0]        out_left;
+  logic [1:0]        in_flight;
+  logic              sram_empty;
+  logic              bypass;
+  logic              bypass_stage;
+  logic              bypass_input;
+  logic [BEAT_W-1:0] bypass_beat;
+  logic              write_urgent;
+  logic              read_wanted;
+  logic              do_read;
+  logic              do_write;
+  logic              stage_pop;
+  logic              stage_push;
+  logic [1:0]        stage_push_index;
+  logic              out_push;
+  logic              out_push_slot;
+  logic [BEAT_W-1:0] out_push_beat;
+  logic [8:0]        fill_next;
+  logic              sram_mode;
+
+  // ==========================================================================
+  // FIFO control
+  // ==========================================================================
+  assign out_left     = out_count - {1'b0, pop};
+  assign in_flight    = {1'b0, read1_valid} + {1'b0, read2_valid};
+  assign sram_empty   = (sram_count == '0) && !read1_valid && !read2_valid;
+
+  assign bypass       = sram_empty && (out_left != 2'd2) && ((stage_count != '0) || in_valid);
+  assign bypass_stage = bypass && (stage_count != '0);
+  assign bypass_input = bypass && (stage_count == '0);
+  assign bypass_beat  = bypass_stage ? stage[0] : in_beat;
+
+  assign write_urgent = (stage_count == 2'd2);
+  assign read_wanted  = (sram_count != '0) && (({1'b0, out_left} + {1'b0, in_flight}) < 3'd2);
+  assign do_write     = (stage_count != '0) && !bypass_stage && (write_urgent || !read_wanted);
+  assign do_read      = read_wanted && !do_write;
+
+  assign stage_pop        = bypass_stage || do_write;
+  assign stage_push       = in_valid && !bypass_input;
+  assign stage_push_index = stage_count - {1'b0, stage_pop};
+
+  assign out_push       = read2_valid || bypass;
+  assign out_push_slot  = out_left[0];
+  assign out_push_beat  = read2_valid ? {read2_side, sram_rdata} : bypass_beat;
+
+  // Staging registers
+  always_ff @(posedge clk) begin
+    if (stage_pop) begin
+      stage[0] <= stage[1];
+    end
+    if (stage_push) begin
+      stage[stage_push_index[0]] <= in_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_count <= '0;
+    end else begin
+      stage_count <= stage_push_index + {1'b0, stage_push};
+    end
+  end
+
+  // SRAM access register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_ce      <= 1'b0;
+      op_we      <= 1'b0;
+      sram_count <= '0;
+      write_ptr  <= '0;
+      read_ptr   <= '0;
+    end else begin
+      op_ce      <= do_write || do_read;
+      op_we      <= do_write;
+      sram_count <= sram_count + {8'd0, do_write} - {8'd0, do_read};
+      if (do_write) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (do_read) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    op_addr  <= do_write ? write_ptr : read_ptr;
+    op_wdata <= stage[0][127:0];
+  end
+
+  // Packet marks beside the SRAM
+  always_ff @(posedge clk) begin
+    if (do_write) begin
+      side_mem[write_ptr] <= stage[0][129:128];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read1_side <= side_mem[read_ptr];
+    read2_side <= read1_side;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read1_valid <= 1'b0;
+      read2_valid <= 1'b0;
+    end else begin
+      read1_valid <= do_read;
+      read2_valid <= read1_valid;
+    end
+  end
+
+  vba_sram_256x128 u_sram (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (op_ce),
+    .we      (op_we),
+    .addr    (op_addr),
+    .wdata   (op_wdata),
+    .rdata   (sram_rdata)
+  );
+
+  // Head registers
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      out_beat[0] <= out_beat[1];
+    end
+    if (out_push) begin
+      out_beat[out_push_slot] <= out_push_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_count <= '0;
+    end else begin
+      out_count <= out_left + {1'b0, out_push};
+    end
+  end
+
+  // Ready
+  // The beat that may land in the next cycle is counted in advance, so the
+  // port never needs to see an internal stall. While beats pass through the
+  // SRAM, accepting at most every other cycle leaves it time for reads.
+  assign fill_next = fill + {8'd0, in_valid} - {8'd0, pop};
+  assign sram_mode = (sram_count != '0) || (stage_count != '0) || read1_valid || read2_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill    <= '0;
+      ready_q <= 1'b0;
+    end else begin
+      fill    <= fill_next;
+      ready_q <= ((fill_next + {8'd0, ready_q}) < 9'(FIFO_DEPTH)) && !(sram_mode && in_valid);
+    end
+  end
+
+  // ==========================================================================
+  // Packet parser
+  // ==========================================================================
+  localparam logic [1:0] MODE_CONFIG  = 2'd0;
+  localparam logic [1:0] MODE_DEPTH   = 2'd1;
+  localparam logic [1:0] MODE_DISCARD = 2'd2;
+
+  logic        head_valid;
+  logic        head_last;
+  logic        head_user;
+  logic        packet_start;
+  logic [1:0]  mode;
+  logic        frame_open;
+  logic        frame_started;
+  logic        frame_busy;
+  logic        frame_error;
+  logic [7:0]  frame_discards;
+  logic [7:0]  pending_discards;
+  logic        pending_error;
+  logic [2:0]  cfg_count;
+  logic [7:0]  column;
+  logic [10:0] row;
+
+  logic [1:0]  beat_mode;
+  logic        start_config;
+  logic        start_depth;
+  logic        start_discard;
+  logic        truncate;
+  logic        config_beat;
+  logic        depth_beat;
+  logic        expected;
+  logic        final_position;
+  logic        row_end;
+  logic        depth_end;
+  logic        config_end;
+  logic        config_good;
+
+  assign head_valid = (out_count != '0);
+  assign head_last  = out_beat[0][128];
+  assign head_user  = out_beat[0][129];
+  assign head_data  = out_beat[0][127:0];
+
+  // First beat of a packet
+  assign truncate      = head_valid && packet_start && head_user && frame_open;
+  assign start_config  = head_valid && packet_start && head_user && !frame_open && !frame_busy;
+  assign start_depth   = head_valid && packet_start && !head_user && frame_open && frame_started;
+  assign start_discard = head_valid && packet_start && !head_user && !frame_open;
+
+  always_comb begin
+    beat_mode = mode;
+    if (start_config) begin
+      beat_mode = MODE_CONFIG;
+    end else if (start_depth) begin
+      beat_mode = MODE_DEPTH;
+    end else if (start_discard) begin
+      beat_mode = MODE_DISCARD;
+    end
+  end
+
+  // Beat routing
+  assign config_beat    = head_valid && (start_config || (!packet_start && (mode == MODE_CONFIG)));
+  assign depth_beat     = head_valid && (start_depth || (!packet_start && (mode == MODE_DEPTH)));
+  assign expected       = (row != height);
+  assign row_end        = (column == width_beats - 8'd1);
+  assign final_position = expected && row_end && (row == height - 11'd1);
+
+  assign depth_valid = depth_beat && expected;
+
+  always_comb begin
+    pop = 1'b0;
+    if (config_beat) begin
+      pop = 1'b1;
+    end else if (depth_beat) begin
+      pop = depth_ready || !expected;
+    end else if (start_discard || (head_valid && !packet_start && (mode == MODE_DISCARD))) begin
+      pop = 1'b1;
+    end
+  end
+
+  assign cfg_beat_valid = config_beat;
+  assign cfg_beat_index = packet_start ? 3'd0 : cfg_count;
+  assign config_end     = config_beat && head_last;
+  assign config_good    = config_end && (cfg_beat_index == 3'd4);
+  assign cfg_accept     = config_good;
+  assign depth_end      = depth_beat && pop && head_last;
+
+  // Packet state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_start <= 1'b1;
+      mode         <= MODE_DISCARD;
+      cfg_count    <= '0;
+    end else begin
+      if (pop) begin
+        packet_start <= head_last;
+        mode         <= beat_mode;
+      end
+      if (config_beat && (cfg_beat_index != 3'd7)) begin
+        cfg_count <= cfg_beat_index + 3'd1;
+      end
+    end
+  end
+
+  // Frame position
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column <= '0;
+      row    <= '0;
+    end else if (cfg_accept) begin
+      column <= '0;
+      row    <= '0;
+    end else if (depth_beat && pop && expected) begin
+      if (row_end) begin
+        column <= '0;
+        row    <= row + 11'd1;
+      end else begin
+        column <= column + 8'd1;
+      end
+    end
+  end
+
+  // Frame state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_open       <= 1'b0;
+      frame_started    <= 1'b0;
+      frame_busy       <= 1'b0;
+      frame_error      <= 1'b0;
+      frame_discards   <= '0;
+      pending_discards <= '0;
+      pending_error    <= 1'b0;
+    end else begin
+      if (cfg_accept) begin
+        frame_open       <= 1'b1;
+        frame_started    <= 1'b0;
+        frame_busy       <= 1'b1;
+        frame_error      <= pending_error;
+        frame_discards   <= pending_discards;
+        pending_discards <= '0;
+        pending_error    <= 1'b0;
+      end else begin
+        if (frame_start) begin
+          frame_started <= 1'b1;
+        end
+        if (truncate || depth_end) begin
+          frame_open    <= 1'b0;
+          frame_started <= 1'b0;
+        end
+        if (eof_sent) begin
+          frame_busy <= 1'b0;
+        end
+        if (depth_beat && pop && !(head_last && final_position) && (head_last || !expected)) begin
+          frame_error <= 1'b1;
+        end
+        if (start_discard && pop && (pending_discards != 8'hff)) begin
+          pending_discards <= pending_discards + 8'd1;
+        end
+        if (config_end && !config_good) begin
+          pending_error <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Close event
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_close        <= 1'b0;
+      close_truncated    <= 1'b0;
+      close_length_error <= 1'b0;
+      close_discards     <= '0;
+    end else begin
+      frame_close <= truncate || depth_end;
+      if (truncate || depth_end) begin
+        close_truncated    <= truncate;
+        close_length_error <= frame_error || (depth_end && !final_position);
+        close_discards     <= frame_discards;
+      end
+    end
+  end
+
+endmodule
