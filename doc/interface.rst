@@ -1,0 +1,414 @@
+===================================
+Hendaye-VBA Interface
+===================================
+
+1 Overview
+==========
+
+Hendaye-VBA takes depth images and their camera configuration on a 128-bit
+AXI4-Stream slave (``s_axis``) and sends block records on a 64-bit
+AXI4-Stream master (``m_axis``). The top level, ``vba_top``, holds four
+instances of the hardened partition ``vba_slice``, which connect to the top
+through credit-controlled ports. Every port at both levels is timed on the
+one clock, ``clk``. Every port except ``scan_en`` is registered inside its
+level, and a handshake output is gated after its register with the reset of
+the unit behind it.
+
+The formats in sections 3 and 4 and the registers in section 6 are those of
+the Hendaye-VBA Specification, sections 3 and 8, repeated here so that the
+ports can be verified from this document. They change only together.
+
+2 Top-level ports
+=================
+
+The top-level ports are as follows. Budgets are input or output delays in
+``func``. In ``shift`` every port has 30% of the 10 ns period. Inputs are
+driven by BUFx4_ASAP7_75t_R. Intake and scan outputs load 4 fF and record
+outputs 10 fF.
+
+================  =====  ===  =====  ===========  ===================  =====
+Port              Width  Dir  Clock  Reset value  Budget (func)        Edge
+================  =====  ===  =====  ===========  ===================  =====
+clk               1      in   n/a    n/a          740.7 ps period      south
+rst_n             1      in   async  n/a          max delay 740.7 ps   south
+s_axis_tdata      128    in   clk    n/a          in 300 ps            west
+s_axis_tvalid     1      in   clk    n/a          in 300 ps            west
+s_axis_tlast      1      in   clk    n/a          in 300 ps            west
+s_axis_tuser      1      in   clk    n/a          in 300 ps            west
+s_axis_tready     1      out  clk    0            out 300 ps           west
+m_axis_tdata      64     out  clk    not reset    out 330 ps           east
+m_axis_tvalid     1      out  clk    0            out 330 ps           east
+m_axis_tlast      1      out  clk    0            out 330 ps           east
+m_axis_tready     1      in   clk    n/a          in 330 ps            east
+scan_en           1      in   n/a    n/a          case analysis        south
+scan_in           16     in   clk    n/a          in 30% (222 ps)      south
+scan_out          16     out  clk    chain        out 30% (222 ps)     south
+================  =====  ===  =====  ===========  ===================  =====
+
+``rst_n`` is synchronized inside the block, and ``scan_en`` is held at 0 in
+``func`` and at 1 in ``shift``. "Not reset" means that the value is unknown
+after reset and is qualified by the valid output. A scan output shows the
+last flip-flop of its chain.
+
+3 Intake stream
+===============
+
+3.1 Handshake
+-------------
+
+A beat is taken in a cycle with ``s_axis_tvalid`` and ``s_axis_tready`` both
+high. The stream has no byte qualifiers, and every beat is full.
+``s_axis_tready`` is low while the intake is in reset and while the intake
+FIFO (256 beats) is full. While beats pass through the FIFO's SRAM it is
+high at most every other cycle, which still carries the intake rate at
+L = 2. It does not wait for the table clear that follows reset.
+Back-pressure on ``m_axis`` reaches the intake through the credits of both
+levels and never loses a beat or a record.
+
+3.2 Packets
+-----------
+
+A packet whose first beat has ``s_axis_tuser`` = 1 is a configuration packet.
+Any other packet is a depth packet. ``s_axis_tuser`` is read on the first beat
+of a packet only. A packet ends with the beat that has ``s_axis_tlast`` = 1.
+
+A configuration packet has exactly five beats, which carry twenty 32-bit
+words. Word i is in beat i div 4, bits [32(i mod 4)+31 : 32(i mod 4)]. The
+words are as follows.
+
+=====  ==========  ====================================================
+Word   Bits        Field
+=====  ==========  ====================================================
+0      [15:0]      frame number (reported in records only)
+0      [16]        clear: empty the whole map before this frame
+1      [10:0]      image width W in pixels, a multiple of 8, 8 to 2040
+1      [26:16]     image height H in rows, 1 to 2047
+2      [15:0]      truncation distance mu, in depth units
+3      [15:0]      fx, unsigned Q12.4 pixels
+3      [31:16]     fy, unsigned Q12.4 pixels
+4      [15:0]      cx, unsigned Q12.4 pixels
+4      [31:16]     cy, unsigned Q12.4 pixels
+5-13   [31:0]      Rs[c][j] at word 5 + 3c + j, signed, 2^-32 block per
+                   depth unit
+14-16  [31:0]      o[c] at word 14 + c, signed Q15.16 blocks
+17-19  [31:0]      reserved, written as 0 and ignored
+=====  ==========  ====================================================
+
+Unused bits are written as 0 and ignored. W and H are not checked against
+their ranges, and records for values outside them are not specified.
+
+A depth packet carries H*W/8 beats in row-major order. Beat k carries the
+pixels u = 8*(k mod (W/8)) + i, v = k div (W/8), for i = 0 to 7. Pixel i is in
+bits [16i+15 : 16i] as an unsigned depth, and 0 means no measurement.
+
+3.3 Packet sequence
+-------------------
+
+A frame opens with an accepted configuration packet and closes with the last
+beat of its depth packet. The cases that the stream can present are handled
+as follows, in stream order.
+
+================================  ============================================
+Case                              Seen on ``m_axis``
+================================  ============================================
+Configuration, then depth packet  the frame's records, then its end-of-frame
+                                  record
+Configuration with a frame open   end-of-frame record of the open frame, with
+                                  the truncated bit set
+Depth packet with no frame open   no record, counted in the next frame's
+                                  discarded field
+Depth packet of wrong length      records of the walked beats (all of a short
+                                  packet, the first H*W/8 of a long one) and
+                                  the length error bit
+Configuration of wrong length     closes an open frame as truncated, is then
+                                  ignored, and sets the length error bit of
+                                  the next frame that opens
+Configuration with clear bit      earlier slots are forgotten and this frame's
+                                  keys are inserted anew
+Repeated frame number             both frames list their blocks
+================================  ============================================
+
+A configuration packet waits at the head of the intake FIFO until the
+previous frame's end-of-frame record has been accepted. The intake keeps
+taking beats into its FIFO while it waits.
+
+4 Record stream
+===============
+
+4.1 Handshake
+-------------
+
+A record is sent in a cycle with ``m_axis_tvalid`` and ``m_axis_tready``
+both high. ``m_axis_tvalid`` is low while the record unit is in reset.
+``m_axis_tlast`` is high on end-of-frame records only.
+
+4.2 Formats
+-----------
+
+Type codes are hit (0), insert (1), full (2) and end of frame (3). The key
+record (hit, insert and full) is as follows.
+
+=========  ===========================================================
+Bits       Field
+=========  ===========================================================
+[63:62]    type: 0 hit, 1 insert, 2 full
+[61:60]    0
+[59:52]    frame number, bits [7:0] (the configuration packet's)
+[51:36]    slot (0 in a full record)
+[35:0]     key: x in [35:24], y in [23:12], z in [11:0], each signed
+=========  ===========================================================
+
+The slot names the entry that holds the key. Its fields are as follows.
+
+=========  ===========================================================
+Bits       Slot field
+=========  ===========================================================
+[15]       0: bucket way, 1: pool entry
+[14]       0
+[13:12]    slice
+[11:10]    sub-bank (bucket way), 0 (pool entry)
+[9:2]      bucket (bucket way)
+[1:0]      way (bucket way)
+[8:0]      pool index (pool entry, bits [11:9] are then 0)
+=========  ===========================================================
+
+The end-of-frame record is as follows.
+
+=========  ===========================================================
+Bits       Field
+=========  ===========================================================
+[63:62]    3
+[61]       truncated: a configuration packet closed the frame
+[60]       length error: a packet of the frame had the wrong length
+[59:44]    frame number (the configuration packet's)
+[43:28]    listed records (hit and insert), saturating at 65535
+[27:16]    full records, saturating at 4095
+[15:8]     bands dropped out of range, saturating at 255
+[7:0]      depth packets discarded before this frame, saturating at 255
+=========  ===========================================================
+
+4.3 What the records guarantee
+------------------------------
+
+The following hold for every frame and can be checked at the port.
+
+- Records of a frame follow the previous frame's end-of-frame record and
+  precede its own. Frames never interleave. The order of records within a
+  frame is free.
+- A key appears in at most one hit or insert record per frame. A key that
+  was walked in the frame and whose home had room appears in exactly one.
+- A hit is reported for a key that already had a slot from an earlier frame
+  since the last clear, and an insert for a key that had none.
+- A key keeps its slot until the next clear. Slots are unique. A bucket slot
+  lies in the key's home slice, sub-bank and bucket (hash fields of the
+  Hendaye-VBA Specification, section 6), and a pool slot lies in the key's
+  home slice.
+- The pool indices of a slice that have appeared since the last clear are
+  0 to n-1 at every end-of-frame record.
+- A full record means that the key's home bucket and its slice's pool were
+  full. The same key may have several full records in one frame.
+- The listed and full fields equal the number of hit and insert records and
+  of full records of the frame, up to saturation. The truncated, length
+  error, bands dropped and discarded fields follow from the stream alone.
+
+The set of (type, key) pairs of a frame is fixed by the stream, except in a
+slice whose pool ran out during the frame. There, insert and full are one
+outcome for keys homed in that slice, since which contender gets the last
+entries depends on arrival order.
+
+5 Slice ports
+=============
+
+The slice ports are as follows, with L = ``LANES``. Budgets are input or
+output delays in ``func``. They leave the slice about 100 ps between its pin
+and its boundary register, and the top 290 ps (Hendaye-VBA Specification,
+section 15.3). In ``shift`` every port has 30% of the 10 ns period. All
+ports lie on the slice's south edge. For an input, the reset value is what
+the top drives while it is in reset.
+
+===========  ======  ===  =====  ===========  ==================
+Port         Width   Dir  Clock  Reset value  Budget (func)
+===========  ======  ===  =====  ===========  ==================
+clk          1       in   n/a    n/a          clock pin
+rst_n        1       in   clk    0            in 590 ps
+scan_en      1       in   n/a    n/a          case analysis
+scan_in      4       in   clk    n/a          in 30% (222 ps)
+scan_out     4       out  clk    chain        out 30% (222 ps)
+job_valid    L       in   clk    0            in 590 ps
+job_data     150     in   clk    not reset    in 590 ps
+job_credit   L       out  clk    0            out 500 ps
+cfg_valid    1       in   clk    0            in 590 ps
+cfg_addr     4       in   clk    not reset    in 590 ps
+cfg_data     32      in   clk    not reset    in 590 ps
+kout_valid   L       out  clk    0            out 500 ps
+kout_data    40L     out  clk    not reset    out 500 ps
+kout_credit  L       in   clk    0            in 590 ps
+kin_valid    4       in   clk    0            in 590 ps
+kin_data     144     in   clk    not reset    in 590 ps
+kin_credit   4       out  clk    0            out 500 ps
+rec_valid    1       out  clk    0            out 500 ps
+rec_data     64      out  clk    not reset    out 500 ps
+rec_credit   1       in   clk    0            in 590 ps
+idle         1       out  clk    0            out 500 ps
+band_drop    L       out  clk    0            out 500 ps
+===========  ======  ===  =====  ===========  ==================
+
+The data fields are as follows.
+
+==========  =============  ==================================================
+Port        Bits           Contents
+==========  =============  ==================================================
+job_data    [149:139]      row v
+job_data    [138:128]      column u of pixel 0, a multiple of 8
+job_data    [127:0]        eight pixels as in the depth beat
+kout_data   [40i+39:40i]   lane i: [39:36] home (hash bits [31:28], slice
+                           then sub-bank), [35:0] key
+kin_data    [36j+35:36j]   key for sub-bank j
+rec_data    [63:0]         key record of section 4.2, with bits [59:52] and
+                           slot bits [13:12] at 0
+==========  =============  ==================================================
+
+The top fills record bits [59:52] with the frame number and, in hit and
+insert records, slot bits [13:12] with the slice index.
+
+6 Slice registers
+=================
+
+A configuration write is a cycle with ``cfg_valid`` high. It writes
+``cfg_data`` into register ``cfg_addr``. The top writes registers 0 to 14 in
+address order, at most one per cycle, to all slices at once, and only
+between frames. A write of register 14 starts the frame in the slice. The
+registers are as follows.
+
+=======  ========  ===================================================
+Address  Bits      Register
+=======  ========  ===================================================
+0-8      [31:0]    M[c][j] at 3c + j
+9-11     [31:0]    o[c] at 9 + c
+12       [15:0]    mu
+13       [10:0]    W, [26:16] H
+14       [15:0]    frame stamp, [16] clear, starts the frame
+=======  ========  ===================================================
+
+Address 15 is not used, and a write to it has no effect. After the write of
+register 14 the slice's ``idle`` falls while its scrub or clear runs.
+
+7 Credits and handshakes between the levels
+===========================================
+
+Every link between the levels is a valid with its data and a credit in the
+other direction. A valid is a transfer in the cycle it is high, with no
+ready. A sender sends only while its credit counter is above zero and
+decrements it with each transfer. The receiver sends a one-cycle credit pulse
+for each entry that it frees, and the sender increments its counter each
+time it receives the pulse. The links are as follows.
+
+=========================  ==========  ==========  =====  =======================
+Link                       Sender      Receiver    Depth  Credit returned when
+=========================  ==========  ==========  =====  =======================
+job, per lane              dispatch    lane        2      the lane takes the beat
+key out, per lane          lane        landing     4      the crossbar takes the
+                                       buffer             key
+key in, per sub-bank       crossbar    sub-bank    8      the sub-bank takes the
+                                                          key from its queue
+record, per slice          slice       record      256    the record leaves the
+                                       FIFO               FIFO
+=========================  ==========  ==========  =====  =======================
+
+At most one ``job_valid`` bit is high in a cycle, because ``job_data`` is
+shared by the lanes. Each slice receives at most one key per sub-bank and
+sends at most one key per lane in a cycle.
+
+Each sender holds the receiver's full depth when it leaves reset. No credit
+pulse is sent, and no valid is raised, while the sender or the receiver is
+in reset. A sender's count never exceeds the depth and never falls below
+zero. The count plus the entries in flight plus the entries held by the
+receiver always equals the depth.
+
+``idle`` and ``band_drop`` carry no credits. ``band_drop[i]`` is one pulse
+per band of lane i dropped out of range, and the top adds the pulses into
+the frame's bands dropped field. The top takes a frame as drained when, in
+each of 16 consecutive cycles, every ``idle`` is high, its own queues are
+empty, its job and key credit counters are full and no credit pulse is on
+its way.
+
+8 Latency
+=========
+
+Without contention and with credit available, a key that is in a lane's
+output register in cycle t (``kout_valid`` high at the source slice) is on
+``kin_valid`` at its home slice in cycle t+2. Its home sub-bank enables the
+filter SRAM for it in cycle t+4 and registers the read data at the end of
+cycle t+5. The testbench asserts both latencies.
+
+9 Requests that meet on one resource
+====================================
+
+Where requests meet, the outcome follows the order in which they arrive.
+The cases and what is seen at the ports are as follows.
+
+============================  ================================================
+Requests                      Outcome seen at the ports
+============================  ================================================
+Lanes to one sub-bank         one key per cycle on ``kin_valid[j]``,
+                              round-robin over the 4L landing buffers, so a
+                              waiting key is sent after at most 4L - 1 others.
+                              Order between lanes is free, and keys of one
+                              lane keep their order.
+One key twice in a frame      one hit or insert record, never two
+Two new keys for one bucket   two insert records in one bucket. Which key has
+                              the lower way is free.
+Two sub-banks at the pool     two insert records with pool slots. Which key
+                              has the lower index is free, and the indices
+                              stay consecutive from 0.
+Two keys, last pool entry     one insert and one full record. Which key is
+                              inserted is free.
+Refused key arriving twice    two full records for the key
+Two keys, one filter row      no change in the records
+Records of four slices        merged in a free order within the frame
+Key during a clear            waits in the input queue, and its credit is held
+                              until the clear ends
+Configuration behind a frame  waits until that frame's end-of-frame record has
+                              been accepted
+Beat offered during reset     not taken (``s_axis_tready`` low)
+Record pending at reset       lost with the rest of the abandoned frame
+============================  ================================================
+
+10 Reset
+========
+
+``rst_n`` resets the whole design. Count the first rising edge of ``clk``
+that samples ``rst_n`` low as edge 0. Traffic in the cycles before edge 4
+behaves normally, but beats taken then belong to the abandoned frame. From
+edge 4 every unit at both levels is in reset, and the following hold until
+every unit leaves reset in the same cycle, at least 16 cycles later:
+
+- ``s_axis_tready`` and ``m_axis_tvalid`` are low
+- every valid and credit output between the levels is low
+- ``idle`` is low
+
+``rst_n`` held low for two periods always resets the design, and a pulse
+that spans one rising edge usually does. When reset ends, every sender holds
+its receiver's full depth in credits, no frame is open and the frame
+counter is 0. ``s_axis_tready`` is high from the second cycle after reset
+ends, and a beat offered from the first cycle is taken as soon as it is.
+The map is cleared in the 256 cycles after reset. A configuration packet may
+be taken during the clear, but no key is looked up before it ends. The
+abandoned frame has no end-of-frame record.
+
+11 Scan
+=======
+
+``scan_en`` is not registered. While it is high every SRAM chip enable is
+held low and every clock gate is open. The chains are as follows, for k = 0
+to 15.
+
+==============  ==============================================================
+Chain           Path
+==============  ==============================================================
+top chain k     ``scan_in[k]``, top segment k, ``u_slice_<k div 4>`` chain
+                k mod 4, ``scan_out[k]``
+slice chain n   slice ``scan_in[n]`` to slice ``scan_out[n]``, n = 0 to 3
+==============  ==============================================================
+
+After shift the design must be reset before functional use.
