@@ -4,7 +4,7 @@
 package vba_pkg;
 
   // Sizing
-  localparam int LANES             = 2;
+  localparam int LANES             = 1;
   localparam int SLICES            = 4;
   localparam int SUBBANKS          = 4;
   localparam int KEY_LANDING_DEPTH = 4;
