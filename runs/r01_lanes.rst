@@ -22,6 +22,6 @@ the synthesis tool's estimate with ideal clocks and fan-out wire loads before
 any repair, and is not a placement result.
 
 One walker lane is about 24,000 cells (of a planned 19,000), so the lane count,
-not the sub-banks, moves the size. The throughput goal scales with the lane
-count (1.5 pixels per cycle per lane in the slice, 0.375 per walker lane), so
-one lane per slice leaves the goal per lane unchanged.
+not the sub-banks, moves the size. The throughput goal is 1.5L pixels per cycle
+for the whole block, which is 0.375 pixels per cycle for each of its 4L walker
+lanes whatever L is.
