@@ -1,0 +1,47 @@
+# ============================================================================
+# vba_top.toml : sign-off configuration of the top level
+# ============================================================================
+include = "signoff/vba_top.limits.toml"
+design  = "designs/vba_top.json"
+patience = 4
+
+[files]
+synth = "build/vba_top/synth/vba_top.v"
+def   = "build/vba_top/final/vba_top.def"
+gds   = "build/vba_top/final/vba_top.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/vba_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vba_top.shift.sdc"]
+
+# Memories and the hardened slice
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "vba_slice"
+lef  = "build/vba_slice/abstract/vba_slice.lef"
+gds  = "build/vba_slice/final/vba_slice.gds"
+lib  = { slow = "build/vba_slice/abstract/vba_slice_slow.lib", fast = "build/vba_slice/abstract/vba_slice_fast.lib", typical = "build/vba_slice/abstract/vba_slice_typical.lib" }
+
+# Reset pin
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "rst_n is asynchronous at the pin and passes the two-stage synchronizer before any other logic"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
