@@ -1,0 +1,40 @@
+# ============================================================================
+# Makefile : build rules of Hendaye-VBA
+# ============================================================================
+
+BUILD ?= build
+
+.PHONY: all synth-slice place-slice cts-slice route-slice synth-top \
+        floorplan-top place-top cts-top route-top model
+
+all: route-slice
+
+include tools/flow.mk
+
+# ----------------------------------------------------------------------------
+# Slice partition
+# ----------------------------------------------------------------------------
+synth-slice: $(SLICE_NETLIST)
+place-slice: $(SLICE_BUILD)/place/vba_slice.def
+cts-slice:   $(SLICE_BUILD)/cts/vba_slice.def
+route-slice: $(SLICE_BUILD)/route/vba_slice.def
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+synth-top: $(TOP_NETLIST)
+
+floorplan-top place-top cts-top route-top:
+	@echo "$@: the top level layout has no scripts yet" >&2
+	@exit 1
+
+# ----------------------------------------------------------------------------
+# Protocol models
+# ----------------------------------------------------------------------------
+ifneq ($(wildcard model/murphi/model.mk),)
+include model/murphi/model.mk
+else
+model:
+	@echo "model: model/murphi/model.mk is missing" >&2
+	@exit 1
+endif

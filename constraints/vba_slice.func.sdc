@@ -1,0 +1,112 @@
+# ============================================================================
+# vba_slice.func.sdc : slice partition, functional mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+set period              740.7
+set setup_uncertainty   22
+set hold_uncertainty    8
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold  $hold_uncertainty  [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks clk]
+}
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM models are typical-only, so their delays take a 10% derate.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# The layout flow sets SCAN_ENABLE_FREE, so that shift paths get hold repair.
+if {![info exists ::env(SCAN_ENABLE_FREE)]} {
+    # Functional operation holds scan enable low
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Every data port is registered next to its pin. The worst placement is an
+# upper slice whose wires run south over a lower slice on M7. Of the 390 ps
+# that such a register-to-register wire path gets, the slice keeps 90 ps
+# between pin and port register and the top takes 300 ps. Budgets count from
+# the mean clock arrival at the slice registers, and no pessimism is removed
+# against that mean, so the 5% early and late derates on a tree of about
+# 400 ps cost the slice another 40 ps at each port. The top carries the
+# inter-level clock offset (60 ps target) and the remaining margin.
+set flop_clock_to_output 116
+set flop_setup           30
+set slice_wire           90
+set clock_spread         40
+
+set input_budget  [expr {$period - $setup_uncertainty - $flop_setup - $slice_wire - $clock_spread}]
+set output_budget [expr {$period - $setup_uncertainty - $flop_clock_to_output - $slice_wire - $clock_spread}]
+
+# The top pads hold on its own wires: data reach a slice input no sooner than
+# 40 ps after the slice's mean clock arrival, and take at least 40 ps from a
+# slice output to a register of the top.
+set input_hold    40
+set output_hold   40
+
+# Scan ports take 30% of the period, rounded up to 0.1 ps.
+set scan_budget   [expr {ceil(3.0 * $period) / 10.0}]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Reset and jobs
+set_input_delay  {*}$outside -max $input_budget  [get_ports {rst_n job_valid* job_data*}]
+set_input_delay  {*}$outside -min $input_hold    [get_ports {rst_n job_valid* job_data*}]
+set_output_delay {*}$outside -max $output_budget [get_ports job_credit*]
+set_output_delay {*}$outside -min $output_hold   [get_ports job_credit*]
+
+# Configuration
+set_input_delay  {*}$outside -max $input_budget  [get_ports {cfg_valid cfg_addr* cfg_data*}]
+set_input_delay  {*}$outside -min $input_hold    [get_ports {cfg_valid cfg_addr* cfg_data*}]
+
+# Keys out
+set_output_delay {*}$outside -max $output_budget [get_ports {kout_valid* kout_data*}]
+set_output_delay {*}$outside -min $output_hold   [get_ports {kout_valid* kout_data*}]
+set_input_delay  {*}$outside -max $input_budget  [get_ports kout_credit*]
+set_input_delay  {*}$outside -min $input_hold    [get_ports kout_credit*]
+
+# Keys in
+set_input_delay  {*}$outside -max $input_budget  [get_ports {kin_valid* kin_data*}]
+set_input_delay  {*}$outside -min $input_hold    [get_ports {kin_valid* kin_data*}]
+set_output_delay {*}$outside -max $output_budget [get_ports kin_credit*]
+set_output_delay {*}$outside -min $output_hold   [get_ports kin_credit*]
+
+# Records
+set_output_delay {*}$outside -max $output_budget [get_ports {rec_valid rec_data*}]
+set_output_delay {*}$outside -min $output_hold   [get_ports {rec_valid rec_data*}]
+set_input_delay  {*}$outside -max $input_budget  [get_ports rec_credit]
+set_input_delay  {*}$outside -min $input_hold    [get_ports rec_credit]
+
+# Status
+set_output_delay {*}$outside -max $output_budget [get_ports {idle band_drop*}]
+set_output_delay {*}$outside -min $output_hold   [get_ports {idle band_drop*}]
+
+# Scan
+set_input_delay  {*}$outside -max $scan_budget   [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$outside -min $input_hold    [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max $scan_budget   [get_ports scan_out*]
+set_output_delay {*}$outside -min $output_hold   [get_ports scan_out*]

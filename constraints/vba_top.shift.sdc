@@ -1,0 +1,63 @@
+# ============================================================================
+# vba_top.shift.sdc : top level, scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+set period              10000
+set setup_uncertainty   22
+set hold_uncertainty    8
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold  $hold_uncertainty  [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks clk]
+}
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM models are typical-only, so their delays take a 10% derate.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Scan shift holds scan enable high
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4  [all_outputs]
+set_load 10 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Every port takes 30% of the period, rounded up to 0.1 ps.
+set port_budget [expr {ceil(3.0 * $period) / 10.0}]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set_input_delay  {*}$outside -max $port_budget [all_inputs -no_clocks]
+set_input_delay  {*}$outside -min 0            [all_inputs -no_clocks]
+set_output_delay {*}$outside -max $port_budget [all_outputs]
+set_output_delay {*}$outside -min 0            [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Reset
+# ----------------------------------------------------------------------------
+# rst_n is asynchronous at the pin and is bounded to one functional period
+set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_n]
+# The two-stage synchronizer behind rst_n makes a hold check meaningless
+set_false_path -hold -from [get_ports rst_n]
