@@ -19,6 +19,30 @@ sdc  = ["constraints/vba_slice.func.sdc"]
 name = "shift"
 sdc  = ["constraints/vba_slice.shift.sdc"]
 
+# Port budgets of the slice, from the longest of its four placements
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.040, 0.2223]
+output_ns = [0.040, 0.2223]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.040, 0.5587]
+output_ns = [0.040, 0.4727]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.040, 3.0]
+output_ns = [0.040, 3.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 # Memories
 [[macro]]
 name = "fakeram_256x128"
