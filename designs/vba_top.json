@@ -49,8 +49,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
-    ]
+      "+test=workload +seed=1",
+      "+test=reset +seed=1",
+      "+test=stall +seed=2",
+      "+test=packets +seed=3",
+      "+test=pool +seed=4",
+      "+test=bucket +seed=5",
+      "+test=room +seed=6"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/vba_model.py",
