@@ -45,6 +45,8 @@ module vba_intake
   // Port registers
   // ==========================================================================
   logic              ready_q;
+  logic              offered_q;
+  logic              shown_ready_q;
   logic              in_valid;
   logic [127:0]      in_data;
   logic              in_last;
@@ -60,15 +62,20 @@ module vba_intake
     in_user <= s_axis_tuser;
   end
 
+  // The handshake is formed after both sides are registered, so
+  // s_axis_tvalid meets no gate before its flip-flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_valid <= 1'b0;
+      offered_q     <= 1'b0;
+      shown_ready_q <= 1'b0;
     end else begin
-      in_valid <= s_axis_tvalid & s_axis_tready;
+      offered_q     <= s_axis_tvalid;
+      shown_ready_q <= s_axis_tready;
     end
   end
 
-  assign in_beat = {in_user, in_last, in_data};
+  assign in_valid = offered_q && shown_ready_q;
+  assign in_beat  = {in_user, in_last, in_data};
 
   // ==========================================================================
   // FIFO state

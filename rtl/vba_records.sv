@@ -228,55 +228,69 @@ module vba_records
   end
 
   // ==========================================================================
-  // Output registers
+  // Output buffer
   // ==========================================================================
-  logic             out_valid;
-  logic [REC_W-1:0] out_data;
-  logic             out_last;
-  logic             skid_valid;
-  logic [REC_W-1:0] skid_data;
-  logic             skid_last;
-  logic             out_free;
+  // m_axis_tready is seen only through ready_q, so a record shown in one
+  // cycle is known to have left only in the next. The buffer holds two
+  // records, and the port shows the head left after that late pop.
+  logic             ready_q;
+  logic             shown_q;
+  logic [1:0]       buffer_count;
+  logic             buffer_head;
+  logic [REC_W-1:0] buffer_data [2];
+  logic [1:0]       buffer_last;
+  logic             taken;
+  logic             head_now;
+  logic [1:0]       count_now;
+  logic             write_index;
+  logic             space;
   logic             push;
   logic [REC_W-1:0] push_data;
   logic             push_last;
 
-  // No record leaves while the unit is held in reset.
-  assign m_axis_tvalid = out_valid & rst_n;
-  assign m_axis_tdata  = out_data;
-  assign m_axis_tlast  = out_last;
-
-  // The port's ready goes only to these load enables. Everything behind
-  // the skid register sees its registered state instead.
-  assign out_free = !out_valid || m_axis_tready;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid  <= 1'b0;
-      out_data   <= '0;
-      out_last   <= 1'b0;
-      skid_valid <= 1'b0;
-      skid_data  <= '0;
-      skid_last  <= 1'b0;
-    end else if (out_free) begin
-      out_valid  <= skid_valid || push;
-      out_data   <= skid_valid ? skid_data : push_data;
-      out_last   <= skid_valid ? skid_last : push_last;
-      skid_valid <= 1'b0;
-    end else if (push) begin
-      skid_valid <= 1'b1;
-      skid_data  <= push_data;
-      skid_last  <= push_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      eof_sent <= 1'b0;
+      ready_q <= 1'b0;
+      shown_q <= 1'b0;
     end else begin
-      eof_sent <= m_axis_tvalid && m_axis_tready && out_last;
+      ready_q <= m_axis_tready;
+      shown_q <= m_axis_tvalid;
     end
   end
+
+  assign taken       = ready_q && shown_q;
+  assign head_now    = buffer_head ^ taken;
+  assign count_now   = buffer_count - {1'b0, taken};
+  assign write_index = head_now ^ count_now[0];
+  assign space       = !buffer_count[1] || taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_count <= '0;
+      buffer_head  <= 1'b0;
+      buffer_last  <= '0;
+    end else begin
+      buffer_count <= count_now + {1'b0, push};
+      buffer_head  <= head_now;
+      if (push) begin
+        buffer_last[write_index] <= push_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      buffer_data[write_index] <= push_data;
+    end
+  end
+
+  // No record leaves while the unit is held in reset.
+  assign m_axis_tvalid = (count_now != '0) && rst_n;
+  assign m_axis_tdata  = buffer_data[head_now];
+  assign m_axis_tlast  = buffer_last[head_now];
+
+  // The record that left is the one shown last cycle, at the old head.
+  assign eof_sent = taken && buffer_last[buffer_head];
 
   // ==========================================================================
   // Merge
@@ -305,7 +319,7 @@ module vba_records
 
   always_comb begin
     pop = '0;
-    if (found && !skid_valid) begin
+    if (found && space) begin
       pop[chosen] = 1'b1;
     end
   end
@@ -313,23 +327,23 @@ module vba_records
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_slice <= 2'(SLICES - 1);
-    end else if (found && !skid_valid) begin
+    end else if (found && space) begin
       last_slice <= chosen;
     end
   end
 
-  // Slice number in bucket and pool slots, frame number in every record
+  // Slice number in slot bits [13:12] (record bits [49:48]), frame number in every record
   assign merged_type = head_record[chosen][63:62];
 
   always_comb begin
     merged        = head_record[chosen];
     merged[59:52] = frame_number[7:0];
     if ((merged_type == REC_HIT) || (merged_type == REC_INSERT)) begin
-      merged[13:12] = chosen;
+      merged[49:48] = chosen;
     end
   end
 
-  assign push      = (found && !skid_valid) || eof_push;
+  assign push      = (found && space) || eof_push;
   assign push_data = eof_push ? eof_record : merged;
   assign push_last = eof_push;
 
@@ -364,8 +378,8 @@ module vba_records
   end
 
   assign band_total   = {1'b0, band_count} + 9'(band_sum);
-  assign count_listed = found && !skid_valid && ((merged_type == REC_HIT) || (merged_type == REC_INSERT));
-  assign count_full   = found && !skid_valid && (merged_type == REC_FULL);
+  assign count_listed = found && space && ((merged_type == REC_HIT) || (merged_type == REC_INSERT));
+  assign count_full   = found && space && (merged_type == REC_FULL);
 
   always_ff @(posedge clk) begin
     if (!rst_n || eof_push) begin
@@ -422,7 +436,7 @@ module vba_records
     end
   end
 
-  assign eof_push   = eof_pending && (quiet_count == 5'(QUIET_CYCLES)) && !skid_valid && !found;
+  assign eof_push   = eof_pending && (quiet_count == 5'(QUIET_CYCLES)) && space && !found;
   assign eof_record = {REC_EOF, eof_truncated, eof_length_error, frame_number,
                        listed_count, full_count, band_count, eof_discards};
 

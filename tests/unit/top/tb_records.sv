@@ -44,10 +44,15 @@ module tb_records;
   bit          eof_seen;
   bit          hold_busy = 0;
 
+  // Port outputs just before m_axis_tready changes, to show that they
+  // depend on registers only
+  logic [REC_W+1:0] port_before;
+
   // Slices: records and band drops on the falling edge
   always @(negedge clk) begin
     rec_valid = '0;
     band_drop = '0;
+    port_before = {m_axis_tvalid, m_axis_tlast, m_axis_tdata};
     m_axis_tready = $urandom_range(99, 0) < ready_percent;
     if (rst_n) begin
       for (int slice = 0; slice < SLICES; slice++) begin
@@ -63,7 +68,7 @@ module tb_records;
           filled = record;
           filled[59:52] = frame_number[7:0];
           if (kind != REC_FULL) begin
-            filled[13:12] = 2'(slice);
+            filled[49:48] = 2'(slice);
             listed++;
           end else begin
             full++;
@@ -82,6 +87,37 @@ module tb_records;
         end
         slice_idle[slice] = (to_send[slice] == 0) && !(hold_busy && slice == 2);
       end
+    end
+  end
+
+  // Stream rules: tvalid low in reset, a record once shown is held until
+  // taken, and the outputs do not follow tready within a cycle
+  logic [REC_W+1:0] port_held;
+  bit               port_waiting = 0;
+  bit               rst_n_before;
+
+  always @(posedge clk) begin
+    if (!rst_n && m_axis_tvalid) begin
+      $error("m_axis_tvalid high while the record unit is in reset");
+      errors++;
+    end
+    if (rst_n && rst_n_before && {m_axis_tvalid, m_axis_tlast, m_axis_tdata} !== port_before) begin
+      $error("record port changed with m_axis_tready in one cycle");
+      errors++;
+    end
+    if (rst_n && port_waiting && {m_axis_tvalid, m_axis_tlast, m_axis_tdata} !== port_held) begin
+      $error("record %h withdrawn or changed before it was taken", port_held[REC_W-1:0]);
+      errors++;
+    end
+    port_waiting = rst_n && m_axis_tvalid && !m_axis_tready;
+    port_held    = {m_axis_tvalid, m_axis_tlast, m_axis_tdata};
+  end
+
+  always @(negedge clk) begin
+    rst_n_before = rst_n;
+    if (!rst_n && m_axis_tvalid) begin
+      $error("m_axis_tvalid high while the record unit is in reset");
+      errors++;
     end
   end
 
@@ -134,7 +170,8 @@ module tb_records;
     end
   end
 
-  task automatic frame(int records_per_slice, bit truncated, bit length_error, int discards);
+  task automatic frame(int records_per_slice, bit truncated, bit length_error, int discards,
+                       bit measure = 0);
     int wait_cycles;
     listed = 0;
     full = 0;
@@ -143,6 +180,26 @@ module tb_records;
     frame_number = 16'($urandom);
     for (int slice = 0; slice < SLICES; slice++) begin
       to_send[slice] = records_per_slice + $urandom_range(records_per_slice, 0);
+    end
+    if (measure) begin
+      int ready_before;
+      int records_before;
+      ready_before  = ready_percent;
+      ready_percent = 0;
+      wait_cycles   = 0;
+      while (to_send[0] + to_send[1] + to_send[2] + to_send[3] != 0 && wait_cycles < 2000) begin
+        @(posedge clk);
+        wait_cycles++;
+      end
+      repeat (30) @(posedge clk);
+      ready_percent  = 100;
+      records_before = records_out;
+      repeat (400) @(posedge clk);
+      if (records_out - records_before < 398) begin
+        $error("%0d records in 400 cycles with tready held high", records_out - records_before);
+        errors++;
+      end
+      ready_percent = ready_before;
     end
     repeat (20) @(posedge clk);
     @(negedge clk);
@@ -209,6 +266,90 @@ module tb_records;
         $error("end of frame missing after the drain");
         errors++;
       end
+    end
+
+    // One record per cycle from full FIFOs
+    frame(120, 0, 0, 1, 1);
+
+    // Reset with records in the FIFOs and the output buffer and the port
+    // stalled. Nothing shown before the reset may leave after it.
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      int length;
+      int eofs_before;
+      length        = (pulse == 0) ? 1 : (pulse == 1) ? 2 : 20;
+      send_percent  = 100;
+      ready_percent = 0;
+      frame_number  = 16'($urandom);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        to_send[slice] = 30;
+      end
+      repeat (60) @(posedge clk);
+      if (!m_axis_tvalid) begin
+        $error("no record waiting before the reset");
+        errors++;
+      end
+      @(negedge clk);
+      frame_close = 1'b1;
+      @(negedge clk);
+      frame_close = 1'b0;
+      @(posedge clk);
+      #1;
+      rst_n = 1'b0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        to_send[slice] = 0;
+      end
+      repeat (length) @(posedge clk);
+      #1;
+      rst_n = 1'b1;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        expected[slice].delete();
+        credits[slice] = REC_FIFO_DEPTH;
+      end
+      ready_percent = 100;
+      eofs_before   = eofs;
+      repeat (100) @(posedge clk);
+      if (eofs != eofs_before) begin
+        $error("end of frame of a frame closed before the reset");
+        errors++;
+      end
+      frame(20, 0, 0, 0);
+    end
+
+    // An end of frame shown but not taken when the reset comes
+    begin
+      int wait_cycles;
+      ready_percent = 0;
+      listed        = 0;
+      full          = 0;
+      bands         = 0;
+      @(negedge clk);
+      frame_close = 1'b1;
+      @(negedge clk);
+      frame_close = 1'b0;
+      wait_cycles = 0;
+      while (!(m_axis_tvalid && m_axis_tlast) && wait_cycles < 200) begin
+        @(posedge clk);
+        wait_cycles++;
+      end
+      if (!(m_axis_tvalid && m_axis_tlast)) begin
+        $error("end of frame not shown");
+        errors++;
+      end
+      @(posedge clk);
+      #1;
+      rst_n = 1'b0;
+      repeat (2) @(posedge clk);
+      #1;
+      rst_n = 1'b1;
+      repeat (10) begin
+        @(posedge clk);
+        if (m_axis_tvalid || m_axis_tlast) begin
+          $error("m_axis_tvalid %0d, m_axis_tlast %0d after the reset", m_axis_tvalid, m_axis_tlast);
+          errors++;
+        end
+      end
+      ready_percent = 100;
+      frame(20, 0, 0, 0);
     end
 
     $display("records %0d, end-of-frame records %0d", records_out, eofs);
