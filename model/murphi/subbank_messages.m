@@ -2,7 +2,7 @@
 -- subbank_messages.m : messages between lanes, sub-banks, lock and pool
 -- ============================================================================
 --
--- Table reads and writes are atomic here; their cycle timing and the single
+-- Table reads and writes are atomic here. Their cycle timing and the single
 -- SRAM ports are in subbank_pipeline.m. Left out: frame changes and the stamp
 -- scrub, the record FIFO credits, and more than one bucket per sub-bank.
 
@@ -20,7 +20,7 @@ const
   OLD_KEY  : 4;
   CAPACITY : 4;
 
-  -- 0 is the design; 1 to 7 each break one rule (see model.mk)
+  -- broken variant, 0 for the design (model.mk lists the others)
   FAULT    : 0;
 
 type
@@ -69,7 +69,11 @@ type
     context : ContextId;
     index   : PoolId;
     slot    : SlotId;
-    entry   : Entry;
+    valid   : boolean;
+    entryKey : Key;
+    current : boolean;
+    linked  : boolean;
+    link    : PoolId;
   end;
 
   Channel : record
@@ -77,7 +81,7 @@ type
     slots : array [0..CAPACITY-1] of Message;
   end;
 
-  State : enum { Idle, WaitLock, WaitRead, WaitAlloc, WaitWrite };
+  State : enum { Idle, Taken, WaitLock, WaitRead, WaitAlloc, WaitWrite };
 
   Context : record
     state      : State;
@@ -91,26 +95,29 @@ type
 
   Subbank : record
     arrivals   : Count;
-    input      : Channel;
-    buffer     : Channel;
     credits    : 0..CREDITS;
-    returns    : Channel;
-    contexts   : array [ContextId] of Context;
-    toContext  : array [ContextId] of Channel;
     filter     : Row;
     bucket     : array [WayId] of Entry;
-    lockIn     : Channel;
     locked     : boolean;
     holder     : ContextId;
-    waiting    : Channel;
     lastInsert : Ticket;
   end;
+
+  -- channels and contexts stay at the top level to keep the verifier small
+  Place : 0..SUBBANKS*CONTEXTS-1;
 
 -- ----------------------------------------------------------------------------
 -- State
 -- ----------------------------------------------------------------------------
 var
   sb         : array [SubbankId] of Subbank;
+  contexts   : array [Place] of Context;
+  input      : array [SubbankId] of Channel;
+  buffer     : array [SubbankId] of Channel;
+  returns    : array [SubbankId] of Channel;
+  lockIn     : array [SubbankId] of Channel;
+  waiting    : array [SubbankId] of Channel;
+  toContext  : array [Place] of Channel;
   sends      : array [LaneId] of 0..SENDS;
   pool       : array [PoolId] of Entry;
   poolOwner  : array [PoolId] of SubbankId;
@@ -231,6 +238,36 @@ begin
   sb[s].filter.current := true;
 end;
 
+procedure Pack(var m : Message; e : Entry);
+begin
+  m.valid := e.valid;
+  if e.valid then
+    m.entryKey := e.key;
+    m.current := e.current;
+    m.linked := e.linked;
+    if e.linked then
+      m.link := e.link;
+    endif;
+  endif;
+end;
+
+function Unpack(m : Message) : Entry;
+var
+  e : Entry;
+begin
+  undefine e;
+  e.valid := m.valid;
+  if m.valid then
+    e.key := m.entryKey;
+    e.current := m.current;
+    e.linked := m.linked;
+    if m.linked then
+      e.link := m.link;
+    endif;
+  endif;
+  return e;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Messages from a context
 -- ----------------------------------------------------------------------------
@@ -241,7 +278,7 @@ begin
   undefine m;
   m.kind := kind;
   m.context := c;
-  Send(sb[s].lockIn, m);
+  Send(lockIn[s], m);
 end;
 
 procedure ToPool(s : SubbankId; c : ContextId; kind : Kind; i : PoolId; e : Entry);
@@ -252,12 +289,12 @@ begin
   m.kind := kind;
   m.sub := s;
   m.context := c;
-  m.ticket := sb[s].contexts[c].ticket;
+  m.ticket := contexts[s*CONTEXTS+c].ticket;
   if kind != PoolAlloc then
     m.index := i;
   endif;
   if kind != PoolRead then
-    m.entry := e;
+    Pack(m, e);
   endif;
   Send(toArbiter, m);
 end;
@@ -265,8 +302,11 @@ end;
 procedure Finish(s : SubbankId; c : ContextId);
 begin
   ToLock(s, c, Release);
-  undefine sb[s].contexts[c];
-  sb[s].contexts[c].state := Idle;
+  if FAULT = 2 then
+    ToLock(s, c, Release);
+  endif;
+  undefine contexts[s*CONTEXTS+c];
+  contexts[s*CONTEXTS+c].state := Idle;
 end;
 
 function NewEntry(k : Key) : Entry;
@@ -295,7 +335,7 @@ ruleset lane : LaneId; k : SendKey do
     undefine m;
     m.kind := KeyIn;
     m.key := k;
-    Send(x.input, m);
+    Send(input[HomeSubbank(k)], m);
     if x.credits > 0 then
       x.credits := x.credits - 1;
     endif;
@@ -307,18 +347,18 @@ end;
 
 ruleset s : SubbankId do
   rule "crossbar takes a credit"
-    sb[s].returns.count > 0
+    returns[s].count > 0
   ==>
   begin
     alias x : sb[s] do
-    if x.returns.slots[0].kind != Credit then
+    if returns[s].slots[0].kind != Credit then
       error "crossbar got a message it does not expect";
     endif;
     if x.credits = CREDITS then
       error "credit returned that was never taken";
     endif;
     x.credits := x.credits + 1;
-    Pop(x.returns);
+    Pop(returns[s]);
     endalias;
   end;
 end;
@@ -328,45 +368,45 @@ end;
 -- ----------------------------------------------------------------------------
 ruleset s : SubbankId do
   rule "sub-bank receives a key"
-    sb[s].input.count > 0
+    input[s].count > 0
   ==>
   var
     m : Message;
   begin
     alias x : sb[s] do
-    m := x.input.slots[0];
-    Pop(x.input);
+    m := input[s].slots[0];
+    Pop(input[s]);
     if m.kind != KeyIn then
       error "sub-bank input got a message it does not expect";
     endif;
-    if x.buffer.count = CREDITS then
+    if buffer[s].count = CREDITS then
       error "key arrived without a credit";
     endif;
     m.ticket := x.arrivals;
     x.arrivals := x.arrivals + 1;
-    Send(x.buffer, m);
+    Send(buffer[s], m);
     endalias;
   end;
 end;
 
 ruleset s : SubbankId; c : ContextId do
   rule "context takes the next key"
-    sb[s].buffer.count > 0 & sb[s].contexts[c].state = Idle
+    buffer[s].count > 0 & contexts[s*CONTEXTS+c].state = Idle
   ==>
   var
     k : Key;
     t : Ticket;
     m : Message;
   begin
-    alias x : sb[s]; ctx : sb[s].contexts[c] do
-    k := x.buffer.slots[0].key;
-    t := x.buffer.slots[0].ticket;
-    Pop(x.buffer);
+    alias x : sb[s]; ctx : contexts[s*CONTEXTS+c] do
+    k := buffer[s].slots[0].key;
+    t := buffer[s].slots[0].ticket;
+    Pop(buffer[s]);
     undefine m;
     m.kind := Credit;
-    Send(x.returns, m);
+    Send(returns[s], m);
     if FAULT = 7 then
-      Send(x.returns, m);
+      Send(returns[s], m);
     endif;
 
     -- the filter is read before the lock is asked for, so it can be stale
@@ -374,12 +414,24 @@ ruleset s : SubbankId; c : ContextId do
       cover "a repeat is dropped by the filter" true;
       Drop(k);
     else
-      ctx.state := WaitLock;
       ctx.key := k;
       ctx.ticket := t;
-      ToLock(s, c, Acquire);
+      if FAULT = 3 then
+        ctx.state := Taken;
+      else
+        ctx.state := WaitLock;
+        ToLock(s, c, Acquire);
+      endif;
     endif;
     endalias;
+  end;
+
+  rule "context asks for its lock late"
+    contexts[s*CONTEXTS+c].state = Taken
+  ==>
+  begin
+    contexts[s*CONTEXTS+c].state := WaitLock;
+    ToLock(s, c, Acquire);
   end;
 end;
 
@@ -394,20 +446,19 @@ begin
   sb[s].holder := c;
   undefine m;
   m.kind := Grant;
-  Send(sb[s].toContext[c], m);
+  Send(toContext[s*CONTEXTS+c], m);
 end;
 
 ruleset s : SubbankId do
   rule "lock receives a message"
-    sb[s].lockIn.count > 0
+    lockIn[s].count > 0
   ==>
   var
     m : Message;
-    n : 0..CAPACITY-1;
   begin
     alias x : sb[s] do
-    m := x.lockIn.slots[0];
-    Pop(x.lockIn);
+    m := lockIn[s].slots[0];
+    Pop(lockIn[s]);
     switch m.kind
     case Acquire:
       if x.locked & x.holder = m.context then
@@ -417,7 +468,7 @@ ruleset s : SubbankId do
         GrantLock(s, m.context);
       else
         cover "a key waits for its bucket lock" true;
-        Send(x.waiting, m);
+        Send(waiting[s], m);
       endif;
     case Release:
       if !x.locked then
@@ -428,18 +479,9 @@ ruleset s : SubbankId do
       endif;
       x.locked := false;
       undefine x.holder;
-      if x.waiting.count > 0 then
-        n := 0;
-        if FAULT = 3 then
-          n := x.waiting.count - 1;
-        endif;
-        GrantLock(s, x.waiting.slots[n].context);
-        if n = 0 then
-          Pop(x.waiting);
-        else
-          undefine x.waiting.slots[n];
-          x.waiting.count := n;
-        endif;
+      if waiting[s].count > 0 & FAULT != 6 then
+        GrantLock(s, waiting[s].slots[0].context);
+        Pop(waiting[s]);
       endif;
     else
       error "lock got a message it does not expect";
@@ -459,7 +501,7 @@ var
   freeAt : WayId;
   e : Entry;
 begin
-  alias x : sb[s]; ctx : sb[s].contexts[c] do
+  alias x : sb[s]; ctx : contexts[s*CONTEXTS+c] do
   found := false;
   free := false;
   undefine hitAt;
@@ -513,13 +555,13 @@ end;
 
 ruleset s : SubbankId; c : ContextId do
   rule "context receives a message"
-    sb[s].toContext[c].count > 0
+    toContext[s*CONTEXTS+c].count > 0
   ==>
   var
     m : Message;
     e : Entry;
   begin
-    alias x : sb[s]; ctx : sb[s].contexts[c]; q : sb[s].toContext[c] do
+    alias x : sb[s]; ctx : contexts[s*CONTEXTS+c]; q : toContext[s*CONTEXTS+c] do
     m := q.slots[0];
     Pop(q);
 
@@ -527,18 +569,13 @@ ruleset s : SubbankId; c : ContextId do
       Probe(s, c);
 
     elsif m.kind = PoolData & ctx.state = WaitRead then
-      e := m.entry;
+      e := Unpack(m);
       assert e.valid "chain link points to an empty pool entry";
       if e.key = ctx.key then
         if e.current then
           cover "a repeat is dropped on its pool stamp" true;
           Drop(ctx.key);
-          if FAULT = 6 then
-            undefine ctx;
-            ctx.state := Idle;
-          else
-            Finish(s, c);
-          endif;
+          Finish(s, c);
         else
           cover "an old key is listed from the pool" true;
           Emit(s, RecordHit, ctx.key, PoolSlot(ctx.at));
@@ -573,9 +610,6 @@ ruleset s : SubbankId; c : ContextId do
       else
         cover "a pool entry is linked behind another" true;
         ToPool(s, c, PoolWrite, ctx.prevAt, e);
-        if FAULT = 2 then
-          ToLock(s, c, Release);
-        endif;
         ctx.state := WaitWrite;
       endif;
 
@@ -604,12 +638,12 @@ begin
   undefine r;
   r.kind := kind;
   if kind = PoolData then
-    r.entry := pool[m.index];
+    Pack(r, pool[m.index]);
   endif;
   if kind = PoolGranted then
     r.index := m.index;
   endif;
-  Send(sb[m.sub].toContext[m.context], r);
+  Send(toContext[m.sub*CONTEXTS+m.context], r);
 end;
 
 procedure CheckOwner(m : Message);
@@ -637,8 +671,8 @@ begin
   case PoolWrite:
     CheckOwner(m);
     assert poolOwner[m.index] = m.sub "pool entry written by another sub-bank";
-    assert pool[m.index].key = m.entry.key "pool entry changed its key";
-    pool[m.index] := m.entry;
+    assert pool[m.index].key = m.entryKey "pool entry changed its key";
+    pool[m.index] := Unpack(m);
     Reply(m, PoolDone);
   case PoolAlloc:
     arbiterBusy := true;
@@ -670,7 +704,7 @@ begin
   case AllocIndex:
     CheckOwner(m);
     assert !pool[a.index].valid "pool entry allocated twice";
-    pool[a.index] := m.entry;
+    pool[a.index] := Unpack(m);
     poolOwner[a.index] := m.sub;
     m.index := a.index;
     Reply(m, PoolGranted);
@@ -741,6 +775,7 @@ ruleset fill0 : 0..3; fill1 : 0..1 do
   startstate "frame start"
   begin
     undefine sb;
+    undefine contexts;
     undefine pool;
     undefine poolOwner;
     undefine pending;
@@ -748,17 +783,17 @@ ruleset fill0 : 0..3; fill1 : 0..1 do
     for s : SubbankId do
       alias x : sb[s] do
       x.arrivals := 0;
-      Flush(x.input);
-      Flush(x.buffer);
-      Flush(x.returns);
-      Flush(x.lockIn);
-      Flush(x.waiting);
+      Flush(input[s]);
+      Flush(buffer[s]);
+      Flush(returns[s]);
+      Flush(lockIn[s]);
+      Flush(waiting[s]);
       x.credits := CREDITS;
       x.locked := false;
       x.filter.valid := false;
       for c : ContextId do
-        x.contexts[c].state := Idle;
-        Flush(x.toContext[c]);
+        contexts[s*CONTEXTS+c].state := Idle;
+        Flush(toContext[s*CONTEXTS+c]);
       endfor;
       for w : WayId do
         x.bucket[w].valid := false;
@@ -817,12 +852,12 @@ function Quiet() : boolean;
 begin
   for s : SubbankId do
     alias x : sb[s] do
-    if x.input.count != 0 | x.buffer.count != 0 | x.returns.count != 0
-       | x.lockIn.count != 0 | x.locked | x.waiting.count != 0 then
+    if input[s].count != 0 | buffer[s].count != 0 | returns[s].count != 0
+       | lockIn[s].count != 0 | x.locked | waiting[s].count != 0 then
       return false;
     endif;
     for c : ContextId do
-      if x.contexts[c].state != Idle | x.toContext[c].count != 0 then
+      if contexts[s*CONTEXTS+c].state != Idle | toContext[s*CONTEXTS+c].count != 0 then
         return false;
       endif;
     endfor;

@@ -2,10 +2,10 @@
 -- subbank_pipeline.m : sub-bank pipeline and pool arbiter, cycle by cycle
 -- ============================================================================
 --
--- Left out at this size: the second SRAM half of the pool (one pool access a
--- cycle), the record port back-pressure (records leave in the cycle they are
--- made), frame changes and the stamp scrub (one frame, stamps are old or
--- current), and sub-banks with more than one bucket.
+-- Left out at this size: the second pool SRAM (one pool access a cycle),
+-- record port back-pressure (records leave in the cycle they are made), frame
+-- changes and the stamp scrub (stamps are old or current), and an overflow of
+-- bucket 1, so a busy chain stage is never met.
 
 -- ----------------------------------------------------------------------------
 -- Sizes
@@ -20,7 +20,7 @@ const
   SENDS1   : 2;
   OLD_KEY  : 5;
 
-  -- 0 is the design; 1 to 11 each break one rule (see model.mk)
+  -- broken variant, 0 for the design (model.mk lists the others)
   FAULT    : 0;
 
 type
