@@ -190,8 +190,6 @@ module vba_config
     end
   end
 
-  assign busy = (state != STATE_IDLE);
-
   // ==========================================================================
   // Inverse focal lengths
   // ==========================================================================
@@ -234,13 +232,23 @@ module vba_config
   logic [24:0] multiplier;
   logic [31:0] product_high;
   logic [11:0] product_low;
+  logic [16:0] addend_high;
+  logic [16:0] low_sum;
+  logic [16:0] high_sum;
+  logic [16:0] high_sum_carry;
   logic [32:0] partial_sum;
 
   assign column_index   = 4'(3 * axis) + {3'd0, part[0]};
   assign constant_index = 4'(3 * axis) + 4'd2;
 
-  // Shift and add, multiplier low bit first
-  assign partial_sum = {product_high[31], product_high} + (multiplier[0] ? {multiplicand[31], multiplicand} : 33'd0);
+  // Shift and add, multiplier low bit first. The sum is split at bit 16,
+  // and the high half is formed for both carries and picked by the low
+  // half's, since one 33-bit carry chain missed the period.
+  assign addend_high    = multiplier[0] ? {multiplicand[31], multiplicand[31:16]} : 17'd0;
+  assign low_sum        = {1'b0, product_high[15:0]} + (multiplier[0] ? {1'b0, multiplicand[15:0]} : 17'd0);
+  assign high_sum       = {product_high[31], product_high[31:16]} + addend_high;
+  assign high_sum_carry = {product_high[31], product_high[31:16]} + addend_high + 17'd1;
+  assign partial_sum    = {low_sum[16] ? high_sum_carry : high_sum, low_sum[15:0]};
 
   always_ff @(posedge clk) begin
     if (state == STATE_LOAD) begin
@@ -284,27 +292,45 @@ module vba_config
     end
   end
 
-  // One register set per slice, so each drives its own boundary wires
+  // A write takes two registered steps to the slices: a stage register by
+  // the sequencer, then one register set per slice by that slice's pins, so
+  // the step into each slice is wire and buffers only. frame_start leaves
+  // with the write of register 14 from the slice registers.
+  logic                  stage_valid;
+  logic [CFG_ADDR_W-1:0] stage_addr;
+  logic [31:0]           stage_data;
+  logic                  stage_start;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_start <= 1'b0;
       cfg_valid   <= '0;
       frame_start <= 1'b0;
     end else begin
-      cfg_valid   <= {SLICES{state == STATE_BROADCAST}};
-      frame_start <= (state == STATE_BROADCAST) && (address == CFG_START);
+      stage_valid <= (state == STATE_BROADCAST);
+      stage_start <= (state == STATE_BROADCAST) && (address == CFG_START);
+      cfg_valid   <= {SLICES{stage_valid}};
+      frame_start <= stage_start;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cfg_addr <= '0;
-      cfg_data <= '0;
+      stage_addr <= '0;
+      stage_data <= '0;
+      cfg_addr   <= '0;
+      cfg_data   <= '0;
     end else begin
+      stage_addr <= address;
+      stage_data <= register_value;
       for (int slice = 0; slice < SLICES; slice++) begin
-        cfg_addr[slice] <= address;
-        cfg_data[slice] <= register_value;
+        cfg_addr[slice] <= stage_addr;
+        cfg_data[slice] <= stage_data;
       end
     end
   end
+
+  assign busy = (state != STATE_IDLE) || stage_valid;
 
 endmodule

@@ -78,6 +78,7 @@ module vba_dispatch
   // ==========================================================================
   logic [LANE_COUNT-1:0] credit_return;
   logic [CREDIT_W-1:0]   credit [LANE_COUNT];
+  logic [CREDIT_W-1:0]   credit_next [LANE_COUNT];
   logic [LANE_COUNT-1:0] has_credit;
   logic [LANE_COUNT-1:0] grant;
 
@@ -90,19 +91,23 @@ module vba_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
-      if (!rst_n) begin
-        credit[lane] <= CREDIT_W'(JOB_DEPTH);
-      end else begin
-        credit[lane] <= credit[lane] + CREDIT_W'(credit_return[lane]) - CREDIT_W'(grant[lane]);
-      end
+      credit_next[lane] = credit[lane] + CREDIT_W'(credit_return[lane]) - CREDIT_W'(grant[lane]);
     end
   end
 
-  always_comb begin
+  // Whether a lane has a credit is a register of its own, so depth_ready,
+  // and through it the intake's pop, starts from a flip-flop.
+  always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
-      has_credit[lane] = (credit[lane] != '0);
+      if (!rst_n) begin
+        credit[lane]     <= CREDIT_W'(JOB_DEPTH);
+        has_credit[lane] <= 1'b1;
+      end else begin
+        credit[lane]     <= credit_next[lane];
+        has_credit[lane] <= (credit_next[lane] != '0);
+      end
     end
   end
 
@@ -150,28 +155,28 @@ module vba_dispatch
   // ==========================================================================
   // Job registers
   // ==========================================================================
-  logic [SLICES-1:0] slice_grant;
-
-  always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      slice_grant[slice] = |grant[slice*LANES +: LANES];
-    end
-  end
+  // A job takes two registered steps to the slices, neither with a load
+  // enable, since job_valid alone qualifies the data. The stage register sits
+  // by the lane choice and each slice's job register by that slice's pins, so
+  // both steps are wire and buffers only. The credit loop grows by one cycle,
+  // which the two job entries of each lane cover.
+  logic [LANE_COUNT-1:0] stage_valid;
+  logic [JOB_W-1:0]      stage_job;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      job_valid <= '0;
+      stage_valid <= '0;
+      job_valid   <= '0;
     end else begin
-      job_valid <= grant;
+      stage_valid <= grant;
+      job_valid   <= stage_valid;
     end
   end
 
-  // A slice's job register loads only when that slice is chosen
   always_ff @(posedge clk) begin
+    stage_job <= hold_job;
     for (int slice = 0; slice < SLICES; slice++) begin
-      if (slice_grant[slice]) begin
-        job_data[slice] <= hold_job;
-      end
+      job_data[slice] <= stage_job;
     end
   end
 

@@ -80,7 +80,15 @@ module vba_intake
   // ==========================================================================
   // FIFO state
   // ==========================================================================
-  logic [BEAT_W-1:0] stage [2];
+  // The staging and head buffers hold two beats each but have three entries,
+  // used as rings. The entry under a write pointer is then always free, so a
+  // beat is written there whether or not it is kept, and the wide registers
+  // load without waiting for pop, which comes late from the parser and the
+  // dispatch. Only pointers and counts wait for it.
+  logic [BEAT_W-1:0] stage [3];
+  logic [2:0]        stage_read;
+  logic [2:0]        stage_write;
+  logic [BEAT_W-1:0] stage_head;
   logic [1:0]        stage_count;
   logic [8:0]        sram_count;
   logic [7:0]        write_ptr;
@@ -90,12 +98,15 @@ module vba_intake
   logic [7:0]        op_addr;
   logic [127:0]      op_wdata;
   logic [1:0]        side_mem [FIFO_DEPTH];
+  logic [1:0]        side_group [16];
   logic              read1_valid;
-  logic [1:0]        read1_side;
   logic              read2_valid;
   logic [1:0]        read2_side;
   logic [127:0]      sram_rdata;
-  logic [BEAT_W-1:0] out_beat [2];
+  logic [BEAT_W-1:0] out_beat [3];
+  logic [2:0]        out_read;
+  logic [2:0]        out_write;
+  logic [BEAT_W-1:0] out_head;
   logic [1:0]        out_count;
   logic [8:0]        fill;
 
@@ -106,23 +117,32 @@ module vba_intake
   logic              bypass;
   logic              bypass_stage;
   logic              bypass_input;
-  logic [BEAT_W-1:0] bypass_beat;
   logic              write_urgent;
   logic              read_wanted;
   logic              do_read;
   logic              do_write;
   logic              stage_pop;
   logic              stage_push;
-  logic [1:0]        stage_push_index;
   logic              out_push;
-  logic              out_push_slot;
   logic [BEAT_W-1:0] out_push_beat;
-  logic [8:0]        fill_next;
+  logic [8:0]        fill_kept;
   logic              sram_mode;
+
+  function automatic logic [2:0] next_entry(logic [2:0] entry);
+    return {entry[1:0], entry[2]};
+  endfunction
+
+  function automatic logic [BEAT_W-1:0] entry_of(logic [BEAT_W-1:0] entries [3], logic [2:0] entry);
+    return ({BEAT_W{entry[0]}} & entries[0]) | ({BEAT_W{entry[1]}} & entries[1])
+         | ({BEAT_W{entry[2]}} & entries[2]);
+  endfunction
 
   // ==========================================================================
   // FIFO control
   // ==========================================================================
+  assign stage_head   = entry_of(stage, stage_read);
+  assign out_head     = entry_of(out_beat, out_read);
+
   assign out_left     = out_count - {1'b0, pop};
   assign in_flight    = {1'b0, read1_valid} + {1'b0, read2_valid};
   assign sram_empty   = (sram_count == '0) && !read1_valid && !read2_valid;
@@ -130,36 +150,41 @@ module vba_intake
   assign bypass       = sram_empty && (out_left != 2'd2) && ((stage_count != '0) || in_valid);
   assign bypass_stage = bypass && (stage_count != '0);
   assign bypass_input = bypass && (stage_count == '0);
-  assign bypass_beat  = bypass_stage ? stage[0] : in_beat;
 
   assign write_urgent = (stage_count == 2'd2);
   assign read_wanted  = (sram_count != '0) && (({1'b0, out_left} + {1'b0, in_flight}) < 3'd2);
   assign do_write     = (stage_count != '0) && !bypass_stage && (write_urgent || !read_wanted);
   assign do_read      = read_wanted && !do_write;
 
-  assign stage_pop        = bypass_stage || do_write;
-  assign stage_push       = in_valid && !bypass_input;
-  assign stage_push_index = stage_count - {1'b0, stage_pop};
+  assign stage_pop    = bypass_stage || do_write;
+  assign stage_push   = in_valid && !bypass_input;
 
-  assign out_push       = read2_valid || bypass;
-  assign out_push_slot  = out_left[0];
-  assign out_push_beat  = read2_valid ? {read2_side, sram_rdata} : bypass_beat;
+  assign out_push      = read2_valid || bypass;
+  assign out_push_beat = read2_valid ? {read2_side, sram_rdata}
+                       : (stage_count != '0) ? stage_head : in_beat;
 
   // Staging registers
   always_ff @(posedge clk) begin
-    if (stage_pop) begin
-      stage[0] <= stage[1];
-    end
-    if (stage_push) begin
-      stage[stage_push_index[0]] <= in_beat;
+    for (int entry = 0; entry < 3; entry++) begin
+      if (in_valid && stage_write[entry]) begin
+        stage[entry] <= in_beat;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_count <= '0;
+      stage_read  <= 3'b001;
+      stage_write <= 3'b001;
     end else begin
-      stage_count <= stage_push_index + {1'b0, stage_push};
+      stage_count <= stage_count - {1'b0, stage_pop} + {1'b0, stage_push};
+      if (stage_pop) begin
+        stage_read <= next_entry(stage_read);
+      end
+      if (stage_push) begin
+        stage_write <= next_entry(stage_write);
+      end
     end
   end
 
@@ -186,19 +211,23 @@ module vba_intake
 
   always_ff @(posedge clk) begin
     op_addr  <= do_write ? write_ptr : read_ptr;
-    op_wdata <= stage[0][127:0];
+    op_wdata <= stage_head[127:0];
   end
 
-  // Packet marks beside the SRAM
+  // Packet marks beside the SRAM. The row under write_ptr is free whenever a
+  // beat is staged, so it is written then, kept or not. A read picks one mark
+  // of each group of 16 rows in its first cycle and the group in its second.
   always_ff @(posedge clk) begin
-    if (do_write) begin
-      side_mem[write_ptr] <= stage[0][129:128];
+    if (stage_count != '0) begin
+      side_mem[write_ptr] <= stage_head[129:128];
     end
   end
 
   always_ff @(posedge clk) begin
-    read1_side <= side_mem[read_ptr];
-    read2_side <= read1_side;
+    for (int group = 0; group < 16; group++) begin
+      side_group[group] <= side_mem[{4'(group), read_ptr[3:0]}];
+    end
+    read2_side <= side_group[op_addr[7:4]];
   end
 
   always_ff @(posedge clk) begin
@@ -223,27 +252,35 @@ module vba_intake
 
   // Head registers
   always_ff @(posedge clk) begin
-    if (pop) begin
-      out_beat[0] <= out_beat[1];
-    end
-    if (out_push) begin
-      out_beat[out_push_slot] <= out_push_beat;
+    for (int entry = 0; entry < 3; entry++) begin
+      if (out_write[entry]) begin
+        out_beat[entry] <= out_push_beat;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_count <= '0;
+      out_read  <= 3'b001;
+      out_write <= 3'b001;
     end else begin
       out_count <= out_left + {1'b0, out_push};
+      if (pop) begin
+        out_read <= next_entry(out_read);
+      end
+      if (out_push) begin
+        out_write <= next_entry(out_write);
+      end
     end
   end
 
   // Ready
   // The beat that may land in the next cycle is counted in advance, so the
   // port never needs to see an internal stall. While beats pass through the
-  // SRAM, accepting at most every other cycle leaves it time for reads.
-  assign fill_next = fill + {8'd0, in_valid} - {8'd0, pop};
+  // SRAM, accepting at most every other cycle leaves it time for reads. Both
+  // sums are formed before pop is known, which then only selects.
+  assign fill_kept = fill + {8'd0, in_valid};
   assign sram_mode = (sram_count != '0) || (stage_count != '0) || read1_valid || read2_valid;
 
   always_ff @(posedge clk) begin
@@ -251,8 +288,10 @@ module vba_intake
       fill    <= '0;
       ready_q <= 1'b0;
     end else begin
-      fill    <= fill_next;
-      ready_q <= ((fill_next + {8'd0, ready_q}) < 9'(FIFO_DEPTH)) && !(sram_mode && in_valid);
+      fill    <= pop ? fill_kept - 9'd1 : fill_kept;
+      ready_q <= (pop ? ({1'b0, fill_kept} + {9'd0, ready_q} <= 10'(FIFO_DEPTH))
+                      : ({1'b0, fill_kept} + {9'd0, ready_q} <  10'(FIFO_DEPTH)))
+                 && !(sram_mode && in_valid);
     end
   end
 
@@ -294,9 +333,9 @@ module vba_intake
   logic        config_good;
 
   assign head_valid = (out_count != '0);
-  assign head_last  = out_beat[0][128];
-  assign head_user  = out_beat[0][129];
-  assign head_data  = out_beat[0][127:0];
+  assign head_last  = out_head[128];
+  assign head_user  = out_head[129];
+  assign head_data  = out_head[127:0];
 
   // First beat of a packet
   assign truncate      = head_valid && packet_start && head_user && frame_open;
@@ -318,7 +357,6 @@ module vba_intake
   // Beat routing
   assign config_beat    = head_valid && (start_config || (!packet_start && (mode == MODE_CONFIG)));
   assign depth_beat     = head_valid && (start_depth || (!packet_start && (mode == MODE_DEPTH)));
-  assign expected       = (row != height);
   assign row_end        = (column == width_beats - 8'd1);
   assign final_position = expected && row_end && (row == height - 11'd1);
 
@@ -360,21 +398,37 @@ module vba_intake
   end
 
   // Frame position
+  // Whether the frame expects more beats is kept in a register, since pop
+  // waits for it. It follows the next row and the height as it stands;
+  // height changes only on the first beat of a configuration packet, at
+  // least four cycles before the accept that starts a frame.
+  logic [10:0] row_next;
+
+  always_comb begin
+    row_next = row;
+    if (cfg_accept) begin
+      row_next = '0;
+    end else if (depth_beat && pop && expected && row_end) begin
+      row_next = row + 11'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       column <= '0;
       row    <= '0;
-    end else if (cfg_accept) begin
-      column <= '0;
-      row    <= '0;
-    end else if (depth_beat && pop && expected) begin
-      if (row_end) begin
+    end else begin
+      row <= row_next;
+      if (cfg_accept) begin
         column <= '0;
-        row    <= row + 11'd1;
-      end else begin
-        column <= column + 8'd1;
+      end else if (depth_beat && pop && expected) begin
+        column <= row_end ? 8'd0 : column + 8'd1;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    expected <= (rst_n ? row_next : 11'd0) != height;
   end
 
   // Frame state
@@ -436,5 +490,17 @@ module vba_intake
       end
     end
   end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+`ifndef SYNTHESIS
+  // The registered expected equals the compare it replaces whenever a depth
+  // beat is at the head, height changes included.
+  expected_current : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    depth_beat |-> (expected == (row != height))
+  ) else $error("expected %0d with row %0d and height %0d", expected, row, height);
+`endif
 
 endmodule

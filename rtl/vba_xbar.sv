@@ -21,7 +21,6 @@ module vba_xbar
 );
 
   localparam int SOURCES      = SLICES * LANES;
-  localparam int SOURCE_W     = $clog2(SOURCES);
   localparam int DESTINATIONS = SLICES * SUBBANKS;
   localparam int QUEUE_W      = $clog2(KEY_LANDING_DEPTH + 1);
   localparam int KIN_CREDIT_W = $clog2(KIN_DEPTH + 1);
@@ -54,41 +53,37 @@ module vba_xbar
   // ==========================================================================
   // Landing queues
   // ==========================================================================
+  // Each queue is a ring. The landing key is written into the free entry at
+  // the write pointer whenever it is valid, sent on or not, so the wide data
+  // registers never wait for the arbiters; only the pointers and counts do.
+  // A lane has KEY_LANDING_DEPTH credits, so with a key in the landing
+  // register the entry at the write pointer is always free.
+  localparam int ENTRY_W = $clog2(KEY_LANDING_DEPTH);
+
   logic [KOUT_W-1:0]  queue_data [SOURCES][KEY_LANDING_DEPTH];
   logic [QUEUE_W-1:0] queue_count [SOURCES];
+  logic [ENTRY_W-1:0] write_entry [SOURCES];
+  logic [ENTRY_W-1:0] read_entry [SOURCES];
+  logic [SOURCES-1:0] from_queue;
   logic [SOURCES-1:0] head_valid;
   logic [KOUT_W-1:0]  head_data [SOURCES];
-  logic [SOURCES-1:0] from_queue;
   logic [SOURCES-1:0] source_grant;
   logic [SOURCES-1:0] queue_pop;
   logic [SOURCES-1:0] queue_push;
-  logic [QUEUE_W-1:0] push_index [SOURCES];
 
   always_comb begin
     for (int source = 0; source < SOURCES; source++) begin
-      from_queue[source] = (queue_count[source] != '0);
       head_valid[source] = from_queue[source] || land_valid[source];
-      head_data[source]  = from_queue[source] ? queue_data[source][0] : land_data[source];
-    end
-  end
-
-  always_comb begin
-    for (int source = 0; source < SOURCES; source++) begin
+      head_data[source]  = from_queue[source] ? queue_data[source][read_entry[source]] : land_data[source];
       queue_pop[source]  = source_grant[source] && from_queue[source];
       queue_push[source] = land_valid[source] && !(source_grant[source] && !from_queue[source]);
-      push_index[source] = queue_count[source] - QUEUE_W'(queue_pop[source]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int source = 0; source < SOURCES; source++) begin
-      if (queue_pop[source]) begin
-        for (int entry = 0; entry < KEY_LANDING_DEPTH - 1; entry++) begin
-          queue_data[source][entry] <= queue_data[source][entry + 1];
-        end
-      end
-      if (queue_push[source]) begin
-        queue_data[source][push_index[source][$clog2(KEY_LANDING_DEPTH)-1:0]] <= land_data[source];
+      if (land_valid[source]) begin
+        queue_data[source][write_entry[source]] <= land_data[source];
       end
     end
   end
@@ -97,8 +92,14 @@ module vba_xbar
     for (int source = 0; source < SOURCES; source++) begin
       if (!rst_n) begin
         queue_count[source] <= '0;
+        from_queue[source]  <= 1'b0;
+        write_entry[source] <= '0;
+        read_entry[source]  <= '0;
       end else begin
-        queue_count[source] <= push_index[source] + QUEUE_W'(queue_push[source]);
+        queue_count[source] <= queue_count[source] + QUEUE_W'(queue_push[source]) - QUEUE_W'(queue_pop[source]);
+        from_queue[source]  <= (queue_count[source] + QUEUE_W'(queue_push[source]) - QUEUE_W'(queue_pop[source])) != '0;
+        write_entry[source] <= write_entry[source] + ENTRY_W'(queue_push[source]);
+        read_entry[source]  <= read_entry[source] + ENTRY_W'(queue_pop[source]);
       end
     end
   end
@@ -115,8 +116,11 @@ module vba_xbar
   // ==========================================================================
   // Sub-bank credits
   // ==========================================================================
+  // Whether a sub-bank can take a key is kept in a register of its own, so
+  // the arbiters start from a flip-flop rather than a counter compare.
   logic [DESTINATIONS-1:0] credit_return;
   logic [KIN_CREDIT_W-1:0] kin_credits [DESTINATIONS];
+  logic [KIN_CREDIT_W-1:0] kin_credits_next [DESTINATIONS];
   logic [DESTINATIONS-1:0] destination_open;
   logic [DESTINATIONS-1:0] destination_grant;
 
@@ -128,65 +132,61 @@ module vba_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int destination = 0; destination < DESTINATIONS; destination++) begin
-      if (!rst_n) begin
-        kin_credits[destination] <= KIN_CREDIT_W'(KIN_DEPTH);
-      end else begin
-        kin_credits[destination] <= kin_credits[destination]
-                                  + KIN_CREDIT_W'(credit_return[destination])
-                                  - KIN_CREDIT_W'(destination_grant[destination]);
-      end
+      kin_credits_next[destination] = kin_credits[destination]
+                                    + KIN_CREDIT_W'(credit_return[destination])
+                                    - KIN_CREDIT_W'(destination_grant[destination]);
     end
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int destination = 0; destination < DESTINATIONS; destination++) begin
-      destination_open[destination] = (kin_credits[destination] != '0);
+      if (!rst_n) begin
+        kin_credits[destination]      <= KIN_CREDIT_W'(KIN_DEPTH);
+        destination_open[destination] <= 1'b1;
+      end else begin
+        kin_credits[destination]      <= kin_credits_next[destination];
+        destination_open[destination] <= (kin_credits_next[destination] != '0);
+      end
     end
   end
 
   // ==========================================================================
   // Arbiters
   // ==========================================================================
-  logic [SOURCES-1:0]  request [DESTINATIONS];
-  logic [SOURCES-1:0]  grant [DESTINATIONS];
-  logic [SOURCE_W-1:0] last_source [DESTINATIONS];
-  logic [SOURCE_W-1:0] chosen [DESTINATIONS];
-  logic [SOURCE_W:0]   candidate;
-  logic                found;
+  // Round robin by mask: the sources above the last one granted come first,
+  // then all of them, which is the order last + 1, last + 2 and so on.
+  logic [DESTINATIONS-1:0] head_home [SOURCES];
+  logic [SOURCES-1:0]      request [DESTINATIONS];
+  logic [SOURCES-1:0]      masked [DESTINATIONS];
+  logic [SOURCES-1:0]      grant [DESTINATIONS];
+  logic [SOURCES-1:0]      after_last [DESTINATIONS];
+
+  function automatic logic [SOURCES-1:0] first_of(logic [SOURCES-1:0] bits);
+    logic [SOURCES-1:0] below;
+    below = '0;
+    for (int source = 1; source < SOURCES; source++) begin
+      below[source] = below[source - 1] | bits[source - 1];
+    end
+    return bits & ~below;
+  endfunction
 
   always_comb begin
-    for (int destination = 0; destination < DESTINATIONS; destination++) begin
-      for (int source = 0; source < SOURCES; source++) begin
-        request[destination][source] = head_valid[source]
-                                     && (head_data[source][KOUT_W-1:KEY_W] == HOME_W'(destination))
-                                     && destination_open[destination];
-      end
+    for (int source = 0; source < SOURCES; source++) begin
+      head_home[source] = DESTINATIONS'(head_valid[source]) << head_data[source][KOUT_W-1:KEY_W];
     end
   end
 
   always_comb begin
-    candidate = '0;
-    found     = 1'b0;
     for (int destination = 0; destination < DESTINATIONS; destination++) begin
-      found               = 1'b0;
-      chosen[destination] = '0;
-      grant[destination]  = '0;
-      for (int offset = 1; offset <= SOURCES; offset++) begin
-        candidate = {1'b0, last_source[destination]} + (SOURCE_W + 1)'(offset);
-        if (candidate >= (SOURCE_W + 1)'(SOURCES)) begin
-          candidate = candidate - (SOURCE_W + 1)'(SOURCES);
-        end
-        if (!found && request[destination][candidate[SOURCE_W-1:0]]) begin
-          found               = 1'b1;
-          chosen[destination] = candidate[SOURCE_W-1:0];
-        end
+      for (int source = 0; source < SOURCES; source++) begin
+        request[destination][source] = head_home[source][destination] && destination_open[destination];
       end
-      destination_grant[destination] = found;
-      if (found) begin
-        grant[destination][chosen[destination]] = 1'b1;
-      end
+      masked[destination]            = request[destination] & after_last[destination];
+      grant[destination]             = (masked[destination] != '0) ? first_of(masked[destination])
+                                                                   : first_of(request[destination]);
+      destination_grant[destination] = (request[destination] != '0);
     end
   end
 
@@ -200,9 +200,11 @@ module vba_xbar
   always_ff @(posedge clk) begin
     for (int destination = 0; destination < DESTINATIONS; destination++) begin
       if (!rst_n) begin
-        last_source[destination] <= SOURCE_W'(SOURCES - 1);
+        after_last[destination] <= '0;
       end else if (destination_grant[destination]) begin
-        last_source[destination] <= chosen[destination];
+        for (int source = 0; source < SOURCES; source++) begin
+          after_last[destination][source] <= (grant[destination] & ((SOURCES'(1) << source) - SOURCES'(1))) != '0;
+        end
       end
     end
   end
@@ -210,15 +212,16 @@ module vba_xbar
   // ==========================================================================
   // Crossbar registers
   // ==========================================================================
+  // The data registers load every cycle, since kin_valid alone qualifies
+  // them, and a sub-bank with no grant gets zero.
   logic [KEY_W-1:0] selected [DESTINATIONS];
 
   always_comb begin
     for (int destination = 0; destination < DESTINATIONS; destination++) begin
       selected[destination] = '0;
       for (int source = 0; source < SOURCES; source++) begin
-        if (grant[destination][source]) begin
-          selected[destination] = selected[destination] | head_data[source][KEY_W-1:0];
-        end
+        selected[destination] = selected[destination]
+                              | ({KEY_W{grant[destination][source]}} & head_data[source][KEY_W-1:0]);
       end
     end
   end
@@ -233,9 +236,7 @@ module vba_xbar
 
   always_ff @(posedge clk) begin
     for (int destination = 0; destination < DESTINATIONS; destination++) begin
-      if (destination_grant[destination]) begin
-        kin_data[destination / SUBBANKS][KEY_W*(destination % SUBBANKS) +: KEY_W] <= selected[destination];
-      end
+      kin_data[destination / SUBBANKS][KEY_W*(destination % SUBBANKS) +: KEY_W] <= selected[destination];
     end
   end
 
@@ -320,7 +321,13 @@ module vba_xbar
   for (genvar source = 0; source < SOURCES; source++) begin : g_check_queue
     queue_bound : assert property (
       @(posedge clk) disable iff (!rst_n)
-      queue_push[source] |-> (push_index[source] < QUEUE_W'(KEY_LANDING_DEPTH))
+      queue_push[source] |-> (queue_count[source] - QUEUE_W'(queue_pop[source]) < QUEUE_W'(KEY_LANDING_DEPTH))
+    );
+
+    // The ring write needs a free entry under the write pointer
+    landing_room : assert property (
+      @(posedge clk) disable iff (!rst_n)
+      land_valid[source] |-> (queue_count[source] < QUEUE_W'(KEY_LANDING_DEPTH))
     );
   end
 `endif

@@ -116,8 +116,9 @@ module tb_dispatch;
 
   // ==========================================================================
   // Cycle model of the credit counters, round-robin pointer and holding
-  // register. Each step checks the choice made in the previous cycle,
-  // which shows on job_valid one cycle later.
+  // register. A choice shows on job_valid two cycles later, after the stage
+  // register, so each step checks the choice made two cycles before against
+  // the inputs seen then.
   // ==========================================================================
   int                  model_credit [LANE_COUNT];
   int                  model_last;
@@ -128,6 +129,11 @@ module tb_dispatch;
   bit                  seen_ready;
   bit                  seen_empty;
   bit [LANE_COUNT-1:0] seen_credit;
+  bit                  early_reset = 1'b0;
+  bit                  early_take;
+  bit                  early_ready;
+  bit                  early_empty;
+  bit [LANE_COUNT-1:0] early_credit;
 
   always @(posedge clk) begin
     bit [LANE_COUNT-1:0] grant;
@@ -144,6 +150,13 @@ module tb_dispatch;
       model_last   = LANE_COUNT - 1;
       model_hold   = 1'b0;
       model_return = '0;
+    end else if (!early_reset) begin
+      // A reset in the next cycle clears the stage register and with it the
+      // choice, and the model starts again after it.
+      if (grant != '0) begin
+        $error("job sent through a reset (%b)", grant);
+        errors++;
+      end
     end else begin
       int  want_lane;
       bit  all_full;
@@ -207,11 +220,16 @@ module tb_dispatch;
       model_return = seen_credit;
     end
 
-    seen_reset  = rst_n;
-    seen_take   = depth_valid && depth_ready;
-    seen_ready  = depth_ready;
-    seen_empty  = empty;
-    seen_credit = job_credit;
+    seen_reset   = early_reset;
+    seen_take    = early_take;
+    seen_ready   = early_ready;
+    seen_empty   = early_empty;
+    seen_credit  = early_credit;
+    early_reset  = rst_n;
+    early_take   = depth_valid && depth_ready;
+    early_ready  = depth_ready;
+    early_empty  = empty;
+    early_credit = job_credit;
     if (!rst_n) begin
       reset_cycles++;
     end
