@@ -34,6 +34,11 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 if {![info exists ::env(SCAN_ENABLE_FREE)]} {
     # Functional operation holds scan enable low
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Scan enable is free in the layout flow only for hold repair, so its
+    # set-up at the functional period is not timed there. Sign-off holds it
+    # at 0 in func and times it at 10 ns in shift.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

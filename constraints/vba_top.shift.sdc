@@ -57,7 +57,7 @@ set_output_delay {*}$outside -min 0            [all_outputs]
 # ----------------------------------------------------------------------------
 # Reset
 # ----------------------------------------------------------------------------
-# rst_n is asynchronous at the pin and is bounded to one functional period
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_n]
-# The two-stage synchronizer behind rst_n makes a hold check meaningless
-set_false_path -hold -from [get_ports rst_n]
+# Shifting needs the reset released, so rst_n is held high in this mode. A
+# bound of one functional period could not hold here, since the port budget
+# of 30% is already 3 ns.
+set_case_analysis 1 [get_ports rst_n]

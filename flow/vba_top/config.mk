@@ -57,6 +57,20 @@ export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(DESIGN_DIR)/place_repair.tcl
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# LVT buffers, as in the slice, and a skew bound that holds the top's
+# registers to the slices' insertion delay, which their timing views give.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                                BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+                                -buf_list {$(CTS_BUF_LIST)}
+export PRE_CTS_TCL            = $(DESIGN_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(DESIGN_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC                = $(DESIGN_DIR)/../../constraints/vba_top.func.sdc
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 export TNS_END_PERCENT        = 100
@@ -71,6 +85,15 @@ export MAX_ROUTING_LAYER      = M7
 export SKIP_REPORT_METRICS    = 1
 
 # ------------------------------------------------------------------------------
-# Final report
+# Post-route repair
+# ------------------------------------------------------------------------------
+# The routed hold margin covers the gap between the layout's extraction and
+# that of sign-off.
+export ECO_SETUP_MARGIN       = 0
+export ECO_HOLD_MARGIN        = 5
+
+# ------------------------------------------------------------------------------
+# Final report and GDS
 # ------------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL   = $(DESIGN_DIR)/final_report.tcl
+export GDS_ALLOW_EMPTY       ?= fakeram_.*

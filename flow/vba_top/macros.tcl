@@ -110,6 +110,17 @@ set intake_width [microns [[$intake getMaster] getWidth]]
 place_fixed $intake \
   [expr {$strip_x2 - $sram_halo - $intake_width}] [expr {$strip_y1 + $sram_halo}] R0
 
+# The strip above the SRAM holds no cells. Cells there sat closer to the
+# upper west slice's pins than the band, so the placer put that slice's
+# boundary logic there, and its wires then ran unbuffered along the channel
+# between the slices instead of over the lower slice on M7.
+set intake_box [$intake getBBox]
+set strip_cut_y [expr {[$intake_box yMax] + round($sram_halo * [$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set strip_right [lindex [lsort -integer [lmap inst $slices {[$inst getBBox] xMin}]] 0]
+odb::dbBlockage_create $block [$die xMin] $strip_cut_y $strip_right [$die yMax]
+cut_rows_in $block [$die xMin] $strip_cut_y $strip_right [$die yMax]
+
 # ------------------------------------------------------------------------------
 # Record SRAMs
 # ------------------------------------------------------------------------------

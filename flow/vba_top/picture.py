@@ -25,12 +25,18 @@ KINDS = {
     "M8":     (0x3070d0, 0x3070d0, 1),
     "M9":     (0x30a0a0, 0x30a0a0, 0),
     "M7":     (0xd03030, 0xd03030, 0),
+    "wires":  (0x303030, 0x303030, 0),
 }
 VIEWS = {
     "placement": ("slice", "sram", "cell", "pin"),
     "grid": ("slice", "sram", "M6", "M8", "M9", "M7"),
     "grid_detail": ("slice", "M6", "M7", "M8"),
 }
+# A routed DEF adds a view of its signal wires.
+ROUTED_VIEWS = {
+    "routing": ("slice", "sram", "wires"),
+}
+WIRE_SUFFIX = ".WIRE"
 
 # The detail view shows 24 x 16 um around the south-west corner of the
 # north-east slice, where its M6 pins, the top's M8 straps and the M7 stack
@@ -38,13 +44,18 @@ VIEWS = {
 DETAIL = (-8.0, -8.0, 16.0, 8.0)
 
 
-def read(def_file, lefs):
+def read(def_file, lefs, wires):
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.lef_files = lefs
     config.read_lef_with_def = False
     config.macro_resolution_mode = 1
-    config.produce_regular_routing = False
+    # Signal wires are read apart, on a datatype of their own, since their
+    # vias would otherwise land on the supply straps' layers.
+    config.produce_regular_routing = wires
+    config.produce_special_routing = not wires
+    config.routing_suffix = WIRE_SUFFIX
+    config.routing_datatype = 100
     layout = db.Layout()
     layout.read(def_file, options)
     return layout
@@ -60,7 +71,7 @@ def kind_of(cell_name):
     return "cell"
 
 
-def picture(source, def_file, lefs):
+def picture(source, wired, def_file, lefs):
     top = source.top_cell()
     result = db.Layout()
     result.dbu = source.dbu
@@ -80,6 +91,13 @@ def picture(source, def_file, lefs):
 
     # Port pins come from the top cell alone; supply metal also from inside
     # the macros, so the slices' M6 pins show.
+    routed = False
+    for info in wired.layer_infos():
+        if (info.name or "").endswith(WIRE_SUFFIX):
+            for shape in wired.top_cell().shapes(wired.layer(info)).each():
+                cell.shapes(layers["wires"]).insert(shape.bbox())
+                routed = True
+
     for info in source.layer_infos():
         name = info.name or ""
         index = source.layer(info)
@@ -94,7 +112,7 @@ def picture(source, def_file, lefs):
         while not iterator.at_end():
             cell.shapes(layers[metal]).insert(iterator.shape().bbox().transformed(iterator.trans()))
             iterator.next()
-    return result, design
+    return result, design, routed
 
 
 def slice_corner(design):
@@ -107,7 +125,7 @@ def slice_corner(design):
 
 def main():
     def_file, prefix, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
-    layout, design = picture(read(def_file, lefs), def_file, lefs)
+    layout, design, routed = picture(read(def_file, lefs, False), read(def_file, lefs, True), def_file, lefs)
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
@@ -126,7 +144,8 @@ def main():
     corner = slice_corner(design)
     die = design.die
     height = round(WIDTH * (die[3] - die[1]) / (die[2] - die[0]))
-    for view_name, shown in VIEWS.items():
+    views = dict(VIEWS, **(ROUTED_VIEWS if routed else {}))
+    for view_name, shown in views.items():
         if view_name == "grid_detail" and corner:
             view.zoom_box(db.DBox(corner[0] + DETAIL[0], corner[1] + DETAIL[1],
                                   corner[0] + DETAIL[2], corner[1] + DETAIL[3]))

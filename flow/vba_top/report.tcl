@@ -1,14 +1,15 @@
 # ==============================================================================
 # report.tcl : timing, area and DEF of one top layout stage
 # ==============================================================================
-# Environment: STAGE (floorplan, place, cts or route), RESULTS, SDC, SLICE_VIEWS
+# Environment: STAGE (floorplan, place, cts, grt, route or final), RESULTS, SDC, SLICE_VIEWS
 # and FLOW_HOME. Output goes to the folder named after the stage.
 
 set stage $::env(STAGE)
 set results $::env(RESULTS)
 set views $::env(SLICE_VIEWS)
 set platform $::env(FLOW_HOME)/platforms/asap7
-set database [dict get {floorplan 2_floorplan.odb place 3_place.odb cts 4_cts.odb route 5_route.odb} $stage]
+set database [dict get {floorplan 2_floorplan.odb place 3_place.odb cts 4_cts.odb grt 5_1_grt.odb \
+  route 5_route.odb final 6_final.odb} $stage]
 file mkdir $stage
 
 # ------------------------------------------------------------------------------
@@ -33,14 +34,28 @@ foreach {corner process} {slow SS fast FF} {
 }
 read_db $results/$database
 
-if {$stage in {cts route}} {
+if {$stage in {cts grt route final}} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-if {$stage eq "route"} {
+
+# Extracted wires reach the timer through a SPEF read for each corner; read
+# once without -corner, the fast corner takes the slow one's load.
+if {$stage in {route final}} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $stage/extracted.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $stage/extracted.spef
+  }
+} elseif {$stage eq "grt"} {
+  # The database keeps no global routes, so they are made again as the flow
+  # made them.
+  set_global_routing_layer_adjustment M2-M7 0.25
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  global_route -congestion_report_file $stage/congestion.rpt
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
@@ -53,6 +68,8 @@ set summary [open $stage/summary.txt w]
 puts $summary [format "%-28s %10.1f ps" "setup WNS (slow)" [worst_slack -corner slow -max]]
 puts $summary [format "%-28s %10.1f ps" "setup TNS (slow)" [total_negative_slack -corner slow -max]]
 puts $summary [format "%-28s %10.1f ps" "hold WNS (fast)" [worst_slack -corner fast -min]]
+puts $summary [format "%-28s %10.1f ps" "hold TNS (fast)" [total_negative_slack -corner fast -min]]
+puts $summary [format "%-28s %10.1f ps" "hold WNS (slow)" [worst_slack -corner slow -min]]
 
 report_checks -corner slow -path_delay max -group_path_count 20 -format end > $stage/setup_ends.txt
 report_checks -corner slow -path_delay max -group_path_count 5 -fields {fanout capacitance slew} \
@@ -107,6 +124,17 @@ foreach inst [$block getInsts] {
 foreach region {band strip channels} {
   puts $summary [format "%-28s %10.0f um2" "cell area, $region" [dict get $areas $region]]
 }
+
+# Rows lie only where the top places cells, so cell area over row area is
+# the top's own utilization.
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set cell_area [expr {[dict get $areas band] + [dict get $areas strip] + [dict get $areas channels]}]
+puts $summary [format "%-28s %10.0f um2" "row area" $row_area]
+puts $summary [format "%-28s %10.1f %%" "utilization of rows" [expr {100.0 * $cell_area / max(1.0, $row_area)}]]
 puts $summary [format "%-28s %10d" "cells" [dict get $counts cells]]
 puts $summary [format "%-28s %10d" "scan flip-flops" [dict get $counts scan]]
 puts $summary [format "%-28s %10.1f %%" "SLVT share" \
