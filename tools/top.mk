@@ -8,8 +8,14 @@ PYTHON_EXE ?= python3
 TOP_WORK      := $(TOP_BUILD)/orfs
 TOP_RESULTS   := $(TOP_WORK)/results/asap7/vba_top/base
 TOP_FLOW      := flow/vba_top
-TOP_HOOKS     := $(filter-out %/report.tcl %/flat_timing.tcl %/early_views.tcl,$(wildcard $(TOP_FLOW)/*.tcl)) \
-                 $(TOP_FLOW)/config.mk
+TOP_SDC       := constraints/vba_top.func.sdc
+
+# Hooks by the stage that first runs them
+TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW)/,config.mk outline.tcl floorplan.tcl tracks.tcl pins.tcl \
+                       macros.tcl pdn.tcl stacks.tcl) $(SLICE_FLOW)/scan_swap.tcl
+TOP_PLACE_HOOKS     := $(addprefix $(TOP_FLOW)/,scan_stitch.tcl place_repair.tcl)
+TOP_CTS_HOOKS       := $(addprefix $(TOP_FLOW)/,cts_pre.tcl cts_post.tcl)
+TOP_ECO_HOOKS       := $(TOP_FLOW)/eco.tcl $(TOP_SDC)
 
 # ----------------------------------------------------------------------------
 # Slice views
@@ -56,17 +62,49 @@ TOP_ORFS = SCAN_ENABLE_FREE=1 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
     SLICE_FAST_LIB=$(SLICE_VIEWS)/vba_slice_fast.lib \
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) constraints/vba_top.func.sdc $(TOP_FLOW)/config.mk $(SLICE_VIEW_FILES)
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW)/config.mk $(SLICE_VIEW_FILES)
 	mkdir -p $(@D)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
-	cp constraints/vba_top.func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_ORFS) do-1_synth
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_HOOKS) $(SLICE_FLOW)/scan_swap.tcl
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_HOOKS)
 	$(TOP_ORFS) do-floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_HOOKS)
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_HOOKS)
 	$(TOP_ORFS) do-place
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS) $(TOP_SDC)
+	$(TOP_ORFS) do-cts
+
+# Global routing is a stage of its own, so that overflow and timing can be
+# judged before the detailed router runs.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The post-route repair writes the flow's 6_1_fill.odb, from which the flow's
+# own final report and GDS merge go on.
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_HOOKS)
+	rm -f $@
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $@
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb $(TOP_FLOW)/final_report.tcl
+	$(TOP_ORFS) do-6_final.sdc do-6_report
+	test -s $(TOP_RESULTS)/6_final.def -a -s $(TOP_RESULTS)/6_final.v -a -s $(TOP_RESULTS)/6_final.spef
+
+# The slices' GDS is merged in where it exists; without it the slice cells
+# stay empty, which the merge is told to allow. It is no prerequisite: its
+# rule would take the slice's whole flow along, which runs on its own.
+SLICE_GDS ?= $(SLICE_BUILD)/final/vba_slice.gds
+TOP_GDS_MERGE = ADDITIONAL_GDS='$(wildcard $(SLICE_GDS))' \
+    GDS_ALLOW_EMPTY='fakeram_.*$(if $(wildcard $(SLICE_GDS)),,|vba_slice)'
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+	$(TOP_ORFS) $(TOP_GDS_MERGE) do-gds
 
 # ----------------------------------------------------------------------------
 # Top reports, pictures and floorplan check
@@ -98,7 +136,44 @@ $(TOP_BUILD)/place/vba_top.def: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/report.tc
 	$(call TOP_REPORT,place)
 	$(call TOP_PICTURE,place)
 
-.PHONY: check-floorplan-top check-place-top test-floorplan-check flat-timing
+$(TOP_BUILD)/cts/vba_top.def: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/report.tcl
+	mkdir -p $(@D)
+	$(call TOP_REPORT,cts)
+
+$(TOP_BUILD)/grt/vba_top.def: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/report.tcl
+	mkdir -p $(@D)
+	$(call TOP_REPORT,grt)
+
+$(TOP_BUILD)/route/vba_top.def: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/report.tcl $(TOP_FLOW)/picture.py
+	mkdir -p $(@D)
+	$(call TOP_REPORT,route)
+	$(call TOP_PICTURE,route)
+
+# The final folder holds what sign-off and flat timing read: DEF, routed
+# netlist, GDS and one SPEF a corner. The platform has one set of extraction
+# rules, so both corners' SPEF are the same extraction.
+$(TOP_BUILD)/final/vba_top.def: $(TOP_RESULTS)/6_final.odb $(TOP_FLOW)/report.tcl $(TOP_FLOW)/picture.py
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.v $(@D)/vba_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(@D)/vba_top_slow.spef
+	cp $(TOP_RESULTS)/6_final.spef $(@D)/vba_top_fast.spef
+	$(call TOP_REPORT,final)
+	$(call TOP_PICTURE,final)
+
+$(TOP_BUILD)/final/vba_top.gds: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: floorplan-top place-top cts-top grt-top route-top final-top gds-top \
+        check-floorplan-top check-place-top test-floorplan-check flat-timing
+
+floorplan-top: $(TOP_BUILD)/floorplan/vba_top.def
+place-top:     $(TOP_BUILD)/place/vba_top.def
+cts-top:       $(TOP_BUILD)/cts/vba_top.def
+grt-top:       $(TOP_BUILD)/grt/vba_top.def
+route-top:     $(TOP_BUILD)/route/vba_top.def
+final-top:     $(TOP_BUILD)/final/vba_top.def
+gds-top:       $(TOP_BUILD)/final/vba_top.gds
 
 check-floorplan-top: $(TOP_BUILD)/floorplan/vba_top.def
 	$(call TOP_CHECK,floorplan,--unstitched)
@@ -114,7 +189,7 @@ test-floorplan-check:
 # ----------------------------------------------------------------------------
 # Needs both levels routed and extracted: each level's netlist and one SPEF a
 # corner (STEM_slow.spef, STEM_fast.spef), the slice's read once for each
-# instance. The top's final stage, which must write them, has no rule yet.
+# instance. The top's are written by final-top.
 FLAT_TOP_NETLIST   ?= $(TOP_BUILD)/final/vba_top.v
 FLAT_SLICE_NETLIST ?= $(SLICE_BUILD)/final/vba_slice.v
 FLAT_TOP_SPEF      ?= $(TOP_BUILD)/final/vba_top
