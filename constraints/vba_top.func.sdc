@@ -71,16 +71,18 @@ set_output_delay {*}$outside -min 0               [get_ports {m_axis_tdata* m_ax
 set_input_delay  {*}$outside -max $records_budget [get_ports m_axis_tready]
 set_input_delay  {*}$outside -min 0               [get_ports m_axis_tready]
 
-# Reset and scan
-set_input_delay  {*}$outside -max $other_budget   [get_ports {rst_n scan_en scan_in*}]
-set_input_delay  {*}$outside -min 0               [get_ports {rst_n scan_en scan_in*}]
+# Scan
+set_input_delay  {*}$outside -max $other_budget   [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$outside -min 0               [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $other_budget   [get_ports scan_out*]
 set_output_delay {*}$outside -min 0               [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
 # Reset
 # ----------------------------------------------------------------------------
-# rst_n is asynchronous at the pin and is bounded to one functional period
+# rst_n is asynchronous at the pin and is bounded to one functional period.
+# It has no port delay, because a delay counted from the tree's mean arrival
+# would sit inside the same bound as the clock latency.
 set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_n]
 # The two-stage synchronizer behind rst_n makes a hold check meaningless
 set_false_path -hold -from [get_ports rst_n]
