@@ -4,8 +4,8 @@
 
 BUILD ?= build
 
-.PHONY: all synth-slice place-slice cts-slice route-slice synth-top \
-        floorplan-top place-top cts-top route-top model
+.PHONY: all synth-slice place-slice cts-slice route-slice final-slice gds-slice \
+        abstract-slice synth-top floorplan-top place-top cts-top route-top model
 
 all: route-slice
 
@@ -14,10 +14,13 @@ include tools/flow.mk
 # ----------------------------------------------------------------------------
 # Slice partition
 # ----------------------------------------------------------------------------
-synth-slice: $(SLICE_NETLIST)
-place-slice: $(SLICE_BUILD)/place/vba_slice.def
-cts-slice:   $(SLICE_BUILD)/cts/vba_slice.def
-route-slice: $(SLICE_BUILD)/route/vba_slice.def
+synth-slice:    $(SLICE_NETLIST)
+place-slice:    $(SLICE_BUILD)/place/vba_slice.def
+cts-slice:      $(SLICE_BUILD)/cts/vba_slice.def
+route-slice:    $(SLICE_BUILD)/route/vba_slice.def
+final-slice:    $(SLICE_BUILD)/final/vba_slice.def
+gds-slice:      $(SLICE_BUILD)/final/vba_slice.gds
+abstract-slice: $(SLICE_BUILD)/abstract/vba_slice.lef
 
 # ----------------------------------------------------------------------------
 # Top level

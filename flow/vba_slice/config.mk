@@ -78,3 +78,17 @@ export HOLD_SLACK_MARGIN      = 15
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M6
 export SKIP_REPORT_METRICS    = 1
+
+# ----------------------------------------------------------------------------
+# Post-route repair
+# ----------------------------------------------------------------------------
+# The hold margin covers the gap to sign-off's extraction (under 1 ps here)
+# and the 4 to 6 ps of hold that a block loses in flat timing at the top.
+export ECO_SETUP_MARGIN       = 0
+export ECO_HOLD_MARGIN        = 5
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The SRAM models come with LEF views alone, so their cells stay empty.
+export GDS_ALLOW_EMPTY        = fakeram_.*

@@ -5,7 +5,7 @@
 set stage    $::env(STAGE)
 set results  $::env(RESULTS)
 set platform $::env(FLOW_HOME)/platforms/asap7
-set database [dict get {place 3_place.odb cts 4_cts.odb route 5_route.odb} $stage]
+set database [dict get {place 3_place.odb cts 4_cts.odb route 5_route.odb final 6_final.odb} $stage]
 file mkdir $stage
 
 # ----------------------------------------------------------------------------
@@ -28,14 +28,22 @@ foreach {corner process} {slow SS fast FF} {
 }
 read_db $results/$database
 
+# The DEF is written ahead of extraction, which can drop the router's patches.
+write_def $stage/vba_slice.def
+
 if {$stage ne "place"} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-if {$stage eq "route"} {
+
+# Extracted wires reach the timer only through a SPEF, read for each corner.
+if {$stage in {route final}} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $stage/vba_slice.spef
+    read_spef -corner slow $stage/vba_slice.spef
+    read_spef -corner fast $stage/vba_slice.spef
 } else {
     estimate_parasitics -placement
 }
@@ -95,5 +103,3 @@ puts $summary [format "%-28s %10.0f um2" "macro area" $macro_area]
 puts $summary [format "%-28s %10.1f %%" "utilization" [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}]]
 close $summary
 puts [read [open $stage/summary.txt]]
-
-write_def $stage/vba_slice.def

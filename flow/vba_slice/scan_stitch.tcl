@@ -37,6 +37,34 @@ proc serpentine {cells band_height upward} {
     return $order
 }
 
+# A buffer beside a port, between the port and its net. The ports were open
+# or constant when the flow buffered its ports, so the chains get their own.
+proc port_buffer {port index} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx3_ASAP7_75t_R]
+    set buffer [odb::dbInst_create $block $master "scan_port_buffer_$index"]
+    set net    [odb::dbNet_create $block "scan_port_net_$index"]
+    set old    [$port getNet]
+    if {[$port getIoType] eq "INPUT"} {
+        foreach pin [$old getITerms] {
+            $pin connect $net
+        }
+        [$buffer findITerm A] connect $old
+        [$buffer findITerm Y] connect $net
+    } else {
+        $port disconnect
+        $port connect $net
+        [$buffer findITerm A] connect $old
+        [$buffer findITerm Y] connect $net
+    }
+    set core [$block getCoreArea]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    lassign [$port getFirstPinLocation] found x y
+    set x [expr {max([$core xMin], min([$core xMax] - 2 * $row_height, $x))}]
+    $buffer setLocation $x [expr {[$core yMin] + $row_height}]
+    $buffer setPlacementStatus PLACED
+}
+
 proc output_net {inst} {
     set pin [$inst findITerm QN]
     set net [$pin getNet]
@@ -102,5 +130,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
         odb::dbNet_destroy $old
     }
+    port_buffer [$block findBTerm "scan_in\[$chain\]"] in_$chain
+    port_buffer $port out_$chain
     puts "Scan: chain $chain has [llength $order] flip-flops"
 }

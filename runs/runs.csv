@@ -1,0 +1,24 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+r10,slice,route,0.3,0.0,8.2,1,0,10673,"sign-off timing on the routed DEF; port_buffers failed on scan_in[3] and scan_out[1]; the stage report had timed without wires (+2.5 and -3.9 ps)"
+r11,slice,route,15.7,0.0,9.9,8,0,10687,"scan ports buffered at the stitch; layout tool's extraction"
+r11,slice,eco,15.7,0.0,13.9,8,0,10690,"first post-route repair; a barred HB1xp67 hold buffer broke slew at SS (0.449 ns against 0.32)"
+r11,slice,final,16.2,0.0,13.2,8,0,10695,"second repair with the flow's barred cells and repair_design; sign-off timing group passed"
+r30,top,place,-241.4,-971.7,-6.1,,,4763,RTL restructured at the placed causes; final slice views
+r31,top,place,16.3,0.0,-5.9,,,4688,strip above the intake SRAM blocked
+r34,top,place,58.6,0.0,-4.8,,,4848,scan chains with a leading top flip-flop; scan_en set-up untimed in the layout flow
+r34,top,cts,-56.7,-56.7,7.6,,,4922,clk group +35.7 ps; the one miss is rst_n's set_max_delay with a port delay counted from the tree
+r35,top,grt,-78.9,-78.9,9.2,0,,5142,clk group +5.6 ps; 2667 gcell edges over the adjusted capacity by 2786 tracks and none out of tracks
+r32,top,cts,-81.1,-149.7,6.7,,,4878,first tree; in the flow scan_en to the slices missed by 371 ps at the functional period
+r33,top,cts,-82.5,-158.7,6.7,,,4917,scan_en set-up untimed in the layout flow; scan_in to u_slice_3 missed by 28 ps
+r36,top,route,13.0,0.0,9.0,0,0,5142,register paths (clk group) only; reset bound -28.4 ps; four scan outputs found without a port buffer
+r37,top,place,45.0,0.0,-4.8,,,4852,rebuilt with a buffer at every scan port
+r37,top,cts,42.4,0.0,8.2,,,4942,register paths; reset bound -83.5 ps
+r37,top,grt,7.3,0.0,9.7,0,,5178,register paths; reset bound -105.0 ps; 2756 gcell edges over the adjusted capacity and none out of tracks
+r37,top,route,14.0,0.0,6.9,0,0,5178,register paths; reset bound -61.1 ps
+r38,top,eco,14.0,0.0,7.5,0,0,5185,hold repair only (145 buffers); reset bound -61.1 ps; u_slice_2/kin_credit[0] slew 345 ps against 320
+r38,top,signoff,-70.8,-70.8,8.6,,,5185,"sign-off slack on the final DEF: register paths met in both modes and all corners; the one miss is the reset bound (func SS); shift SDC then held rst_n high; slew 365 ps on two nets driven by slice outputs; clocks passed"
+r39,top,final,14.0,0.0,7.5,0,0,5185,"rebuild from synthesis after an assertion-only RTL change: every stage figure equal to r37 and r38"
+r12,slice,final,,,,8,0,10695,"sign-off layout group: placement, grid, macros and routing passed; power and ir gave no result (the gate-level workload printed testbench errors and was stopped after 17 minutes)"
+r13,slice,final,,,,8,0,10695,"sign-off decks: drc passed (0 markers beyond stock rules, 33,392 stock; 83 of 414 windows), lvs passed"
+r14,slice,final,,,,8,0,10695,"sign-off logic group: size, structure, equiv and crossings passed; rtl still running when recorded"
+r14,slice,final,,,,8,0,10695,"rtl passed in 716 s; 1759 of 38612 compare points rest on random cycles"
