@@ -41,7 +41,7 @@ $(TOP_NETLIST): $(RTL_FILES) constraints/vba_top.func.sdc tools/synth.tcl
 SLICE_WORK    := $(SLICE_BUILD)/orfs
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/vba_slice/base
 SLICE_FLOW    := flow/vba_slice
-SLICE_HOOKS   := $(filter-out %/report.tcl %/picture.tcl,$(wildcard $(SLICE_FLOW)/*.tcl))
+SLICE_HOOKS   := $(filter-out %/report.tcl %/picture.tcl %/eco.tcl %/abstract.tcl,$(wildcard $(SLICE_FLOW)/*.tcl))
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line. Scan
 # flip-flops may be resized; DFFHQx4 has no scan twin.
@@ -74,6 +74,21 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_HOOKS)
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_HOOKS)
 	$(SLICE_ORFS) do-route
 
+# The post-route repair writes the flow's 6_1_fill.odb, from which the flow's
+# own final report and GDS merge go on.
+$(SLICE_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/config.mk \
+                               constraints/vba_slice.func.sdc
+	rm -f $@
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SLICE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $@
+
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/6_1_fill.odb
+	$(SLICE_ORFS) do-6_final.sdc do-6_report
+	test -s $(SLICE_RESULTS)/6_final.def -a -s $(SLICE_RESULTS)/6_final.v
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
+	$(SLICE_ORFS) do-gds
+
 # ----------------------------------------------------------------------------
 # Slice reports and pictures
 # ----------------------------------------------------------------------------
@@ -105,3 +120,36 @@ $(SLICE_BUILD)/route/vba_slice.def: $(SLICE_RESULTS)/5_route.odb $(SLICE_FLOW)/r
 	rm -f $@
 	$(call SLICE_REPORT,route)
 	$(call SLICE_PICTURE,route)
+
+$(SLICE_BUILD)/final/vba_slice.def: $(SLICE_RESULTS)/6_final.odb $(SLICE_FLOW)/report.tcl $(SLICE_FLOW)/picture.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	cp $(SLICE_RESULTS)/6_final.odb $(@D)/vba_slice.odb
+	cp $(SLICE_RESULTS)/6_final.v $(@D)/vba_slice.v
+	$(call SLICE_REPORT,final)
+	$(call SLICE_PICTURE,final)
+
+$(SLICE_BUILD)/final/vba_slice.gds: $(SLICE_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Slice views for the top
+# ----------------------------------------------------------------------------
+# LEF and Liberty of the final slice, each corner in a session of its own.
+# Scan enable stays free, so the views keep the shift paths too.
+SLICE_ABSTRACT := $(SLICE_BUILD)/abstract
+
+SLICE_VIEW_CORNER = cd $(SLICE_ABSTRACT) && SCAN_ENABLE_FREE=1 CORNER=$(1) VIEW_DIR=$(SLICE_ABSTRACT) \
+    SLICE_DB=$(SLICE_RESULTS)/6_final.odb SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
+    SLICE_SDC=$(CURDIR)/constraints/vba_slice.func.sdc FLOW_HOME=$(FLOW_HOME) \
+    $(LAYPNR) -exit -threads $(THREADS) $(CURDIR)/$(SLICE_FLOW)/abstract.tcl > $(SLICE_ABSTRACT)/abstract_$(1).log 2>&1 \
+    || (tail -40 $(SLICE_ABSTRACT)/abstract_$(1).log; exit 1)
+
+$(SLICE_ABSTRACT)/vba_slice.lef: $(SLICE_RESULTS)/6_final.odb constraints/vba_slice.func.sdc $(SLICE_FLOW)/abstract.tcl
+	mkdir -p $(@D)
+	rm -f $@ $(@D)/vba_slice_*.lib
+	$(call SLICE_VIEW_CORNER,slow)
+	$(call SLICE_VIEW_CORNER,fast)
+	$(call SLICE_VIEW_CORNER,typical)
+	test -s $(@D)/vba_slice_slow.lib -a -s $(@D)/vba_slice_fast.lib -a -s $(@D)/vba_slice_typical.lib -a -s $@
