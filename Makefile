@@ -5,11 +5,14 @@
 BUILD ?= build
 
 .PHONY: all synth-slice place-slice cts-slice route-slice final-slice gds-slice \
-        abstract-slice synth-top floorplan-top place-top cts-top route-top model
+        abstract-slice synth-top model ci signoff
 
-all: route-slice
+all: gds-slice abstract-slice gds-top
 
 include tools/flow.mk
+include tools/top.mk
+include tools/checks.mk
+include tools/eqcheck.mk
 
 # ----------------------------------------------------------------------------
 # Slice partition
@@ -27,9 +30,11 @@ abstract-slice: $(SLICE_BUILD)/abstract/vba_slice.lef
 # ----------------------------------------------------------------------------
 synth-top: $(TOP_NETLIST)
 
-floorplan-top place-top cts-top route-top:
-	@echo "$@: the top level layout has no scripts yet" >&2
-	@exit 1
+# ----------------------------------------------------------------------------
+# Continuous integration and sign-off
+# ----------------------------------------------------------------------------
+ci:
+	bash scripts/ci.sh
 
 # ----------------------------------------------------------------------------
 # Protocol models
