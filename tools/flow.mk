@@ -10,6 +10,10 @@ THREADS   ?= 8
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
+# The slice's own sources, as its design description lists them, so that an
+# edit of a top-level unit leaves the slice's layout alone.
+SLICE_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/vba_slice.json'))['files']))")
+
 SLICE_BUILD   := $(abspath $(BUILD))/vba_slice
 SLICE_NETLIST := $(SLICE_BUILD)/synth/vba_slice.v
 TOP_BUILD     := $(abspath $(BUILD))/vba_top
@@ -18,7 +22,7 @@ TOP_NETLIST   := $(TOP_BUILD)/synth/vba_top.v
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-$(SLICE_NETLIST): $(RTL_FILES) constraints/vba_slice.func.sdc tools/synth.tcl
+$(SLICE_NETLIST): $(SLICE_RTL_FILES) constraints/vba_slice.func.sdc tools/synth.tcl
 	mkdir -p $(@D)
 	rm -f $@
 	SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl vba_slice $(@D) > $(@D)/synth.log 2>&1 \
