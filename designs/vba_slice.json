@@ -52,11 +52,16 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=reset +seed=1",
-      "+test=stall +seed=2",
+      "+test=backpressure +seed=2",
       "+test=packets +seed=3",
       "+test=pool +seed=4",
       "+test=bucket +seed=5",
-      "+test=room +seed=6"
+      "+test=origin +seed=6",
+      "+test=clear +seed=7",
+      "+test=holes +seed=8",
+      "+test=repeat +seed=9",
+      "+test=collide +seed=10",
+      "+test=filter +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -357,12 +357,30 @@ class SequenceTest(unittest.TestCase):
         send(self.model, self.image[:1], 0)
         send(self.model, config_beats(2), 1)
         send(self.model, self.image + [depth_beat([0] * 8)], 0)
-        send(self.model, config_beats(3) + [0], 1)
+        send(self.model, config_beats(3), 1)
+        send(self.model, config_beats(4) + [0], 1)
         send(self.model, self.image, 0)
-        send(self.model, config_beats(4)[:2], 1)
-        send(self.model, config_beats(5), 1)
+        send(self.model, config_beats(5)[:2], 1)
+        send(self.model, config_beats(6), 1)
+        send(self.model, self.image, 0)
+        send(self.model, config_beats(7), 1)
+        send(self.model, self.image, 0)
         flags = [(f.number, f.truncated, f.length_error) for f in self.model.frames]
-        self.assertEqual(flags, [(1, False, True), (2, False, True), (3, False, True), (4, True, True)])
+        self.assertEqual(flags, [(1, False, True), (2, False, True), (3, True, False),
+                                 (6, False, True), (7, False, False)])
+        self.assertEqual([f.stamp for f in self.model.frames], [1, 2, 3, 4, 5])
+        self.assertEqual([f.discarded for f in self.model.frames], [0, 0, 0, 1, 0])
+
+    def test_bad_configuration_applies_nothing(self):
+        send(self.model, config_beats(1), 1)
+        send(self.model, self.image, 0)
+        send(self.model, config_beats(2, clear=True) + [0], 1)
+        send(self.model, config_beats(3), 1)
+        send(self.model, self.image, 0)
+        second = self.model.frames[1]
+        self.assertEqual(second.number, 3)
+        self.assertFalse(second.clear)
+        self.assertEqual(set(second.outcome.values()), {vm.HIT})
 
     def test_clear_empties_the_map(self):
         send(self.model, config_beats(1), 1)

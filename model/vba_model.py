@@ -391,6 +391,7 @@ class Allocator:
         self.current = None
         self.config = None
         self.discarded = 0
+        self.config_error = False
         self.packet = []
 
     def beat(self, tuser, tlast, data):
@@ -415,13 +416,20 @@ class Allocator:
         if self.current is not None:
             self.current.truncated = True
             self._close()
-        cfg = decode_config(words_of_beats(beats[:CONFIG_BEATS]))
+
+        # A packet of the wrong length opens nothing and marks the next frame
+        if len(beats) != CONFIG_BEATS:
+            self.config_error = True
+            return
+
+        cfg = decode_config(words_of_beats(beats))
         self.counter = (self.counter + 1) & 0xFFFF
         if cfg.clear:
             self.tables.clear()
         self.config = cfg
         self.current = Frame(number=cfg.frame_number, stamp=self.counter, clear=cfg.clear,
-                             length_error=len(beats) != CONFIG_BEATS, discarded=self.discarded)
+                             length_error=self.config_error, discarded=self.discarded)
+        self.config_error = False
         self.discarded = 0
 
     def _depth(self, beats):

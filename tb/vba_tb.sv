@@ -18,12 +18,23 @@ module vba_tb;
   localparam int STALL_LIMIT   = 20000;
   localparam int TAIL_CYCLES   = 300;
 
-  // The reset passes a synchronizer and registered stages before it acts, so
-  // the bench expects both handshakes low only from this many cycles after
-  // rst_n falls until rst_n rises (at least one cycle after a short pulse).
-  // Beats of the next segment are offered from that cycle on, because a beat
-  // taken before the reset acts is lost with it.
-  localparam int RESET_REACH = 12;
+  // Counted from the first edge that samples rst_n low, the units are in
+  // reset from edge 4 on, which the bench sees one edge later. A beat of the
+  // next segment is offered no earlier than RESET_HOLD cycles after the fall,
+  // because a beat taken before the reset acts is lost with it.
+  localparam int RESET_REACH = 5;
+  localparam int RESET_HOLD  = 12;
+
+  // Cycles from the rise of rst_n to the first s_axis_tready. The power-on
+  // reset measures it and every later reset must match it exactly. It can be
+  // no less than the two synchronizer stages, the 16-cycle stretch and the
+  // two cycles from the end of reset to s_axis_tready.
+  localparam int RELEASE_MIN = 20;
+
+  // Cycles from the taking of a lone depth beat to its first record, with
+  // the design idle and its non-zero pixel in position 0. Each later
+  // position adds one cycle, since a lane takes one pixel per cycle.
+  localparam int LONE_BEAT_LATENCY = 38;
 
   // Hash constants of the specification
   localparam logic [31:0] PRIME_X = 32'h9E3779B1;
@@ -171,7 +182,7 @@ module vba_tb;
       gap_pct       = 0;
       ready_low_pct = 0;
     end
-    if (test_name == "stall") begin
+    if (test_name == "backpressure") begin
       gap_pct       = 40;
       ready_low_pct = 50;
       long_stalls   = 1'b1;
@@ -277,6 +288,10 @@ module vba_tb;
   logic [15:0]  exp_inserts [4];
   logic [9:0]   exp_pool [4];
   logic [1:0]   exp_type [logic [35:0]];
+  int           exp_arrivals [logic [35:0]];
+  longint       exp_budget;
+  longint       frame_begin;
+  logic [1:0]   prev_type [logic [35:0]];
 
   bit           listed_seen [logic [35:0]];
   int           full_seen [logic [35:0]];
@@ -309,6 +324,8 @@ module vba_tb;
     logic [127:0] totals;
 
     exp_type.delete();
+    exp_arrivals.delete();
+    exp_budget = 0;
     listed_seen.delete();
     full_seen.delete();
     pool_buckets.delete();
@@ -325,6 +342,7 @@ module vba_tb;
     exp_end       = expect_mem[line][63:0];
     exp_exhausted = expect_mem[line][123:120];
     keys          = int'(expect_mem[line][111:96]);
+    exp_budget    = longint'(expect_mem[line][95:64]);
     if (expect_mem[line][119]) begin
       clear_map();
     end
@@ -341,6 +359,9 @@ module vba_tb;
         fail($sformatf("frame %0d key line %0d is malformed", index, k));
       end
       exp_type[expect_mem[line + 2 + k][35:0]] = expect_mem[line + 2 + k][37:36];
+      if (expect_mem[line + 2 + k][63:48] != 16'h0) begin
+        exp_arrivals[expect_mem[line + 2 + k][35:0]] = int'(expect_mem[line + 2 + k][63:48]);
+      end
     end
   endtask
 
@@ -377,7 +398,11 @@ module vba_tb;
       fail($sformatf("%s: frame number field %0d, expected %0d", tag, record[59:52], exp_end[51:44]));
     end
     if (!exp_type.exists(key)) begin
-      fail($sformatf("%s: key not walked in this frame", tag));
+      if (prev_type.exists(key)) begin
+        fail($sformatf("%s: record of the previous frame after its end-of-frame record", tag));
+      end else begin
+        fail($sformatf("%s: key not walked in this frame", tag));
+      end
       return;
     end
     expected  = exp_type[key];
@@ -506,6 +531,20 @@ module vba_tb;
       fail($sformatf("%s: discarded packets %0d, expected %0d", tag, record[7:0], exp_end[7:0]));
     end
 
+    // A refused key gives one full record per arrival at its sub-bank
+    foreach (exp_arrivals[key]) begin
+      if (full_seen.exists(key) && full_seen[key] != exp_arrivals[key]) begin
+        fail($sformatf("%s: %0d full records for key %h, which arrives %0d times", tag,
+                       full_seen[key], key, exp_arrivals[key]));
+      end
+    end
+
+    // Cycle budget from the previous end-of-frame record
+    if (exp_budget != 0 && frame_begin >= 0 && cycle - frame_begin > exp_budget) begin
+      fail($sformatf("%s: frame took %0d cycles, budget %0d", tag, cycle - frame_begin,
+                     exp_budget));
+    end
+
     // Every walked key gives a record
     missing = 0;
     foreach (exp_type[key]) begin
@@ -590,7 +629,13 @@ module vba_tb;
   bit     probe_armed;
   bit     latency_wait;
   longint probe_cycle;
+  int     probe_pixel;
   longint first_record_latency;
+  bit     offer_at_release;
+  bit     release_wait;
+  bit     release_pending;
+  longint rise_cycle;
+  int     release_cycles;
   int     tail;
   bit     finished;
 
@@ -616,9 +661,15 @@ module vba_tb;
     latency_wait         = 1'b0;
     probe_cycle          = 0;
     first_record_latency = -1;
+    offer_at_release     = 1'b0;
+    release_wait         = 1'b0;
+    release_pending      = 1'b0;
+    rise_cycle           = -1;
+    release_cycles       = -1;
     tail                 = 0;
     finished             = 1'b0;
     frame_index          = 0;
+    frame_begin          = -1;
     frames_checked       = 0;
     records_checked      = 0;
     random_state         = 32'h2545F491;
@@ -645,11 +696,29 @@ module vba_tb;
         fail($sformatf("m_axis_tvalid is %b %0d cycles after rst_n fell", m_tvalid, since_fall));
       end
     end
+    if (release_wait && rst_n && !pulse_active) begin
+      if (s_tready === 1'b1) begin
+        release_wait = 1'b0;
+        if (release_cycles < 0) begin
+          release_cycles = int'(cycle - rise_cycle);
+          if (release_cycles < RELEASE_MIN) begin
+            fail($sformatf("s_axis_tready rose %0d cycles after rst_n", release_cycles));
+          end
+        end else if (cycle - rise_cycle != longint'(release_cycles)) begin
+          fail($sformatf("s_axis_tready rose %0d cycles after rst_n, %0d after power-on",
+                         cycle - rise_cycle, release_cycles));
+        end
+      end else if (m_tvalid !== 1'b0) begin
+        fail($sformatf("m_axis_tvalid is %b before s_axis_tready rose", m_tvalid));
+      end
+    end
     if (pulse_active && rst_n && since_fall >= RESET_REACH) begin
       pulse_active  = 1'b0;
       armed        <= 1'b1;
       frame_index   = resume_frame;
+      frame_begin   = -1;
       in_packet     = 1'b0;
+      prev_type.delete();
       clear_map();
       load_frame(frame_index);
     end
@@ -669,6 +738,10 @@ module vba_tb;
     if (latency_wait && m_tvalid) begin
       first_record_latency = cycle - probe_cycle;
       latency_wait = 1'b0;
+      if (first_record_latency != longint'(LONE_BEAT_LATENCY + probe_pixel)) begin
+        fail($sformatf("%s: lone beat gave its first record after %0d cycles, expected %0d",
+                       frame_tag(), first_record_latency, LONE_BEAT_LATENCY + probe_pixel));
+      end
     end
     if (!(m_tvalid && m_tready)) begin
       return;
@@ -688,6 +761,8 @@ module vba_tb;
       check_end_record(m_tdata);
       frames_checked++;
       frame_index++;
+      frame_begin = cycle;
+      prev_type = exp_type;
       load_frame(frame_index);
     end else begin
       if (m_tlast) begin
@@ -719,6 +794,10 @@ module vba_tb;
       probe_armed  = 1'b0;
       latency_wait = 1'b1;
       probe_cycle  = cycle;
+      probe_pixel  = 0;
+      while (probe_pixel < 7 && s_tdata[16 * probe_pixel +: 16] == 16'h0) begin
+        probe_pixel++;
+      end
     end
   endtask
 
@@ -764,8 +843,9 @@ module vba_tb;
           s_tlast           <= 1'b0;
           s_tuser           <= 1'b1;
           drive_reset_count  = int'(line[31:0]);
-          drive_hold_count   = drive_reset_count > RESET_REACH ? drive_reset_count : RESET_REACH;
+          drive_hold_count   = drive_reset_count > RESET_HOLD ? drive_reset_count : RESET_HOLD;
           resume_frame       = int'(line[63:32]);
+          offer_at_release   = line[64];
           stim_ptr++;
           return;
         end
@@ -790,15 +870,32 @@ module vba_tb;
     if (drive_reset_count > 0) begin
       drive_reset_count--;
       if (drive_reset_count == 0) begin
-        rst_n <= 1'b1;
+        rst_n       <= 1'b1;
+        rise_cycle   = cycle;
+        release_wait = 1'b1;
       end
     end
     if (drive_hold_count > 0) begin
       drive_hold_count--;
       if (drive_hold_count == 0) begin
         s_tvalid <= 1'b0;
-        fetch(1'b1);
+        if (offer_at_release) begin
+          release_pending = 1'b1;
+        end else begin
+          fetch(1'b1);
+        end
       end
+      return;
+    end
+
+    // The next beat rises with the first cycle after the units leave reset,
+    // two cycles before s_axis_tready.
+    if (release_pending) begin
+      if (release_cycles < 0 || cycle < rise_cycle + longint'(release_cycles) - 2) begin
+        return;
+      end
+      release_pending = 1'b0;
+      fetch(1'b1);
       return;
     end
     if (s_tvalid && s_tready !== 1'b1) begin
@@ -901,7 +998,13 @@ module vba_tb;
       end
     end
     if (first_record_latency >= 0) begin
-      $display("FIGURE first_record_latency %0d", first_record_latency);
+      $display("FIGURE first_record_latency %0d", first_record_latency - probe_pixel);
+    end
+    if (latency_wait || probe_armed) begin
+      fail($sformatf("run %s: a lone beat gave no record", test_name));
+    end
+    if (release_cycles >= 0) begin
+      $display("FIGURE reset_release_cycles %0d", release_cycles);
     end
     if (frame_index < frame_count) begin
       fail($sformatf("run %s: %0d of %0d frames finished", test_name, frame_index, frame_count));

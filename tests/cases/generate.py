@@ -184,8 +184,11 @@ def bucket_target(slice_index, subbank, bucket):
 class Stream:
     """Events of one run: sent beats, model-only beats and bench commands."""
 
-    def __init__(self):
+    def __init__(self, strict=True):
         self.events = []
+        self.strict = strict
+        self.arrivals = {}
+        self.budgeted = {}
 
     def packet(self, beats, tuser, send=True):
         for i, data in enumerate(beats):
@@ -194,6 +197,9 @@ class Stream:
 
     def configuration(self, camera, frame_number, clear=False, beats=None):
         words = camera.words(frame_number, clear)
+        self.raw_configuration(words, beats)
+
+    def raw_configuration(self, words, beats=None):
         packet = vm.beats_of_words(words)
         if beats is not None:
             packet = (packet + [0] * beats)[:beats]
@@ -210,11 +216,12 @@ class Stream:
             kind = "beat" if i < send_first else "ghost"
             self.events.append((kind, 0, int(i == len(packet) - 1), data))
 
-    def wait(self, idle=0):
-        self.events.append(("wait", idle))
+    def wait(self, idle=0, frames=None):
+        """Idle cycles after the given number of frames (default: all so far) has ended."""
+        self.events.append(("wait", idle, frames))
 
-    def reset(self, cycles):
-        self.events.append(("reset", cycles))
+    def reset(self, cycles, at_release=False):
+        self.events.append(("reset", cycles, at_release))
 
     def probe(self):
         self.events.append(("probe",))
@@ -224,7 +231,7 @@ def run_model(stream):
     """Stimulus lines, expected frames and model figures of a stream."""
     frames = []
     stim = []
-    model = vm.Allocator(strict=True)
+    model = vm.Allocator(strict=stream.strict)
     closed = 0
     for event in stream.events:
         kind = event[0]
@@ -236,11 +243,13 @@ def run_model(stream):
             frames.extend(model.frames[closed:])
             closed = len(model.frames)
         elif kind == "wait":
-            stim.append(stim_line(STIM_WAIT, data=(len(frames) << 32) | event[1]))
+            count = len(frames) if event[2] is None else event[2]
+            stim.append(stim_line(STIM_WAIT, data=(count << 32) | event[1]))
         elif kind == "reset":
             model.reset()
             closed = 0
-            stim.append(stim_line(STIM_RESET, data=(len(frames) << 32) | event[1]))
+            stim.append(stim_line(STIM_RESET, data=(int(event[2]) << 64) | (len(frames) << 32)
+                                  | event[1]))
         elif kind == "probe":
             stim.append(stim_line(STIM_PROBE))
     stim.append(stim_line(STIM_END))
@@ -256,14 +265,31 @@ def run_model(stream):
     return frames, stim, figures
 
 
-def expect_lines(frames, figures):
+def walk_budget(frame, percent, lanes=4):
+    """Cycles allowed from the previous end-of-frame record to this one.
+
+    A lane walks at most one key per cycle. The design needs about 1.3
+    cycles per key and lane on the frames of repeated bands, and more than
+    1.5 when the loaded sub-bank's filter stops dropping repeats, so the
+    budget is 1.45 (percent = 145). The 400 cycles cover the configuration
+    and the drain.
+    """
+    return 400 + (percent * frame.walked_keys + 100 * lanes - 1) // (100 * lanes)
+
+
+def expect_lines(frames, figures, stream):
+    """Arrivals and budgets are looked up by frame number, so a case that
+    sets them uses each of those numbers once."""
     lines = []
     for ident, value in sorted(figures.items()):
         lines.append(expect_line((EXPECT_FIGURE << 124) | (ident << 116) | value))
     for frame in frames:
         keys = sorted(frame.outcome)
+        arrivals = stream.arrivals.get(frame.number, {})
+        percent = stream.budgeted.get(frame.number)
+        budget = walk_budget(frame, percent) if percent else 0
         header = ((EXPECT_FRAME << 124) | (frame.exhausted << 120) | (int(frame.clear) << 119)
-                  | (len(keys) << 96) | frame.end_record())
+                  | (len(keys) << 96) | (budget << 64) | frame.end_record())
         lines.append(expect_line(header))
         totals = EXPECT_TOTALS << 124
         for s in range(vm.SLICES):
@@ -271,7 +297,8 @@ def expect_lines(frames, figures):
             totals |= frame.pool_after[s] << (64 + 10 * s)
         lines.append(expect_line(totals))
         for key in keys:
-            lines.append(expect_line((EXPECT_KEY << 124) | (frame.outcome[key] << 36) | key))
+            lines.append(expect_line((EXPECT_KEY << 124) | (arrivals.get(key, 0) << 48)
+                                     | (frame.outcome[key] << 36) | key))
     lines.append(expect_line((EXPECT_END << 124) | len(frames)))
     return lines
 
@@ -298,7 +325,7 @@ def case_workload(rng):
     return stream
 
 
-def case_stall(rng):
+def case_backpressure(rng):
     stream = Stream()
     for step in range(4):
         camera = plane_camera(step, width=64, height=16)
@@ -310,7 +337,7 @@ def case_stall(rng):
 ROOM_BOX = ([-28.37, -28.37, -12.29], [28.37, 28.37, 12.29])
 
 
-def case_room(rng):
+def case_origin(rng):
     stream = Stream()
     views = [(yaw, 0) for yaw in range(0, 360, 90)] + [(30, 65), (210, -65)]
     for number, (yaw, pitch) in enumerate(views):
@@ -401,7 +428,7 @@ def case_packets(rng):
     lone = Camera(8, 1, focal=8, yaw=0.0, pitch=0.0, centre_blocks=[0.5, 0.5, 0.5],
                   du_per_block=80, mu=10)
     stream.configuration(lone, 22)
-    stream.wait(64)
+    stream.wait(400)
     stream.probe()
     stream.depth([0, 0, 0, 400, 0, 0, 0, 0])
     stream.wait(0)
@@ -411,6 +438,12 @@ def case_packets(rng):
     stream.depth([0] * 8)
     stream.configuration(camera, 24, clear=True)
     stream.depth(image)
+
+    # saturation of the discarded count
+    for index in range(258):
+        stream.depth([index + 1] * 8)
+    stream.configuration(lone, 25)
+    stream.depth([0, 0, 0, 400, 0, 0, 0, 0])
     return stream
 
 
@@ -427,14 +460,19 @@ def case_reset(rng):
     stream.wait(0)
     stream.configuration(other, 41)
     stream.depth(other_image, send_first=30)
-    stream.reset(1)
+    stream.reset(1, at_release=True)
 
-    # map must be empty: the same image inserts again
+    # map must be empty: the image of frame 40 inserts again
     stream.configuration(camera, 42)
     stream.depth(image)
+
+    # Pulse of two cycles while the records of frame 43 drain. Its
+    # configuration takes about 320 cycles, so 420 idle cycles after the end
+    # of frame 42 fall among its records.
     stream.configuration(other, 43)
     stream.depth(other_image)
-    stream.reset(2)
+    stream.wait(420, frames=3)
+    stream.reset(2, at_release=True)
 
     # pulse of twenty cycles inside a configuration packet
     stream.configuration(camera, 44)
@@ -446,9 +484,19 @@ def case_reset(rng):
         stream.events.append((kind, int(i == 0), int(i == len(words) - 1), data))
     stream.reset(20)
 
-    stream.configuration(other, 46)
-    stream.depth(other_image)
+    # the image of frame 44 inserts again
+    stream.configuration(camera, 46)
+    stream.depth(image)
     stream.configuration(other, 47)
+    stream.depth(other_image)
+    stream.wait(0)
+
+    # pulse during the clear that follows a reset, with a frame already taken
+    stream.reset(2, at_release=True)
+    stream.configuration(other, 48)
+    stream.depth(other_image, send_first=4)
+    stream.reset(3)
+    stream.configuration(other, 49)
     stream.depth(other_image)
     return stream
 
@@ -477,6 +525,49 @@ def search_image(camera, cfg, targets, rng, taken, per_beat, order=None, dmin=20
     return image, found
 
 
+def counted_frame(stream, refused, number):
+    """The refused key once in every beat, followed by at least eight keys
+    that no other pixel walks. The lane has then sent it out of its
+    recent-key filter before its next beat, so every beat gives one full
+    record."""
+    x, y, z = vm.unpack_key(refused)
+    counted = Camera(128, 1, focal=40, yaw=0.0, pitch=0.0, centre_blocks=[x + 0.5, y + 0.5, z + 0.5],
+                     du_per_block=40, mu=3)
+    counted_cfg = counted.config()
+    counted_image = []
+    seen = set()
+    for k in range(16):
+        pixels = [3]
+        fresh = 0
+        for i in range(1, 8):
+            for depth in range(300 + 37 * k + 5 * i, 9000, 23):
+                band = vm.band_of_pixel(counted_cfg, 8 * k + i, 0, depth, strict=True)
+                if band.dropped or refused in band.keys or seen & set(band.keys):
+                    continue
+                if len(band.keys) < 2 or len(set(band.keys)) != len(band.keys):
+                    continue
+                seen.update(band.keys)
+                fresh += len(band.keys)
+                pixels.append(depth)
+                break
+        if fresh < 8 or len(pixels) != 8:
+            raise SystemExit(f"pool case: beat {k} has only {fresh} keys after the refused key")
+        counted_image.extend(pixels)
+    if any(vm.band_of_pixel(counted_cfg, 8 * k, 0, 3).keys != [refused] for k in range(16)):
+        raise SystemExit("pool case: the counted pixel leaves the refused block")
+    stream.configuration(counted, number)
+    stream.depth(counted_image)
+    stream.arrivals[number] = {refused: 16}
+
+
+def refused_key(targets, taken, y=-37, z=11):
+    for x in range(100, 2000):
+        key = vm.pack_key(x, y, z)
+        if bucket_id(key) in targets and key not in taken:
+            return key
+    raise SystemExit("pool case: no refused key")
+
+
 def case_pool(rng):
     stream = Stream()
     wide = Camera(64, 16, focal=40, yaw=30.0, pitch=8.0, centre_blocks=[0.0, 0.0, 0.0],
@@ -497,12 +588,7 @@ def case_pool(rng):
     stream.depth(image)
 
     # one refused key from every pixel
-    refused = None
-    for x in range(100, 2000):
-        key = vm.pack_key(x, -37, 11)
-        if bucket_id(key) in targets and key not in taken:
-            refused = key
-            break
+    refused = refused_key(targets, taken)
     x, y, z = vm.unpack_key(refused)
     inside = Camera(64, 16, focal=40, yaw=0.0, pitch=0.0, centre_blocks=[x + 0.5, y + 0.5, z + 0.5],
                     du_per_block=40, mu=1)
@@ -510,11 +596,25 @@ def case_pool(rng):
     stream.configuration(inside, 62)
     stream.depth(inside_image)
 
+    counted_frame(stream, refused, 65)
+
     # clear, then exhaustion from an empty map
     stream.configuration(inside, 63, clear=True)
     stream.depth(inside_image)
     stream.configuration(wide, 64)
     stream.depth(image)
+
+    # the same in slice 0, with the refused key in sub-bank 1
+    targets = {bucket_target(0, subbank, 0x61 + 0x2B * subbank + 0x13 * row)
+               for subbank in range(4) for row in range(4)}
+    taken = set()
+    image, found = search_image(wide, cfg, targets, rng, taken, per_beat=8, budget=wanted)
+    if len(found) < wanted:
+        raise SystemExit(f"pool case found only {len(found)} keys in slice 0")
+    stream.configuration(wide, 66, clear=True)
+    stream.depth(image)
+    sub_targets = {t for t in targets if (t >> 8) & 3 == 1}
+    counted_frame(stream, refused_key(sub_targets, taken), 67)
     return stream
 
 
@@ -533,14 +633,322 @@ def case_bucket(rng):
     return stream
 
 
+# ----------------------------------------------------------------------------
+# Clear, holes, repeats, contention, drain and the sub-bank filter
+# ----------------------------------------------------------------------------
+
+def case_clear(rng):
+    stream = Stream()
+    first = small_plane(0)
+    first_image = render_box(first, *PLANE_BOX)
+    second = small_plane(1)
+    second_image = render_box(second, *PLANE_BOX)
+
+    # fill the map, then clear it with the same image queued behind
+    stream.configuration(first, 1)
+    stream.depth(first_image)
+    stream.configuration(second, 2)
+    stream.depth(second_image)
+    stream.configuration(first, 3, clear=True)
+    stream.depth(first_image)
+    stream.configuration(second, 4)
+    stream.depth(second_image)
+
+    # a cleared frame with no image still clears
+    stream.configuration(second, 5, clear=True)
+    stream.configuration(first, 6)
+    stream.depth(first_image)
+
+    # a clear of the wrong length is ignored
+    stream.configuration(second, 7, clear=True, beats=4)
+    stream.configuration(second, 8)
+    stream.depth(second_image)
+
+    # two clears in a row, the second behind an idle gap
+    stream.configuration(first, 9, clear=True)
+    stream.depth(first_image)
+    stream.wait(40)
+    stream.configuration(first, 10, clear=True)
+    stream.depth(first_image)
+    return stream
+
+
+def pattern_holes(image, width, rng):
+    """Hole patterns by row: lone pixels, alternation, whole beats and rows."""
+    out = list(image)
+    beats = width // 8
+    for index in range(len(out)):
+        u = index % width
+        v = index // width
+        i = u % 8
+        k = u // 8
+        row = v % 8
+        if row == 0:
+            hole = i != 0
+        elif row == 1:
+            hole = i != 7
+        elif row == 2:
+            hole = i % 2 == 1
+        elif row == 3:
+            hole = k % 2 == 0
+        elif row == 4:
+            hole = True
+        elif row == 5:
+            hole = rng.random() < 0.5
+        elif row == 6:
+            hole = False
+        else:
+            hole = i != (k + v) % 8 or k == beats - 1
+        if hole:
+            out[index] = 0
+    return out
+
+
+def zero_depth_keys(cfg, width, height, image):
+    """Keys that holes would give if d = 0 were walked as a band."""
+    keys = set()
+    for index, depth in enumerate(image):
+        if depth:
+            continue
+        u, v = index % width, index // width
+        direction = vm.ray_direction(cfg, u, v)
+        near = [cfg.origin[c] + ((-cfg.mu * direction[c]) >> 16) for c in range(3)]
+        far = [cfg.origin[c] + ((cfg.mu * direction[c]) >> 16) for c in range(3)]
+        band = vm.walk(near, far)
+        keys.update(band.keys)
+    return keys
+
+
+def wrap_words(frame_number, mu=1):
+    """Raw configuration with M = Rs, whose x and y directions wrap within a beat."""
+    base = 1 << 28
+    rs = [[base, -base, (1 << 31) - base - base // 2],
+          [-base, base, -(1 << 31) + 2 * base - base // 2],
+          [1 << 24, 1 << 24, 1 << 25]]
+    origin = [round(0.3 * 65536), round(-0.7 * 65536), round(0.2 * 65536)]
+    return vm.encode_config(frame_number, False, 16, 8, mu, 16, 16, 0, 0, rs, origin)
+
+
+def case_holes(rng):
+    stream = Stream(strict=False)
+    camera = Camera(64, 16, focal=60, yaw=15.0, pitch=20.0, centre_blocks=[-5.5, 3.25, 8.75],
+                    du_per_block=40, mu=120)
+    cfg = camera.config()
+    solid = render_box(camera, *PLANE_BOX)
+    image = pattern_holes(solid, camera.width, rng)
+
+    # the blocks around the camera centre must not appear
+    walked = set()
+    for index, depth in enumerate(image):
+        band = vm.band_of_pixel(cfg, index % camera.width, index // camera.width, depth)
+        if band is not None and not band.dropped:
+            walked.update(band.keys)
+    if not zero_depth_keys(cfg, camera.width, camera.height, image) - walked:
+        raise SystemExit("holes case: the holes would add no block")
+
+    stream.configuration(camera, 30)
+    stream.depth(image)
+
+    # the complement, then the whole image
+    complement = [d if h == 0 else 0 for d, h in zip(solid, image)]
+    stream.configuration(camera, 31)
+    stream.depth(complement)
+    stream.configuration(camera, 32)
+    stream.depth(solid)
+
+    # an image of holes only
+    stream.configuration(camera, 33)
+    stream.depth([0] * len(image))
+
+    # directions that wrap inside a beat, with holes across the wrap
+    wrap_image = []
+    for v in range(8):
+        for u in range(16):
+            hole = v % 2 == 1 and v <= u <= v + 2
+            wrap_image.append(0 if hole else 2 + rng.randrange(60))
+    stream.raw_configuration(wrap_words(34))
+    stream.depth(wrap_image)
+    stream.raw_configuration(wrap_words(35, mu=3))
+    stream.depth([0 if (i // 16) % 3 == 0 and i % 2 else d for i, d in enumerate(wrap_image)])
+    return stream
+
+
+def case_repeat(rng):
+    stream = Stream()
+    camera = small_plane(1)
+    image = render_box(camera, *PLANE_BOX)
+    moved = small_plane(2)
+    moved_image = render_box(moved, *PLANE_BOX)
+
+    # the same number three times: inserts, then hits listed again
+    stream.configuration(camera, 7)
+    stream.depth(image)
+    stream.configuration(camera, 7)
+    stream.depth(image)
+    stream.configuration(moved, 7)
+    stream.depth(moved_image)
+
+    # equal low byte, other high byte
+    stream.configuration(camera, 0x107)
+    stream.depth(image)
+
+    # a truncated frame, then the same number again
+    stream.configuration(camera, 9)
+    stream.configuration(camera, 9)
+    stream.depth(image)
+
+    # a configuration of the wrong length between two equal numbers
+    stream.configuration(moved, 9, beats=2)
+    stream.configuration(moved, 9)
+    stream.depth(moved_image)
+
+    # the same number with a clear, then without
+    stream.configuration(camera, 9, clear=True)
+    stream.depth(image)
+    stream.configuration(camera, 9)
+    stream.depth(image)
+    return stream
+
+
+def lone_depth(cfg, u, lane_slice, taken, dmin=120, dmax=4000):
+    """Depth of a lone pixel whose band gives two new keys homed away from a lane."""
+    for depth in range(dmin, dmax, 3):
+        band = vm.band_of_pixel(cfg, u, 0, depth, strict=True)
+        if band.dropped or len(band.keys) != 2:
+            continue
+        if any(vm.home(k).slice == lane_slice or k in taken for k in band.keys):
+            continue
+        taken.update(band.keys)
+        return depth
+    raise SystemExit(f"no lone pixel homed away from slice {lane_slice}")
+
+
+def case_collide(rng):
+    stream = Stream()
+
+    # Lone beats. Beat j goes to lane j mod 4 and its two keys to other
+    # slices. Beats 4 to 7 repeat beats 0 to 3 on the same lanes, so a key
+    # kept in a lane's recent-key filter from an earlier frame would be lost.
+    # The configuration takes about 320 cycles, so each beat follows 400 idle
+    # cycles.
+    lone = Camera(8, 1, focal=8, yaw=20.0, pitch=-5.0, centre_blocks=[0.5, 0.5, 0.5],
+                  du_per_block=80, mu=20)
+    lone_cfg = lone.config()
+    taken = set()
+    lone_beats = []
+    for j in range(8):
+        if j < 4:
+            pixels = [0] * 8
+            pixels[(3 * j) % 8] = lone_depth(lone_cfg, (3 * j) % 8, j, taken)
+            lone_beats.append(pixels)
+        stream.configuration(lone, 500 + j)
+        stream.wait(400)
+        stream.probe()
+        stream.depth(lone_beats[j % 4])
+
+    # four lanes at once on one bucket, then two sub-banks of one slice
+    camera = Camera(64, 8, focal=36, yaw=70.0, pitch=-12.0, centre_blocks=[120.0, -310.0, 44.0],
+                    du_per_block=40, mu=2)
+    cfg = camera.config()
+    groups = [{bucket_target(2, 1, 0x3C)},
+              {bucket_target(0, 0, 0x91), bucket_target(0, 3, 0x17)},
+              {bucket_target(3, 2, 0xC4)},
+              {bucket_target(1, 0, 0x05), bucket_target(1, 1, 0x05)}]
+    image, found = search_image(camera, cfg, lambda k: groups[(k // 4) % 4], rng, taken,
+                                per_beat=8)
+    if len(found) < 120:
+        raise SystemExit(f"collide case found only {len(found)} keys")
+    stream.configuration(camera, 520)
+    stream.depth(image)
+    stream.configuration(camera, 521)
+    stream.depth(image)
+    return stream
+
+
+def parallel_camera(rng, slice_index, subbank, mu=320, depth=2000, homed_min=6):
+    """A camera of nearly parallel rays whose band is rich in one sub-bank."""
+    while True:
+        camera = Camera(64, 8, focal=4000, yaw=rng.uniform(0, 360), pitch=rng.uniform(-60, 60),
+                        centre_blocks=[rng.uniform(-300, 300) for _ in range(3)],
+                        du_per_block=40, mu=mu)
+        cfg = camera.config()
+        band = vm.band_of_pixel(cfg, 32, 4, depth, strict=True)
+        if band.dropped:
+            continue
+        homed = [k for k in band.keys if vm.home(k).slice == slice_index
+                 and vm.home(k).subbank == subbank]
+        if len(homed) >= homed_min and sum(vm.home(k).filter_row % 2 == 0 for k in homed) >= 3:
+            return camera, homed
+
+
+def case_filter(rng):
+    stream = Stream()
+    empty = Camera(8, 1, focal=8, yaw=0.0, pitch=0.0, centre_blocks=[0.5, 0.5, 0.5],
+                   du_per_block=80, mu=10)
+
+    # Scrub. Frame S rewrites row S - 1 of every table, which must leave its
+    # stamps alone. The image is listed with stamps 1, 5, 13 and 15, so a
+    # scrubbed stamp that gained bit 2, 3 or 1 would equal the stamp of its
+    # next listing and hide it.
+    camera = Camera(64, 16, focal=60, yaw=15.0, pitch=20.0, centre_blocks=[-5.5, 3.25, 8.75],
+                    du_per_block=40, mu=120)
+    image = render_box(camera, *PLANE_BOX)
+    for stamp in range(1, 16):
+        if stamp in (1, 5, 13, 15):
+            stream.configuration(camera, 600 + stamp)
+            stream.depth(image)
+        else:
+            stream.configuration(empty, 600 + stamp)
+            stream.depth([0] * 8)
+
+    # Repeats. Every pixel walks nearly the same band of about sixteen keys,
+    # more than a lane's recent-key filter holds, so the repeats reach the
+    # sub-banks, where only the filter drops them at one key per cycle. Each
+    # camera loads one sub-bank with several of the band's keys.
+    for number, (slice_index, subbank) in enumerate([(1, 0), (2, 2), (2, 3), (0, 3), (0, 0)]):
+        camera, _ = parallel_camera(rng, slice_index, subbank)
+        stream.configuration(camera, 620 + number)
+        stream.depth([2000] * (64 * 8))
+        stream.budgeted[620 + number] = 145
+
+    # Repeats of keys that live in the pool. Their buckets are filled first,
+    # so the band's keys of the loaded sub-bank are inserted through the
+    # chain and then hit through it, and every later copy in the frame must
+    # still be dropped by the filter. The chain adds to these frames, so
+    # their budget allows 1.6 cycles per key.
+    for number, (slice_index, subbank) in enumerate([(3, 2), (1, 0), (2, 3)]):
+        camera, homed = parallel_camera(rng, slice_index, subbank, homed_min=5)
+        band = vm.band_of_pixel(camera.config(), 32, 4, 2000, strict=True)
+        wide = Camera(64, 16, focal=40, yaw=-30.0 + 40 * number, pitch=10.0,
+                      centre_blocks=[-40.0, 25.0, 0.0], du_per_block=40, mu=2)
+        taken = set(band.keys)
+        targets = {bucket_id(k) for k in homed}
+        fill, found = search_image(wide, wide.config(), targets, rng, taken, per_beat=8,
+                                   budget=4 * len(targets))
+        if len(found) < 4 * len(targets):
+            raise SystemExit(f"filter case found only {len(found)} keys to fill the buckets")
+        stream.configuration(wide, 630 + 3 * number)
+        stream.depth(fill)
+        for step in (1, 2):
+            stream.configuration(camera, 630 + 3 * number + step)
+            stream.depth([2000] * (64 * 8))
+            stream.budgeted[630 + 3 * number + step] = 160
+    return stream
+
+
 CASES = {
     "workload": case_workload,
     "reset": case_reset,
-    "stall": case_stall,
+    "backpressure": case_backpressure,
     "packets": case_packets,
     "pool": case_pool,
     "bucket": case_bucket,
-    "room": case_room,
+    "origin": case_origin,
+    "clear": case_clear,
+    "holes": case_holes,
+    "repeat": case_repeat,
+    "collide": case_collide,
+    "filter": case_filter,
 }
 
 
@@ -550,7 +958,7 @@ def write_case(name, out, seed):
     frames, stim, figures = run_model(stream)
     header = f"// generated by {GENERATOR} from the reference model; do not edit"
     (out / f"{name}_stim.hex").write_text("\n".join([header] + stim) + "\n")
-    (out / f"{name}_expect.hex").write_text("\n".join([header] + expect_lines(frames, figures)) + "\n")
+    (out / f"{name}_expect.hex").write_text("\n".join([header] + expect_lines(frames, figures, stream)) + "\n")
     keys = sum(len(f.outcome) for f in frames)
     print(f"{name}: {len(stim)} stimulus lines, {len(frames)} frames, {keys} keys")
     return frames, figures
