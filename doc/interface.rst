@@ -11,8 +11,9 @@ AXI4-Stream master (``m_axis``). The top level, ``vba_top``, holds four
 instances of the hardened partition ``vba_slice``, which connect to the top
 through credit-controlled ports. Every port at both levels is timed on the
 one clock, ``clk``. Every port except ``scan_en`` is registered inside its
-level, and a handshake output is gated after its register with the reset of
-the unit behind it.
+level. ``s_axis_tready`` and ``m_axis_tvalid`` are gated with the reset of
+the unit behind them, while the valid and credit outputs between the levels
+are reset registers without a gate (section 10).
 
 The formats in sections 3 and 4 and the registers in section 6 are those of
 the Hendaye-VBA Specification, sections 3 and 8, repeated here so that the
@@ -22,15 +23,16 @@ ports can be verified from this document. They change only together.
 =================
 
 The top-level ports are as follows. Budgets are input or output delays in
-``func``. In ``shift`` every port has 30% of the 10 ns period. Inputs are
-driven by BUFx4_ASAP7_75t_R. Intake and scan outputs load 4 fF and record
-outputs 10 fF.
+``func``. In ``shift`` every port other than ``rst_n`` has 30% of the 10 ns
+period, and ``rst_n`` is held high by case analysis. Inputs are driven by
+BUFx4_ASAP7_75t_R. Intake and scan outputs load 4 fF and record outputs
+10 fF.
 
 ================  =====  ===  =====  ===========  ===================  =====
 Port              Width  Dir  Clock  Reset value  Budget (func)        Edge
 ================  =====  ===  =====  ===========  ===================  =====
 clk               1      in   n/a    n/a          740.7 ps period      south
-rst_n             1      in   async  n/a          max delay 740.7 ps   south
+rst_n             1      in   async  n/a          see below            south
 s_axis_tdata      128    in   clk    n/a          in 300 ps            west
 s_axis_tvalid     1      in   clk    n/a          in 300 ps            west
 s_axis_tlast      1      in   clk    n/a          in 300 ps            west
@@ -41,14 +43,26 @@ m_axis_tvalid     1      out  clk    0            out 330 ps           east
 m_axis_tlast      1      out  clk    0            out 330 ps           east
 m_axis_tready     1      in   clk    n/a          in 330 ps            east
 scan_en           1      in   n/a    n/a          case analysis        south
-scan_in           16     in   clk    n/a          in 30% (222 ps)      south
-scan_out          16     out  clk    chain        out 30% (222 ps)     south
+scan_in           16     in   clk    n/a          in 222.3 ps (30%)    south
+scan_out          16     out  clk    chain        out 222.3 ps (30%)   south
 ================  =====  ===  =====  ===========  ===================  =====
 
-``rst_n`` is synchronized inside the block, and ``scan_en`` is held at 0 in
-``func`` and at 1 in ``shift``. "Not reset" means that the value is unknown
-after reset and is qualified by the valid output. A scan output shows the
-last flip-flop of its chain.
+``rst_n`` is asynchronous and drives only the first stage of a two-stage
+synchronizer. It has no input delay. Its path is bounded by a set_max_delay
+of 740.7 ps from the pin with clock latency ignored, and its hold is not
+timed. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``. "Not
+reset" means that the value is unknown after reset and is qualified by the
+valid output. A scan output shows the last flip-flop of its chain through a
+port buffer.
+
+Every stream input enters a flip-flop before any logic.
+``s_axis_tvalid`` is captured as it arrives and ``m_axis_tready`` is
+registered before any use. ``s_axis_tready`` is a flip-flop output gated
+with the intake's reset. ``m_axis_tdata``, ``m_axis_tlast`` and
+``m_axis_tvalid`` come from a two-entry output buffer through a 2:1
+multiplexer whose select is formed from registers only, and
+``m_axis_tvalid`` is gated with the record unit's reset. No stream input
+reaches a stream output without a flip-flop between them.
 
 3 Intake stream
 ===============
@@ -59,9 +73,11 @@ last flip-flop of its chain.
 A beat is taken in a cycle with ``s_axis_tvalid`` and ``s_axis_tready`` both
 high. The stream has no byte qualifiers, and every beat is full.
 ``s_axis_tready`` is low while the intake is in reset and while the intake
-FIFO (256 beats) is full. While beats pass through the FIFO's SRAM it is
-high at most every other cycle, which still carries the intake rate at
-L = 2. It does not wait for the table clear that follows reset.
+FIFO (256 beats) is full. While beats pass through the FIFO's SRAM the
+intake takes about 0.5 beats per cycle, and while the FIFO is empty it takes
+one per cycle through its bypass. The workload needs 0.1875 beats per cycle
+at L = 1. ``s_axis_tready`` does not wait for the table clear that follows
+reset.
 Back-pressure on ``m_axis`` reaches the intake through the credits of both
 levels and never loses a beat or a record.
 
@@ -140,7 +156,11 @@ taking beats into its FIFO while it waits.
 
 A record is sent in a cycle with ``m_axis_tvalid`` and ``m_axis_tready``
 both high. ``m_axis_tvalid`` is low while the record unit is in reset.
-``m_axis_tlast`` is high on end-of-frame records only.
+``m_axis_tlast`` is high on end-of-frame records only. A record that is
+shown stays, unchanged, until it is taken or the record unit is reset.
+``m_axis_tready`` is registered before use, so the output buffer learns one
+cycle late that a record has left. Its second entry holds the next record
+ready for the cycle after a transfer.
 
 4.2 Formats
 -----------
@@ -219,39 +239,42 @@ entries depends on arrival order.
 5 Slice ports
 =============
 
-The slice ports are as follows, with L = ``LANES``. Budgets are input or
-output delays in ``func``. They leave the slice about 100 ps between its pin
-and its boundary register, and the top 290 ps (Hendaye-VBA Specification,
-section 15.3). In ``shift`` every port has 30% of the 10 ns period. All
-ports lie on the slice's south edge. For an input, the reset value is what
-the top drives while it is in reset.
+The slice ports are as follows, with L = ``LANES`` = 1. Budgets are the
+maximum input or output delays outside the slice in ``func``, counted from
+the mean clock arrival at the slice's registers. The slice keeps 90 ps
+between its pin and its boundary register and 40 ps for the derates on its
+own tree, and the top takes 300 ps of wire (Hendaye-VBA Specification,
+section 15.3). Every port has a minimum delay of 40 ps outside the slice,
+which the top holds on its own wires. In ``shift`` every port has 30% of
+the 10 ns period. All ports lie on the slice's south edge. For an input,
+the reset value is what the top drives while it is in reset.
 
-===========  ======  ===  =====  ===========  ==================
+===========  ======  ===  =====  ===========  ======================
 Port         Width   Dir  Clock  Reset value  Budget (func)
-===========  ======  ===  =====  ===========  ==================
+===========  ======  ===  =====  ===========  ======================
 clk          1       in   n/a    n/a          clock pin
-rst_n        1       in   clk    0            in 590 ps
+rst_n        1       in   clk    0            in 558.7 ps
 scan_en      1       in   n/a    n/a          case analysis
-scan_in      4       in   clk    n/a          in 30% (222 ps)
-scan_out     4       out  clk    chain        out 30% (222 ps)
-job_valid    L       in   clk    0            in 590 ps
-job_data     150     in   clk    not reset    in 590 ps
-job_credit   L       out  clk    0            out 500 ps
-cfg_valid    1       in   clk    0            in 590 ps
-cfg_addr     4       in   clk    not reset    in 590 ps
-cfg_data     32      in   clk    not reset    in 590 ps
-kout_valid   L       out  clk    0            out 500 ps
-kout_data    40L     out  clk    not reset    out 500 ps
-kout_credit  L       in   clk    0            in 590 ps
-kin_valid    4       in   clk    0            in 590 ps
-kin_data     144     in   clk    not reset    in 590 ps
-kin_credit   4       out  clk    0            out 500 ps
-rec_valid    1       out  clk    0            out 500 ps
-rec_data     64      out  clk    not reset    out 500 ps
-rec_credit   1       in   clk    0            in 590 ps
-idle         1       out  clk    0            out 500 ps
-band_drop    L       out  clk    0            out 500 ps
-===========  ======  ===  =====  ===========  ==================
+scan_in      4       in   clk    n/a          in 222.3 ps (30%)
+scan_out     4       out  clk    chain        out 222.3 ps (30%)
+job_valid    L       in   clk    0            in 558.7 ps
+job_data     150     in   clk    not reset    in 558.7 ps
+job_credit   L       out  clk    0            out 472.7 ps
+cfg_valid    1       in   clk    0            in 558.7 ps
+cfg_addr     4       in   clk    not reset    in 558.7 ps
+cfg_data     32      in   clk    not reset    in 558.7 ps
+kout_valid   L       out  clk    0            out 472.7 ps
+kout_data    40L     out  clk    not reset    out 472.7 ps
+kout_credit  L       in   clk    0            in 558.7 ps
+kin_valid    4       in   clk    0            in 558.7 ps
+kin_data     144     in   clk    not reset    in 558.7 ps
+kin_credit   4       out  clk    0            out 472.7 ps
+rec_valid    1       out  clk    0            out 472.7 ps
+rec_data     64      out  clk    not reset    out 472.7 ps
+rec_credit   1       in   clk    0            in 558.7 ps
+idle         1       out  clk    0            out 472.7 ps
+band_drop    L       out  clk    0            out 472.7 ps
+===========  ======  ===  =====  ===========  ======================
 
 The data fields are as follows.
 
@@ -319,9 +342,12 @@ At most one ``job_valid`` bit is high in a cycle, because ``job_data`` is
 shared by the lanes. Each slice receives at most one key per sub-bank and
 sends at most one key per lane in a cycle.
 
-Each sender holds the receiver's full depth when it leaves reset. No credit
-pulse is sent, and no valid is raised, while the sender or the receiver is
-in reset. A sender's count never exceeds the depth and never falls below
+Both ends of every link enter and leave reset in the same cycle, and each
+sender holds the receiver's full depth when it leaves reset. A valid or
+credit output is a register that the reset clears, with no gate. It can
+still be high in the first cycle of reset (section 10), but the receiving
+register takes its own reset at the same edge, so nothing is transferred.
+A sender's count never exceeds the depth and never falls below
 zero. The count plus the entries in flight plus the entries held by the
 receiver always equals the depth.
 
@@ -335,11 +361,32 @@ its way.
 8 Latency
 =========
 
-Without contention and with credit available, a key that is in a lane's
-output register in cycle t (``kout_valid`` high at the source slice) is on
-``kin_valid`` at its home slice in cycle t+2. Its home sub-bank enables the
-filter SRAM for it in cycle t+4 and registers the read data at the end of
-cycle t+5. The testbench asserts both latencies.
+The latencies below hold without contention and with credit available.
+Cycles are counted from the event named in the first column.
+
+==============================================  =======  ===============================
+From                                            Cycles   To
+==============================================  =======  ===============================
+``job_valid`` at an idle lane, band at pixel 0  17       first key on ``kout_valid``
+key on ``kout_valid`` at the source slice       2        the key on ``kin_valid`` at its
+                                                         home slice
+key on ``kout_valid`` at the source slice       4        filter SRAM enabled for the key
+key on ``kout_valid`` at the source slice       5        filter read data registered at
+                                                         the end of the cycle
+lone depth beat taken on ``s_axis``, non-zero   38 + i   first record shown on
+pixel in position i                                      ``m_axis``
+==============================================  =======  ===============================
+
+Applying a configuration packet takes about 320 cycles, because the divide
+and the multiplies of the camera set-up are serial. A frame's first beat is
+walked only after that.
+
+The first-record latency is the Hendaye-VBA Specification's figure (section
+9.6). The testbench checks it exactly for lone beats, offered when the
+design is idle and the configuration and any clear have ended. The key path
+from ``kout_valid`` to the filter read is checked by concurrent assertions
+inside the RTL (``vba_xbar`` and ``vba_subbank``), not by the testbench,
+which sees only the top's ports.
 
 9 Requests that meet on one resource
 ====================================
@@ -380,18 +427,25 @@ Record pending at reset       lost with the rest of the abandoned frame
 ``rst_n`` resets the whole design. Count the first rising edge of ``clk``
 that samples ``rst_n`` low as edge 0. Traffic in the cycles before edge 4
 behaves normally, but beats taken then belong to the abandoned frame. From
-edge 4 every unit at both levels is in reset, and the following hold until
-every unit leaves reset in the same cycle, at least 16 cycles later:
+edge 4 the reset of every unit at both levels is asserted, and it is
+released for every unit in the same cycle, at least 16 cycles later. While
+it is asserted the following hold:
 
-- ``s_axis_tready`` and ``m_axis_tvalid`` are low
-- every valid and credit output between the levels is low
+- ``s_axis_tready`` and ``m_axis_tvalid`` are low from edge 4, since they
+  are gated with the reset
+- the valid and credit outputs between the levels are low from edge 5. They
+  are registers without a gate, and one that is high between edges 4 and 5
+  meets a receiving register that is reset at edge 5, so nothing is
+  transferred
 - ``idle`` is low
 
 ``rst_n`` held low for two periods always resets the design, and a pulse
 that spans one rising edge usually does. When reset ends, every sender holds
 its receiver's full depth in credits, no frame is open and the frame
 counter is 0. ``s_axis_tready`` is high from the second cycle after reset
-ends, and a beat offered from the first cycle is taken as soon as it is.
+ends, which is 23 cycles after ``rst_n`` rises, and a beat offered from the
+first cycle is taken as soon as it is. The testbench checks the 23 cycles
+after every reset.
 The map is cleared in the 256 cycles after reset. A configuration packet may
 be taken during the clear, but no key is looked up before it ends. The
 abandoned frame has no end-of-frame record.
@@ -400,14 +454,16 @@ abandoned frame has no end-of-frame record.
 =======
 
 ``scan_en`` is not registered. While it is high every SRAM chip enable is
-held low and every clock gate is open. The chains are as follows, for k = 0
-to 15.
+held low and every clock gate is open. ``rst_n`` must be held high while
+shifting. The chains are as follows, for k = 0 to 15. Every top-level scan
+port has its own buffer next to the pin.
 
 ==============  ==============================================================
 Chain           Path
 ==============  ==============================================================
-top chain k     ``scan_in[k]``, top segment k, ``u_slice_<k div 4>`` chain
-                k mod 4, ``scan_out[k]``
+top chain k     ``scan_in[k]``, the flip-flop of top segment k nearest that
+                pin, ``u_slice_<k div 4>`` chain k mod 4, the rest of top
+                segment k, ``scan_out[k]``
 slice chain n   slice ``scan_in[n]`` to slice ``scan_out[n]``, n = 0 to 3
 ==============  ==============================================================
 

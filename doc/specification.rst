@@ -20,9 +20,10 @@ top routes every key through a crossbar to its home sub-bank, which may be in
 any slice. The sub-bank finds or allocates the entry and emits a record. The
 top buffers the records of each slice and merges them onto the output stream.
 
-L is planned at 2 and is set to 1, 2 or 3 after the first synthesis, whichever
-brings the slice nearest 58,000 cells. Figures in this document assume L = 2
-unless they say otherwise.
+L is 1. The plan allowed 1, 2 or 3, whichever brought the slice nearest its
+budget of 58,000 cells at the first synthesis. One lane gave 59,206 cells and
+two lanes 88,066 (run r01), so the design has one lane per slice and four in
+all. Figures in this document assume L = 1 unless they say otherwise.
 
 2 Number formats
 ================
@@ -139,6 +140,24 @@ Bits       Field
 [7:0]      depth packets discarded before this frame, saturating at 255
 =========  ===========================================================
 
+3.3 Stream ports
+----------------
+
+Every input of both streams enters a flip-flop before any logic.
+``s_axis_tvalid`` is captured as it arrives, and the intake forms the
+handshake only after both ``s_axis_tvalid`` and ``s_axis_tready`` are
+registered. ``m_axis_tready`` is registered before any use.
+``s_axis_tready`` is a flip-flop output gated with the reset of the intake.
+
+Records leave through a two-entry output buffer. ``m_axis_tdata``,
+``m_axis_tlast`` and ``m_axis_tvalid`` come from its flip-flops through a 2:1
+multiplexer whose select is formed from registers only, and ``m_axis_tvalid``
+is gated with the reset of the record unit. Because ``m_axis_tready`` is seen
+one cycle late, the buffer learns in cycle n + 1 that the record shown in
+cycle n has left. The second entry holds the next record ready for that
+cycle. A record shown on ``m_axis`` stays, unchanged, until it is taken or
+the record unit is reset.
+
 4 Camera set-up
 ===============
 
@@ -166,10 +185,11 @@ For pixel (u, v) with depth d > 0, the ray direction and its band are::
     far[c]  = o[c] + ((d*dir[c] + mu*dir[c]) >>> 16)
 
 Each product is exact (48 bits) and so is their sum. A lane may multiply
-(d - mu) and (d + mu) by dir directly, which gives the same result. A lane
-that forms mu*dir once per beat and steps it by mu*M[c][0] matches the
-formula only while dir does not wrap within the beat, so it must fall back
-to the product where it does.
+(d - mu) and (d + mu) by dir directly, which gives the same result. The
+lanes form mu*dir once per beat and step it by mu*M[c][0] from pixel to
+pixel. Where dir wraps at 32 bits within the beat, the stepped product is
+corrected by -mu*2^32 on an upward wrap and by +mu*2^32 on a downward wrap,
+so that it stays mu times the wrapped direction.
 
 A pixel with d = 0 has no band. It produces no key and no count, and the lane
 still steps u and the ray direction past it.
@@ -204,6 +224,13 @@ Otherwise the walk is::
 A band therefore gives exactly ``1 + sum |bf[c] - bn[c]|`` keys, one per cycle.
 E fits in 46 bits unsigned.
 
+The walk defines the keys of a band and their order. Any exact formulation
+of it may be used. The lanes rank the axes by the pairwise differences
+(E[a] - E[b]) / D[c], with c the third axis, held in 32 bits. A step on
+axis a adds 256 * D[b] to the difference of the pair (a, b), and a step on
+b subtracts 256 * D[a]. The sign of each difference orders the axes exactly
+as E does, ties included.
+
 The key of a block is its three coordinates as 12-bit two's complement
 values, x in [35:24], y in [23:12] and z in [11:0].
 
@@ -213,7 +240,25 @@ values, x in [35:24], y in [23:12] and z in [11:0].
 Each lane holds the last eight keys that it sent in the current frame. A
 walked key equal to one of them is dropped. Any other key is sent and
 replaces the oldest. The filter is emptied when a frame starts. It only
-removes repeats, so it never changes the set of records of a frame.
+removes repeats, which leaves the set of records of a frame unchanged.
+
+5.2 Lane timing
+---------------
+
+A lane holds up to two beats, one walked and one waiting. For an idle lane
+and a beat whose pixel 0 has a band, the cycles are as follows, counted from
+the cycle in which ``job_valid`` is high at the slice.
+
+===============================================  ======
+Event                                            Cycle
+===============================================  ======
+``job_valid`` high                               0
+first key out of the DDA                         15
+first key on ``kout_valid``                      17
+===============================================  ======
+
+The lane takes one pixel per cycle, so a first band at pixel i starts i
+cycles later.
 
 6 Hash and home
 ===============
@@ -298,10 +343,81 @@ follows.
 7. If the pool has no entry left, a full record is sent. Nothing is written,
    the filter row included.
 
-The bucket stays locked from its read until its last write. A key of another
-bucket may be served while a key waits for a lock. Since entries are never
+The bucket stays locked from its read until its last write, or until its
+outcome is known where the key writes nothing. Since entries are never
 freed, a bucket with a free way has no chain, and its free ways are always
 the highest-numbered ones.
+
+7.4 Sub-bank rules
+------------------
+
+The following rules complete section 7.3. The RTL must follow them.
+
+1. A key that writes nothing (a repeat whose stamp is already current, or a
+   full record) releases its bucket lock in the cycle in which its outcome
+   is known.
+2. A listing ends with its filter write, and the lock is held until then.
+   A way hit or insert writes the bucket and the filter row in one cycle. A
+   chain insert writes the pool entry, then the link, then the filter row.
+3. An insert writes the current stamp. A second copy of the key that read
+   the filter before the first copy wrote it waits on the lock and is then
+   dropped on that stamp.
+4. The filter row is written only for a listing, never for a full record.
+   The filter compare includes the stamp.
+5. At each single-port memory a write wins over a read. The chain's writes
+   come first, then those of the write stage, then the bucket read and then
+   the filter read.
+6. The bucket read checks the registered lock state. A lock released in one
+   cycle is seen free in the next, and no bypass is provided.
+7. A key at the head of the input queue that waits for its lock holds back
+   the keys behind it, so keys are never reordered inside a sub-bank.
+8. A new pool entry is written in the pool access that allocates it. The
+   link that points to it is written afterwards, to way 0 through the bucket
+   port or to the previous pool entry through the pool arbiter.
+9. The pool arbiter serves one access per cycle, in request order, with at
+   most one request outstanding per sub-bank. A request is served in the
+   cycle after it is raised at the earliest. Two requests raised in one cycle
+   may be served in either order.
+10. Hit and insert records are made when the outcome is known, ahead of the
+    stamp and filter writes of the same key.
+
+These rules were settled with two Murphi models of the protocol at the
+smallest size at which requests collide: two sub-banks that share one pool
+arbiter and allocator, buckets of two ways, a pool of two entries and a
+filter of one row per sub-bank. One model exchanges messages between lanes,
+crossbar, sub-bank contexts, lock, pool and record port, and treats any
+unexpected message as an error. The other steps the sub-bank pipeline one
+clock at a time. The checks that the models make are as follows.
+
+============  ================================================================
+Class         Check
+============  ================================================================
+Ownership     A way or pool entry is written only by the key that holds the
+              lock of its bucket, and a pool entry is allocated once.
+Data          A key is inserted once, a hit names the key's own slot, a valid
+              slot never changes its key, and no link leads to an empty pool
+              entry.
+Order         New keys of one bucket take the lowest free way in arrival
+              order, and the pool arbiter grants in arrival order.
+Listing       A key is listed at most once per frame, a drop follows a
+              listing in the same frame, and a drained frame has listed every
+              key that was not refused.
+Deadlock      From every reachable state, every key of the frame can leave.
+============  ================================================================
+
+The models leave out frame changes and the scrub (a stamp is either old or
+current), the drain before a configuration, back-pressure on the record
+port, the second pool SRAM and the crossbar's round-robin order, which they
+replace by free interleaving. A busy chain engine meeting the overflow of a
+second bucket of the same sub-bank is not reached at this size.
+
+The models check the protocol rules, not the RTL. The RTL sub-bank is
+shaped differently. It sends a key to the bucket read only while its
+decision stage is empty, so that the read never meets a bucket write, and
+while its chain engine is idle. Its lock compares the head key's bucket with
+the keys in the two stages ahead (read and read data). Concurrent
+assertions in ``vba_subbank`` check that the read, read-data, decision and
+chain stages never hold two keys of one bucket.
 
 8 Slice ports
 =============
@@ -371,12 +487,19 @@ its depth packet. The configuration packet waits at the head of the intake
 FIFO until the previous frame has drained and its end-of-frame record has
 been accepted on ``m_axis``. The configuration unit then advances the frame
 counter, computes M (section 4) and writes registers 0 to 14 to all slices
-at once. The write of register 14 empties the lanes' recent-key filters and
-starts the scrub (section 9.5), or the clear if its clear bit is set.
+at once. The divide and the multiplies of section 4 are done serially, so
+applying a configuration takes about 320 cycles. The write of register 14
+empties the lanes' recent-key filters and starts the scrub (section 9.5), or
+the clear if its clear bit is set.
 
 The dispatch then hands the depth beats, in stream order, to lanes that have
 a job credit. Which lane walks which beat is free, and it does not change
-the records of the frame. Records of the frame leave in any order. After the
+the records of the frame. A job passes two registers on its way to a slice,
+a stage register beside the lane choice and a job register beside that
+slice's pins. Neither has a load enable, because ``job_valid`` alone
+qualifies the data. The job credit loop is then about 7 cycles, against at
+least 8 cycles that a lane takes to walk a beat, so the two job entries of a
+lane cover it. Records of the frame leave in any order. After the
 last beat of the depth packet the top waits for the drain, then sends the
 end-of-frame record with the frame's counts. Every record of a frame
 precedes its end-of-frame record, and every record of the next frame
@@ -464,6 +587,23 @@ it was written in the current frame. Moving an old stamp forward changes
 no outcome, since a lookup only tests a stamp for equality with the current
 one.
 
+9.6 Latency
+-----------
+
+The first-record latency of a lone beat is specified as follows, and the
+testbench checks it exactly. A lone beat is a depth packet of one beat with
+one non-zero pixel, offered when the design is idle, the configuration and
+any clear have ended, and no other key is in flight. The latency is counted
+from the cycle in which the beat is taken on ``s_axis`` to the first cycle
+in which its first record is shown on ``m_axis``.
+
+========================================  =============
+Non-zero pixel                            Cycles
+========================================  =============
+position 0                                38
+position i (1 to 7)                       38 + i
+========================================  =============
+
 10 Shared resources and ordering
 ================================
 
@@ -516,17 +656,31 @@ first rising edge that samples ``rst_n`` low as edge 0, the reset of every
 unit at both levels is asserted from edge 4 on. Every unit leaves reset in
 the same cycle, at least 16 cycles after it entered.
 
-A handshake output (``s_axis_tready``, ``m_axis_tvalid``, and the valid and
-credit outputs between the levels) is gated with the reset of the unit
-behind it, so no port completes a transfer while that unit is in reset. Each
-sender holds the receiver's full depth in credits when it leaves reset, and
-no credit pulse is sent in reset. Every clock gate is open while its unit is
-in reset, so registers behind it see the reset.
+``s_axis_tready`` and ``m_axis_tvalid`` are gated with the reset of the unit
+behind them, so neither port completes a transfer while that unit is in
+reset. The valid and credit outputs between the levels (``job_valid``,
+``kin_valid``, ``kout_credit`` and ``rec_credit`` of the top, ``job_credit``,
+``kout_valid``, ``kin_credit`` and ``rec_valid`` of a slice) are registers
+that the reset clears, and they are not gated. Such an output can still be
+high in the first cycle of reset, between edges 4 and 5, but the register
+that receives it takes its own reset at edge 5, so nothing is transferred.
+From edge 5 on these outputs are low. Each sender holds the receiver's full
+depth in credits when it leaves reset. Every clock gate is open while its
+unit is in reset, so registers behind it see the reset.
 
 After reset the map is cleared (section 9.4), no frame is open and the frame
 counter is 0. ``s_axis_tready`` rises in the second cycle after reset ends,
-and a beat offered from the first cycle after reset is taken as soon as
-``s_axis_tready`` is high.
+which is 23 cycles after ``rst_n`` rises. The testbench checks this figure
+after every reset. A beat offered from the first cycle after reset is taken
+as soon as ``s_axis_tready`` is high.
+
+``rst_n`` is asynchronous at the pin and drives only the first synchronizer
+stage. It has no input delay. A set_max_delay of one ``func`` period, with
+clock latency ignored, bounds the path, and its hold is not timed because
+the synchronizer follows. A port delay counted from the
+tree's mean arrival (516 ps) would fall inside the same bound. In ``shift``
+``rst_n`` is held high by case analysis, because shifting needs the reset
+released.
 
 12 Scan
 =======
@@ -539,23 +693,59 @@ held by case analysis in each mode (0 in ``func``, 1 in ``shift``). While
 is open. Shifting leaves the registers inconsistent with the SRAMs, so the
 design needs a reset before functional use.
 
-Each slice has four chains. Top chain k (0 to 15) enters at ``scan_in[k]``,
-runs through the top's own segment k and then through chain k mod 4 of slice
-k div 4, and leaves at ``scan_out[k]``. The top's flip-flops are split into
-16 segments of equal length within one flip-flop. Flip-flops are swapped for
-scan cells after the floorplan and stitched by location after global
-placement. Shift runs at 100 MHz.
+Each slice has four chains. The top's flip-flops are split into 16 segments
+of equal length within one flip-flop, taken as vertical strips from west to
+east, and the west strips serve the chains of the west slices. The top
+chains are built as follows, for k = 0 to 15.
+
+=====  ===========================================================
+Order  Chain k passes
+=====  ===========================================================
+1      ``scan_in[k]`` and its port buffer
+2      the flip-flop of top segment k nearest that pin
+3      chain k mod 4 of slice k div 4
+4      the rest of top segment k, ending at the flip-flop nearest
+       ``scan_out[k]``
+5      the port buffer of ``scan_out[k]``
+=====  ===========================================================
+
+The order keeps every scan port between a pin and a top flip-flop, and the
+path into each slice between registers. The slices' clock pins are reached
+well before the top registers' mean arrival, from which the port budgets
+count (section 14.2). A scan input that went straight into an upper slice
+therefore missed its budget by up to 28 ps once the clock tree stood. A chain that
+ended in a slice drove ``scan_out`` from the slice's own output across the
+lower slice, where the top places no buffer. Every scan port has its own
+buffer next to the pin.
+
+Flip-flops are swapped for scan cells after the floorplan and stitched by
+location after global placement. Shift runs at 100 MHz.
 
 13 Floorplan
 ============
 
-The four slices form a 2x2 cluster with channels of at most 12 um between
-them. A band along the south edge holds the crossbar at its centre, the
-dispatch, the reset and clock entry, and at its east end the record FIFOs
-beside the east pins. All landing registers sit in the band beside the
-arbiter. The intake SRAM is 84 um tall in every orientation that keeps its
-M4 pins on a vertical edge, so it stands in a strip on the west side with
-the intake parser and the configuration unit, beside the west pins.
+The die is 495.07 x 401.49 um. The four slices form a 2x2 cluster that
+stands on a band along the south edge, 48.6 um tall, and to the right of a
+strip along the west edge, 28.08 um wide. The channel between the two slice
+columns is 11.55 um wide. The channel between the two slice rows is 7.24 um,
+the widest gap within 12 um that keeps both rows on the pitch of the M8
+straps (section 14.3). The channels hold no cells. Their rows are removed
+and placement blockages cover them.
+
+The band holds the crossbar at its centre, the dispatch, the configuration
+unit, the reset and clock entry, and all landing registers beside the
+arbiter. At its east end the four record SRAMs stand as two facing pairs,
+each pair sharing one pin channel, with the record FIFO logic in a column
+between them and the east pins.
+
+The intake SRAM is 84 um tall in every orientation that keeps its M4 pins on
+a vertical edge, so it stands upright at the east side of the strip, just
+above the band, with its pins facing the intake logic and the west pins.
+The intake logic is placed beside the SRAM and in the band. The strip above
+the SRAM and its halo is blocked and has no rows. Without the blockage the
+placer put the upper west slice's boundary logic there, because the strip is
+nearer that slice's pins than the band, and its wires then ran along the
+channel between the slices (run r31).
 
 The placement of the slices is as follows.
 
@@ -570,9 +760,10 @@ u_slice_3     NE        MY           west, toward the centre
 
 All slice ports lie on the slice's south edge, so the key ports of every
 slice sit next to the die's vertical centre line. The lower slices face the
-band directly. The wires of an upper slice cross the 12 um channel and run
-south over the lower slice on M7, or through the central channel, where the
-top can place repeaters. The top places no cells and no M7 straps over a
+band directly. The wires of an upper slice cross the channel between the
+rows and run south over the lower slice on M7, without repeaters. Repeaters
+in the central channel were tried and dropped, because the cells there
+overflowed global routing. The top places no cells and no M7 straps over a
 slice, and one slice abstract must close in all four placements.
 
 Inside a slice the SRAMs stand in one row of eleven columns along the north
@@ -600,8 +791,11 @@ south              35     ``clk``, ``rst_n``, ``scan_en``, ``scan_in[15:0]``,
 north              0
 =================  =====  ===================================================
 
-Pins on the west and east edges use M4 and M6, and pins on the south edge
-use M5. The slice's pins use M5 and, where needed, M3.
+Pins on the west and east edges use M4, and pins on the south edge use M5.
+The west pins lie within the 84 um beside the intake SRAM, the east pins
+within the height of the band, and the south pins within 30 um of the die's
+vertical centre line, with ``clk`` at the centre. The slice's pins all use
+M5, with six M5 tracks between neighbouring pins.
 
 14 Clock, power and layers
 ==========================
@@ -624,7 +818,12 @@ Intake (``s_axis_*``)          300 ps input and output delay
 Records (``m_axis_*``)         330 ps input and output delay
 Scan ports in ``func``         30% of the period
 Every port in ``shift``        30% of the period
-``rst_n``                      one ``func`` period, by set_max_delay
+``rst_n`` in ``func``          one period by set_max_delay from the pin,
+                               clock latency ignored, no input delay, hold
+                               not timed (section 11)
+``rst_n`` in ``shift``         held at 1 by case analysis
+SRAM macros                    10% derate on their delays, since their
+                               models are typical-only
 Drive and load                 BUFx4_ASAP7_75t_R, 4 fF (intake, scan), 10 fF
                                (records)
 SLVT cells                     35% at most at each level
@@ -636,22 +835,29 @@ Static IR drop                 3% per rail, 2.0% at the top, 1.0% in the slice
 
 The clock enters at the centre of the south edge. The top's tree drives the
 four slice clock pins and its own registers and SRAMs, and it is balanced
-against the slices' insertion delay, which each slice abstract reports. The
-tree aims at 60 ps between the top's landing registers and the slices' port
-registers. Clock gates are ICG cells in a wrapper (``vba_clock_gate``), with
-the test enable tied to ``scan_en``, on each lane, each sub-bank and the
-record path.
+against the slices' insertion delay, which each slice's timing views report.
+The tree aims at 60 ps between the top's landing registers and the slices'
+port registers. The SRAM clock pins are left out while the tree is built
+and are then hung on twins of the nearest leaf buffers, so that they follow
+the top's registers and not the slices. A slice adds an estimated 272 to
+315 ps inside (from its timing views), so its clock pin is reached about
+300 ps before the top registers' mean arrival, from which the port budgets
+at both levels count. Clock gates are ICG cells in a wrapper
+(``vba_clock_gate``), with the test enable tied to ``scan_en``, on each
+lane, each sub-bank and the record path.
 
 14.3 Power and layers
 ---------------------
 
-Slices route on M1 to M6, and the top on M1 to M7 with M8 and M9 for power.
-The SoC reserves every third M7 track, counted from the die's west edge, for
-its NoC, so the top routes on two thirds of M7.
+Signals route on M2 to M6 in a slice and on M2 to M7 at the top, and M8
+and M9 carry only the supply. The SoC reserves every third M7 track, counted
+from the die's west edge, for its NoC. The top's M7 track grid holds only
+the other two, so neither router can use a reserved track.
 
 The slice's grid ends in M6 straps, which are its supply pins. The top's M8
 straps lie over them and join them through M7 via stacks that keep off the
-reserved tracks. Slice origins lie on the M8 strap pitch. M8 and M9 carry the
+reserved tracks and are dropped in narrow columns over the slices' M6 pins.
+Slice origins lie on the M8 strap pitch. M8 and M9 carry the
 top's grid over the whole die. Power enters at the SoC's bumps, modelled as
 feed points on the M9 straps under 16 um pads on a 40 um pitch for each
 rail. SRAM power is taken as 5 mW per 256x128 and 3 mW per 256x64, since the
@@ -680,8 +886,8 @@ Record     fakeram_256x64   4            one FIFO of 256 records per slice
 
 A 256x128 macro is 16.72 x 84 um (1,404.5 um²) and a 256x64 is 16.72 x 42 um
 (702.2 um²). A slice holds 15,449 um² of SRAM and the top 4,213 um², 66,010
-um² in all for the 61 macros. At about 0.12 um² a cell, the budget is as
-follows.
+um² in all for the 61 macros. At about 0.12 um² a cell, the plan budgeted
+the area as follows.
 
 =====================  =======  ==========  ==========
 Level                  Cells    SRAM area   Cell area
@@ -691,34 +897,48 @@ Level                  Cells    SRAM area   Cell area
 Total                  267,000  66,010 um²  32,200 um²
 =====================  =======  ==========  ==========
 
+With L = 1 the slice had 59,206 cells at its first synthesis, 2% over its
+budget (run r01). After layout, with clock tree, hold and port buffers, the
+levels are as follows.
+
+=====================  ======  ==========  =========
+Level                  Run     Cells       Cell area
+=====================  ======  ==========  =========
+``vba_slice``          r11     73,018      10,695 um²
+``vba_top`` own logic  r38     33,358      5,185 um²
+=====================  ======  ==========  =========
+
 15.2 Slice and die outline
 --------------------------
 
 At 63% utilization, counted as cell and macro area over core area, a slice
 needs (15,449 + 7,000) / 0.63 = 35,600 um², which is about 225 x 158 um. The
 eleven macro columns take 11 x 16.72 = 184 um of the 225 um width and leave
-41 um for the six pin channels. The slice size is set again from the first
-synthesis, and the outline is fixed at RTL freeze.
+41 um for the six pin channels. The layout flow keeps the 63% and the 225 um
+width for the synthesized slice, which gives a core of 225.0 x 170.1 um and
+a slice of 227.16 x 172.28 um.
 
-The die is built up from the slices as follows.
+The die is built up from the slices as follows. The slice origins and the
+die edges are snapped to the routing and placement grids, which adds a few
+hundredths of a micron.
 
-======  =============================================================  ======
-Axis    Parts (um)                                                     Size
-======  =============================================================  ======
-width   west strip 26, two slices 2 x 225, channel 12, east margin 2   490 um
-height  south band 50, two slices 2 x 158, channel 12, north margin 2  380 um
-======  =============================================================  ======
+======  ====================================================================  =========
+Axis    Parts (um)                                                            Size
+======  ====================================================================  =========
+width   west strip 28.08, two slices 2 x 227.16, channel 11.55, margin 1.08   495.07 um
+height  south band 48.60, two slices 2 x 172.28, channel 7.24, margin 1.08    401.49 um
+======  ====================================================================  =========
 
-The outline is 490 x 380 um, 1.29:1 and wider than tall. The strip holds the
-16.72 um intake SRAM with its halo and a few rows of logic. The band holds
-the 42 um record SRAMs upright with their halos. Cells and macros fill 53% of
-the die.
+The outline is 495.07 x 401.49 um, 1.23:1 and wider than tall. The strip
+holds the 16.72 um intake SRAM with its 2.16 um halos and a column of logic.
+The band holds the 42 um record SRAMs upright with their halos.
 
-Every edge has ample room for its pins. The west edge has 132 pins on 380
-um, and the slice's south edge has 507 pins on 225 um (462 at L = 1, 552 at
-L = 3), which is one pin in about nine M5 tracks. Each upper slice sends
-about 460 wires over its lower neighbour, against about 2,340 M7 tracks that
-the reservation leaves free over a 225 um slice.
+Every edge has ample room for its pins. The 132 west pins need about 25 um
+at their spacing of 0.192 um, against the 84 um beside the intake SRAM. The
+slice's south edge has 462 pins on 225 um, about one pin in ten M5 tracks.
+Each upper slice sends at most 462 wires over its lower neighbour, against
+about 2,360 M7 tracks that the reservation leaves free over its 227 um
+width.
 
 15.3 Stage budgets
 ------------------
@@ -743,13 +963,34 @@ Across levels: wire and buffers only               390
 
 The derate of the unshared clock paths is an estimate (5% of about 600 ps of
 insertion delay on each side). A path that crosses a level runs from a
-boundary register to a boundary register. Its 390 ps are split as about 100
-ps inside the slice and 290 ps at the top, which sets the slice's port
-budgets. These budgets are derived from the longest placement (an upper
-slice through M7) and checked flat in all four placements.
+boundary register to a boundary register. Its 390 ps are split as 90 ps
+inside the slice and 300 ps at the top. The slice's budgets count from the
+mean clock arrival at its registers, with no pessimism removed, so the 5%
+derates on its tree of about 400 ps cost the slice another 40 ps at each
+port. The top carries the clock offset between the levels (60 ps target)
+and the remaining margin. The slice's port budgets are derived as follows.
 
-An SRAM read costs 240 ps with its derate, so its output is registered after
-a few gates at most. SRAM set-up and hold are each 55 ps, so an SRAM input is
+=========================================  ========  ========
+Item (ps)                                  Input     Output
+=========================================  ========  ========
+Period                                     740.7     740.7
+Set-up uncertainty                         -22       -22
+Scan flip-flop set-up                      -30
+Scan flip-flop clock-to-output, derated              -116
+Wire from pin to port register             -90       -90
+Derate spread on the slice's tree          -40       -40
+Maximum delay outside the slice            558.7     472.7
+Minimum delay outside the slice            40        40
+=========================================  ========  ========
+
+The minimum of 40 ps is held by the top's own wires, which it pads for hold.
+The slice's scan ports take 30% of the period (222.3 ps) as their maximum
+delay. These budgets are derived from the longest placement (an upper slice
+through M7) and must hold flat in all four placements.
+
+An SRAM read costs an estimated 240 ps with its derate, since the SRAM
+models are typical-only, so its output is registered after a few gates at
+most. SRAM set-up and hold are each 55 ps, so an SRAM input is
 driven from a register through one mux at most, which leaves room for hold
 buffers.
 
@@ -772,31 +1013,34 @@ t+4      sub-bank input stage            one mux to the filter SRAM, which
 t+5      filter read data                SRAM read, 240 ps, then register
 =======  ==============================  ===================================
 
-The testbench asserts this latency.
+Concurrent assertions in the RTL check this path. In ``vba_xbar`` a key on
+``kout_valid`` must reach ``kin_valid`` of its home slice two cycles later
+when it meets no contention. In ``vba_subbank`` a key in the slice input
+register of an idle sub-bank must enable the filter SRAM in the next cycle
+and have the row data in the cycle after. The top-level testbench cannot see
+inside the design and does not check this path.
 
 15.5 Throughput
 ---------------
 
-The sustained throughput is 1.5L pixels per cycle at two blocks per band.
-Spread over 4L lanes this is 0.375 pixels, or 0.75 walked keys, per lane per
-cycle, against a peak of one key per lane per cycle.
+The sustained throughput is 1.5L pixels per cycle at two blocks per band,
+which is 1.5 pixels per cycle at L = 1. Spread over 4L lanes this is 0.375
+pixels, or 0.75 walked keys, per lane per cycle, against a peak of one key
+per lane per cycle.
 
-The intake needs 1.5L / 8 beats per cycle, which is 0.375 at L = 2. A
-single-port FIFO takes one write or one read per cycle, so it carries 0.75
-accesses per cycle at L = 2. At L = 3 the demand is 0.5625 beats per cycle,
-which only the bypass (a beat skips the SRAM when the FIFO is empty) can
-carry.
+The intake needs 1.5L / 8 beats per cycle, which is 0.1875 at L = 1. Beats
+pass through the single-port SRAM of the intake FIFO at about 0.5 per cycle,
+and at one per cycle through the bypass, where a beat skips the SRAM while
+the FIFO is empty.
 
-With one key per cycle into each sub-bank, eight lanes into sixteen
-sub-banks saturate near 0.79 keys per lane per cycle. A listed key costs two
-cycles of its filter SRAM and two of its bucket SRAMs, so a sub-bank lists at
-most 0.5 keys per cycle. The record port carries one record per cycle, so at
-most one walked key in six (one in nine at L = 3) can be listed. The target
-therefore rests on repeats, which the recent-key filter and the sub-bank
-filter remove. Each record FIFO is single-port, so it carries 0.5 records per
-cycle and the four together twice the port rate. L = 3 is taken only if the
-workload shows that the intake, crossbar, sub-bank and record rates all
-hold.
+Each sub-bank takes one key per cycle from the crossbar. A listed key costs
+two cycles of its filter SRAM and two of its bucket SRAMs, so a sub-bank
+lists at most 0.5 keys per cycle. At L = 1 the lanes walk 3 keys per cycle
+in all, and the record port carries one record per cycle, so at most one
+walked key in three can be listed. The target therefore rests on repeats,
+which the recent-key filter and the sub-bank filter remove. Each record FIFO
+is single-port, so it carries 0.5 records per cycle and the four together
+twice the port rate.
 
 15.6 Static IR drop
 -------------------
