@@ -58,15 +58,15 @@ step fourstate     make fourstate
 # ----------------------------------------------------------------------------
 # Slice layout
 # ----------------------------------------------------------------------------
-step slice_flow       make final-slice gds-slice abstract-slice
+step slice_flow       make place-slice final-slice gds-slice abstract-slice
 signoff_step slice_early  signoff/vba_slice.toml --early "$BUILD/vba_slice/place/vba_slice.def"
-step slice_floorplan  python3 scripts/check_floorplan.py --level slice "$BUILD/vba_slice/place/vba_slice.def"
+step slice_floorplan  python3 scripts/check_floorplan.py --level slice --def "$BUILD/vba_slice/place/vba_slice.def" --config flow/vba_slice/config.mk
 signoff_step slice_layout signoff/vba_slice.toml --only lock,size,structure,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
 
 # ----------------------------------------------------------------------------
 # Top layout
 # ----------------------------------------------------------------------------
-step top_flow       make final-top
+step top_flow       make place-top final-top
 signoff_step top_early  signoff/vba_top.toml --early "$BUILD/vba_top/place/vba_top.def"
 step top_floorplan  make check-place-top test-floorplan-check
 signoff_step top_layout signoff/vba_top.toml --only lock,size,structure,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions

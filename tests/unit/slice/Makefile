@@ -31,6 +31,7 @@ run: $(BUILD)/Vtb_slice
 	$(BUILD)/Vtb_slice +verilator+rand+reset+2 +verilator+seed+$(SEED)
 
 $(BUILD)/Vtb_slice: $(SOURCES)
+	mkdir -p $(BUILD)
 	verilator --binary --timing --assert -j 4 --timescale 1ns/1ps \
 	  --x-assign unique --x-initial unique \
 	  --top-module tb_slice -Mdir $(BUILD) -o Vtb_slice $(SOURCES)
