@@ -495,10 +495,20 @@ module vba_intake
   // Assertions
   // ==========================================================================
 `ifndef SYNTHESIS
+  // Checks wait for a first reset, because a simulation may start from any
+  // state and the reset input is itself a register.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The registered expected equals the compare it replaces whenever a depth
   // beat is at the head, height changes included.
   expected_current : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     depth_beat |-> (expected == (row != height))
   ) else $error("expected %0d with row %0d and height %0d", expected, row, height);
 `endif

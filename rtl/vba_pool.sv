@@ -73,9 +73,11 @@ module vba_pool
   always_comb begin
     pick    = last;
     any_req = 1'b0;
+    // The candidate is unsigned two-bit arithmetic. A size cast of an int
+    // stays signed, and synthesis takes candidates 2 and 3 as -2 and -1.
     for (int step = SUBBANKS; step >= 1; step--) begin
-      if (req_valid[2'(int'(last) + step)]) begin
-        pick    = 2'(int'(last) + step);
+      if (req_valid[last + 2'(step)]) begin
+        pick    = last + 2'(step);
         any_req = 1'b1;
       end
     end
@@ -297,11 +299,23 @@ module vba_pool
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  a_one_grant: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, because a simulation may start from any
+  // state and the reset input is itself a register.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_one_grant: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $onehot0(grant));
-  a_known_op: assert property (@(posedge clk) disable iff (!rst_n)
+  a_known_op: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     granted |-> ((g_op == POOL_READ) || (g_op == POOL_WRITE) || (g_op == POOL_ALLOC)));
-  a_alloc_order: assert property (@(posedge clk) disable iff (!rst_n)
+  a_alloc_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (g_alloc && !g_full) |-> (g_index == alloc_next[8:0]));
+`endif
 
 endmodule

@@ -210,8 +210,18 @@ module vba_records
     assign fifo_empty[slice]  = !active;
 
 `ifndef SYNTHESIS
+    // Checks wait for a first reset, because a simulation may start from any
+    // state and the reset input is itself a register.
+    bit reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
     stage_bound : assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !reset_seen)
       stage_push |-> (stage_push_index < 2'd2)
     );
 `endif

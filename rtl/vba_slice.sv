@@ -399,16 +399,30 @@ module vba_slice
     assign fifo_nonempty[j] = (count != 3'd0);
     assign fifo_head[j]     = entry[head];
 
-    a_rec_fifo: assert property (@(posedge rec_clk) disable iff (!rst_q)
+`ifndef SYNTHESIS
+    // Checks wait for a first reset, because a simulation may start from any
+    // state and the reset input is itself a register.
+    bit reset_seen = 1'b0;
+
+    always @(posedge rec_clk) begin
+      if (!rst_q) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    a_rec_fifo: assert property (@(posedge rec_clk) disable iff (!rst_q || !reset_seen)
       sb_rec_valid[j] |-> ((count != 3'(SB_REC_DEPTH)) || rec_pop_one[j]));
+`endif
   end
 
   // Round-robin merge
   always_comb begin
     rec_pick = rec_last;
+    // The candidate is unsigned two-bit arithmetic. A size cast of an int
+    // stays signed, and synthesis takes candidates 2 and 3 as -2 and -1.
     for (int step = SUBBANKS; step >= 1; step--) begin
-      if (fifo_nonempty[2'(int'(rec_last) + step)]) begin
-        rec_pick = 2'(int'(rec_last) + step);
+      if (fifo_nonempty[rec_last + 2'(step)]) begin
+        rec_pick = rec_last + 2'(step);
       end
     end
   end
@@ -462,8 +476,19 @@ module vba_slice
     end
   end
 
-  a_rec_credits: assert property (@(posedge clk) disable iff (!rst_q)
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, as the FIFO checks do
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_rec_credits: assert property (@(posedge clk) disable iff (!rst_q || !reset_seen)
     rec_credits <= 9'(REC_FIFO_DEPTH));
+`endif
 
   // ==========================================================================
   // Output boundary registers

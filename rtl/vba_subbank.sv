@@ -807,39 +807,51 @@ module vba_subbank
   // ==========================================================================
   // Assertions
   // ==========================================================================
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, because a simulation may start from any
+  // state and the reset input is itself a register.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Bucket lock
-  a_lock_r_d: assert property (@(posedge clk) disable iff (!rst_n)
+  a_lock_r_d: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (r_valid && d_valid) |-> (r_bucket != d_bucket));
-  a_lock_r_x: assert property (@(posedge clk) disable iff (!rst_n)
+  a_lock_r_x: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (r_valid && x_valid) |-> (r_bucket != x_bucket));
-  a_lock_d_x: assert property (@(posedge clk) disable iff (!rst_n)
+  a_lock_d_x: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (d_valid && x_valid) |-> (d_bucket != x_bucket));
-  a_lock_d_w: assert property (@(posedge clk) disable iff (!rst_n)
+  a_lock_d_w: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (d_valid && w_valid && !w_chain) |-> (d_bucket != w_addr));
-  a_lock_r_c: assert property (@(posedge clk) disable iff (!rst_n)
+  a_lock_r_c: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (r_valid && !chain_idle) |-> (r_bucket != c_bucket));
-  a_lock_d_c: assert property (@(posedge clk) disable iff (!rst_n)
+  a_lock_d_c: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (d_valid && !chain_idle) |-> (d_bucket != c_bucket));
-  a_lock_x_c: assert property (@(posedge clk) disable iff (!rst_n)
+  a_lock_x_c: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (x_valid && !chain_idle) |-> (x_bucket != c_bucket));
 
   // Single-port SRAM use
-  a_bucket_port: assert property (@(posedge clk) disable iff (!rst_n)
+  a_bucket_port: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(w_valid && (r_valid || scrub_read)) && !(r_valid && scrub_read));
 
   // Queue and credits
-  a_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     queue_push |-> (queue_count != 4'(KIN_DEPTH)));
-  a_fr_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_fr_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     fr_push |-> ((fr_count != 2'(FR_DEPTH)) || fr_pop));
-  a_credits: assert property (@(posedge clk) disable iff (!rst_n)
+  a_credits: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     credits <= 3'(REC_CREDITS));
 
   // An idle sub-bank reads the filter row one cycle after the slice input
   // register and has the row data in the next, cycles 4, 5 and 6 of the key path.
-  a_key_read: assert property (@(posedge clk) disable iff (!rst_n)
+  a_key_read: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (in_valid && idle && !start) |=> (is_go && filter_ce && !filter_we && (filter_addr == $past(in_hash[19:12]))));
-  a_key_data: assert property (@(posedge clk) disable iff (!rst_n)
+  a_key_data: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $past(in_valid && idle && !start, 2) |-> (fd_valid && (fd_key == $past(in_key, 2))));
+`endif
 
 endmodule

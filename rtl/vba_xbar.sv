@@ -267,6 +267,16 @@ module vba_xbar
   // Assertions
   // ==========================================================================
 `ifndef SYNTHESIS
+  // Checks wait for a first reset, because a simulation may start from any
+  // state and the reset input is itself a register.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A key that meets no queue, no rival for its sub-bank and an open credit
   // is on kin two cycles after it was on kout: one cycle into the landing
   // register and one through the arbiter.
@@ -304,13 +314,13 @@ module vba_xbar
       localparam int SOURCE = slice * LANES + lane;
 
       landing_capture : assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (!rst_n || !reset_seen)
         kout_valid[slice][lane]
         |=> land_valid[SOURCE] && (land_data[SOURCE] == $past(kout_data[slice][KOUT_W*lane +: KOUT_W]))
       );
 
       crossing_latency : assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (!rst_n || !reset_seen)
         check_valid[SOURCE]
         |-> kin_valid[check_home[SOURCE][3:2]][check_home[SOURCE][1:0]]
             && (kin_data[check_home[SOURCE][3:2]][KEY_W*check_home[SOURCE][1:0] +: KEY_W] == check_key[SOURCE])
@@ -320,13 +330,13 @@ module vba_xbar
 
   for (genvar source = 0; source < SOURCES; source++) begin : g_check_queue
     queue_bound : assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !reset_seen)
       queue_push[source] |-> (queue_count[source] - QUEUE_W'(queue_pop[source]) < QUEUE_W'(KEY_LANDING_DEPTH))
     );
 
     // The ring write needs a free entry under the write pointer
     landing_room : assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !reset_seen)
       land_valid[source] |-> (queue_count[source] < QUEUE_W'(KEY_LANDING_DEPTH))
     );
   end
