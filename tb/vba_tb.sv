@@ -540,6 +540,9 @@ module vba_tb;
     end
 
     // Cycle budget from the previous end-of-frame record
+    if (exp_budget != 0 && frame_begin >= 0) begin
+      $display("%s: %0d cycles, budget %0d", frame_tag(), cycle - frame_begin, exp_budget);
+    end
     if (exp_budget != 0 && frame_begin >= 0 && cycle - frame_begin > exp_budget) begin
       fail($sformatf("%s: frame took %0d cycles, budget %0d", tag, cycle - frame_begin,
                      exp_budget));

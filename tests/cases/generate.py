@@ -911,6 +911,14 @@ def case_filter(rng):
         stream.depth([2000] * (64 * 8))
         stream.budgeted[620 + number] = 145
 
+    # Short bands, so that every lane takes close to one pixel per cycle. The
+    # beat set-up of a lane must then be ready as its stream ends.
+    wall = Camera(128, 32, focal=200, yaw=10.0, pitch=24.0, centre_blocks=[2.0, 1.0, 0.0],
+                  du_per_block=80, mu=20)
+    stream.configuration(wall, 650)
+    stream.depth(render_box(wall, *PLANE_BOX))
+    stream.budgeted[650] = 100
+
     # Repeats of keys that live in the pool. Their buckets are filled first,
     # so the band's keys of the loaded sub-bank are inserted through the
     # chain and then hit through it, and every later copy in the frame must
@@ -919,6 +927,8 @@ def case_filter(rng):
     for number, (slice_index, subbank) in enumerate([(3, 2), (1, 0), (2, 3)]):
         camera, homed = parallel_camera(rng, slice_index, subbank, homed_min=5)
         band = vm.band_of_pixel(camera.config(), 32, 4, 2000, strict=True)
+        if number == 0:
+            first_band = band
         wide = Camera(64, 16, focal=40, yaw=-30.0 + 40 * number, pitch=10.0,
                       centre_blocks=[-40.0, 25.0, 0.0], du_per_block=40, mu=2)
         taken = set(band.keys)
@@ -933,6 +943,26 @@ def case_filter(rng):
             stream.configuration(camera, 630 + 3 * number + step)
             stream.depth([2000] * (64 * 8))
             stream.budgeted[630 + 3 * number + step] = 160
+            if number == 0 and step == 1:
+                exhaust_at = len(stream.events)
+
+    # Slice 3's pool runs out between the two listings of its pair, so the
+    # loaded sub-bank's last pool allocation before the hits is refused. The
+    # hits must still write the filter row, or every repeat walks the chain.
+    exhaust = Stream()
+    camera = Camera(64, 16, focal=40, yaw=140.0, pitch=8.0, centre_blocks=[30.0, -20.0, 5.0],
+                    du_per_block=40, mu=2)
+    targets = {bucket_target(3, subbank, 0x19 + 0x3B * subbank + 0x17 * row)
+               for subbank in range(4) for row in range(4)}
+    taken = set(first_band.keys)
+    wanted = vm.POOL_ENTRIES + len(targets) * vm.WAYS + 40
+    image, found = search_image(camera, camera.config(), targets, rng, taken, per_beat=8,
+                                budget=wanted)
+    if len(found) < wanted:
+        raise SystemExit(f"filter case found only {len(found)} keys to exhaust slice 3")
+    exhaust.configuration(camera, 639)
+    exhaust.depth(image)
+    stream.events[exhaust_at:exhaust_at] = exhaust.events
     return stream
 
 
