@@ -40,7 +40,17 @@ if {![info exists ::env(SCAN_ENABLE_FREE)]} {
 # Port environment
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 [all_outputs]
+
+# Every output drives a top-level wire with no repeater. The longest leaves an
+# upper slice's south edge and crosses the lower slice (about 174 um) and the
+# channel (at most 12 um) on M7 into the band, about 200 um in all. At the
+# platform's 0.147 fF/um for M7 that is 29.4 fF; a fifth more for detours
+# and the load pin gives 36 fF. The slew limit on the outputs leaves 70 ps of
+# the 320 ps limit for that wire's own degradation at the far end.
+set top_wire_load   36
+set top_output_slew 250
+set_load $top_wire_load [all_outputs]
+set_max_transition $top_output_slew [all_outputs]
 
 # ----------------------------------------------------------------------------
 # Port budgets

@@ -37,7 +37,12 @@ set_case_analysis 1 [get_ports scan_en]
 # Port environment
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 [all_outputs]
+
+# Outputs drive the same top-level wires as in functional mode.
+set top_wire_load   36
+set top_output_slew 250
+set_load $top_wire_load [all_outputs]
+set_max_transition $top_output_slew [all_outputs]
 
 # ----------------------------------------------------------------------------
 # Port budgets

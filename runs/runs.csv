@@ -22,3 +22,11 @@ r12,slice,final,,,,8,0,10695,"sign-off layout group: placement, grid, macros and
 r13,slice,final,,,,8,0,10695,"sign-off decks: drc passed (0 markers beyond stock rules, 33,392 stock; 83 of 414 windows), lvs passed"
 r14,slice,final,,,,8,0,10695,"sign-off logic group: size, structure, equiv and crossings passed; rtl still running when recorded"
 r14,slice,final,,,,8,0,10695,"rtl passed in 716 s; 1759 of 38612 compare points rest on random cycles"
+r50,slice,final,0.0,0.0,13.5,,,10480,"SRAM clock pins behind buffers of their own before the tree: slice alone 244 to 263 ps with SRAM pins 244 to 259 ps (was 235 to 317 ps); outputs loaded with 36 fF and held to 250 ps"
+r51,top,final,69.6,0.0,9.9,,,5247,"slice clock drivers in the band before the tree; flat skew 100.2 ps (SS) and 59.8 ps (FF); flat hold -1.5 ps (FF); upper slices 55 ps early"
+r52,top,final,22.8,0.0,10.4,,,,"slices delayed at the tree stage by a global-route estimate, which misjudged the top's tree by 90 ps; flat skew 96.1 ps; flat hold -24.2 ps; dropped"
+r53,top,final,9.1,0.0,10.1,,,,"slices delayed in the post-route repair on extracted wires; flat skew 48.0 ps (SS) and 30.5 ps (FF); one stage too many on u_slice_0"
+r55,slice,final,21.6,0.0,13.8,8,0,10738,"rebuilt on edited RTL; clock pins 239 to 260 ps; sign-off timing group passed: setup +24.7 ps, hold +13.4 ps"
+r55,top,final,9.1,0.0,10.1,2763,0,5181,"repair keeps a delay stage only where it brings a slice nearer; sign-off parasitics failed on six nets named like their cells"
+r56,top,final,9.1,0.0,10.1,2763,0,5181,"nets renamed; flat skew 49.0 ps (SS) and 41.5 ps (FF); flat func setup +4.7 ps, hold +10.1 ps, shift hold +10.1 ps"
+r56,top,signoff,12.0,0.0,9.6,,,,"sign-off timing group on the final DEF: parasitics, electrical, slack, corners, exceptions, constrained, clocks and sdc passed; clock skew 43.7 ps, port skew 24.9 ps"

@@ -41,7 +41,7 @@ output_ns = [0.040, 3.0]
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
+load_ff = 36.0
 
 # Memories
 [[macro]]

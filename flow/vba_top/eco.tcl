@@ -48,6 +48,56 @@ proc layout_snapshot {block} {
   return $nets
 }
 
+# Table of an arc on the clock pin of a timing view, as {transitions delays}
+proc view_clock_table {lib_file arc} {
+  set handle [open $lib_file]
+  set text [read $handle]
+  close $handle
+  set pin_start [string first {pin("clk")} $text]
+  set arc_start [string first "timing_type : $arc;" $text $pin_start]
+  if {$pin_start < 0 || $arc_start < 0} {
+    error "no $arc on pin clk in $lib_file"
+  }
+  if {![regexp -start $arc_start {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
+    error "no delays for $arc on pin clk in $lib_file"
+  }
+  set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"\)} $template]
+  if {![regexp $pattern $text -> index]} {
+    error "no template $template in $lib_file"
+  }
+  return [list [split $index ,] [split $values ,]]
+}
+
+proc interpolate {table x} {
+  lassign $table xs ys
+  set last [expr {[llength $xs] - 1}]
+  for {set i 1} {$i < $last && $x > [lindex $xs $i]} {incr i} {}
+  set x0 [lindex $xs [expr {$i - 1}]]
+  set x1 [lindex $xs $i]
+  set y0 [lindex $ys [expr {$i - 1}]]
+  set y1 [lindex $ys $i]
+  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
+proc top_register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_property $pin instance] ref_name]
+    if {$master eq "vba_slice" || [string match fakeram* $master]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc slice_arrival {slice table} {
+  set pin [get_pins $slice/clk]
+  return [expr {[get_property $pin arrival_max_rise] + [interpolate $table [get_property $pin slew_max_rise]]}]
+}
+
 # ------------------------------------------------------------------------------
 # Timing as routed
 # ------------------------------------------------------------------------------
@@ -67,6 +117,56 @@ set before [layout_snapshot $block]
 
 remove_fillers
 global_route -start_incremental
+
+# Slice clocks are balanced here, on extracted wires. The tree builder prices
+# the upper slices' clock wires as if they went round the lower slices, and
+# clocked those slices about 55 ps early; a global route at the tree stage
+# misjudged the top's own tree by 90 ps. A slice's registers are taken to be
+# clocked at its pin's arrival plus the view's max_clock_tree_path at the
+# pin's slew, which came within 7 ps of their mean in flat timing. A slice
+# that lands early against the mean of the top's registers gets buffers ahead
+# of its driver, one at a time, and keeps each one that brings it nearer.
+# The new nets are short and are timed without wires until the next
+# extraction.
+set insertion  [view_clock_table $::env(SLICE_SLOW_LIB) max_clock_tree_path]
+set target     [top_register_mean]
+set delay_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set slice_names {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "vba_slice"} {
+    lappend slice_names [$inst getName]
+  }
+}
+foreach name [lsort $slice_names] {
+  set driver  [$block findInst ${name}_clock_driver]
+  set arrival [slice_arrival $name $insertion]
+  set count 0
+  puts [format "ECO: %s clocked at %.1f ps, the top's registers at %.1f ps" $name $arrival $target]
+  while {$arrival < $target && $count < 8} {
+    set input [$driver findITerm A]
+    set tap   [$input getNet]
+    set buffer [odb::dbInst_create $block $delay_cell "${name}_clock_delay_$count"]
+    set net    [odb::dbNet_create $block "${name}_delayed_clock_$count"]
+    $net setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    set later [slice_arrival $name $insertion]
+    if {abs($later - $target) >= abs($arrival - $target)} {
+      $input disconnect
+      $input connect $tap
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      break
+    }
+    puts [format "ECO: %s delayed by %.1f ps to %.1f ps" $name [expr {$later - $arrival}] $later]
+    set arrival $later
+    incr count
+  }
+}
 
 # Set-up is repaired only where a register path misses. The reset input's
 # bound is its own path group, and no cell closes it: its port delay counts
