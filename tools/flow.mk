@@ -125,11 +125,15 @@ $(SLICE_BUILD)/route/vba_slice.def: $(SLICE_RESULTS)/5_route.odb $(SLICE_FLOW)/r
 	$(call SLICE_REPORT,route)
 	$(call SLICE_PICTURE,route)
 
+# The final folder also holds one SPEF a corner for flat timing at the top.
+# The platform has one set of extraction rules, so both are the same file.
 $(SLICE_BUILD)/final/vba_slice.def: $(SLICE_RESULTS)/6_final.odb $(SLICE_FLOW)/report.tcl $(SLICE_FLOW)/picture.tcl
 	mkdir -p $(@D)
 	rm -f $@
 	cp $(SLICE_RESULTS)/6_final.odb $(@D)/vba_slice.odb
 	cp $(SLICE_RESULTS)/6_final.v $(@D)/vba_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(@D)/vba_slice_slow.spef
+	cp $(SLICE_RESULTS)/6_final.spef $(@D)/vba_slice_fast.spef
 	$(call SLICE_REPORT,final)
 	$(call SLICE_PICTURE,final)
 

@@ -3,7 +3,7 @@
 # ============================================================================
 # Included after tools/flow.mk, whose variables it uses.
 
-PYTHON_EXE ?= python3
+PYTHON_EXE ?= $(firstword $(wildcard /opt/eda/bin/python3) python3)
 
 TOP_WORK      := $(TOP_BUILD)/orfs
 TOP_RESULTS   := $(TOP_WORK)/results/asap7/vba_top/base
@@ -189,11 +189,11 @@ test-floorplan-check:
 # ----------------------------------------------------------------------------
 # Needs both levels routed and extracted: each level's netlist and one SPEF a
 # corner (STEM_slow.spef, STEM_fast.spef), the slice's read once for each
-# instance. The top's are written by final-top.
+# instance. The slice's are written by final-slice, the top's by final-top.
 FLAT_TOP_NETLIST   ?= $(TOP_BUILD)/final/vba_top.v
 FLAT_SLICE_NETLIST ?= $(SLICE_BUILD)/final/vba_slice.v
 FLAT_TOP_SPEF      ?= $(TOP_BUILD)/final/vba_top
-FLAT_SLICE_SPEF    ?= $(SLICE_ABSTRACT)/vba_slice
+FLAT_SLICE_SPEF    ?= $(SLICE_BUILD)/final/vba_slice
 
 FLAT_TIMING = cd $(TOP_BUILD) && mkdir -p flat && MODE=$(1) FLOW_HOME=$(FLOW_HOME) \
     TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
