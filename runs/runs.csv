@@ -30,3 +30,7 @@ r55,slice,final,21.6,0.0,13.8,8,0,10738,"rebuilt on edited RTL; clock pins 239 t
 r55,top,final,9.1,0.0,10.1,2763,0,5181,"repair keeps a delay stage only where it brings a slice nearer; sign-off parasitics failed on six nets named like their cells"
 r56,top,final,9.1,0.0,10.1,2763,0,5181,"nets renamed; flat skew 49.0 ps (SS) and 41.5 ps (FF); flat func setup +4.7 ps, hold +10.1 ps, shift hold +10.1 ps"
 r56,top,signoff,12.0,0.0,9.6,,,,"sign-off timing group on the final DEF: parasitics, electrical, slack, corners, exceptions, constrained, clocks and sdc passed; clock skew 43.7 ps, port skew 24.9 ps"
+r60,slice,final,10.0,0.0,13.4,13,0,10708,"core 233.4 um wide for the die's 1.3:1 outline; slice 235.56 x 167.50 um; utilization 66.8% placed, 68.1% final"
+r60,slice,signoff,15.8,0.0,13.2,,,,"sign-off timing and layout groups passed on the final DEF; clock skew 20.8 ps, latency 226 ps"
+r60,top,final,5.4,0.0,7.6,2896,0,5280,"die 511.87 x 391.50 um (1.31:1), channels 11.55 and 6.59 um; flat skew 33.4 ps (SS) and 35.7 ps (FF); flat func setup +5.4 ps, hold +7.6 ps, shift hold +7.6 ps"
+r60,top,signoff,30.6,0.0,7.6,,,,"sign-off timing and layout groups passed on the final DEF; clock skew 28.6 ps, port skew 11.6 ps, latency 469 ps"

@@ -2,9 +2,11 @@
 # floorplan.tcl : core outline from the synthesized area
 # ============================================================================
 
-# The core is as wide as the SRAM row needs, and as tall as the starting
-# utilization of cells and macros over the core area asks.
-set core_width  225.0
+# The core width sets the die's outline near the specification's 1.3:1, and
+# the height follows from the starting utilization. The slices' height lies
+# just under a step of the top's strap pitch: a narrower core makes them
+# taller, which adds one pitch to the channel between the slice rows.
+set core_width  233.4
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 
 set block [ord::get_db_block]
