@@ -5,7 +5,7 @@ Hendaye-VBA Integration Notes
 1 Block
 =======
 
-``vba_top`` is a hard block of 495.07 x 401.49 um in ASAP7. It has one
+``vba_top`` is a hard block of 511.87 x 391.50 um in ASAP7. It has one
 clock, ``clk``, at 1.35 GHz, one active-low reset, ``rst_n``, a 128-bit
 AXI4-Stream slave for depth images and a 64-bit AXI4-Stream master for
 block records. It holds four instances of the hardened ``vba_slice``. The
@@ -48,7 +48,7 @@ procedure must be replaced by the arrival of section 3.
 
 ``clk`` enters at the centre of the south edge on M5. The block's tree is
 balanced to the slices' insertion delay, and its registers see the clock
-about 516 ps after the pin (sign-off on run r38). This figure rests partly
+about 469 ps after the pin (sign-off on run r60). This figure rests partly
 on the slices' timing views and is an estimate. Every port budget counts
 from the mean clock arrival at the block's registers, not from the pin, so
 the SoC's clock tree must be balanced to that arrival.

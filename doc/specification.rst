@@ -724,10 +724,10 @@ location after global placement. Shift runs at 100 MHz.
 13 Floorplan
 ============
 
-The die is 495.07 x 401.49 um. The four slices form a 2x2 cluster that
+The die is 511.87 x 391.50 um. The four slices form a 2x2 cluster that
 stands on a band along the south edge, 48.6 um tall, and to the right of a
 strip along the west edge, 28.08 um wide. The channel between the two slice
-columns is 11.55 um wide. The channel between the two slice rows is 7.24 um,
+columns is 11.55 um wide. The channel between the two slice rows is 6.59 um,
 the widest gap within 12 um that keeps both rows on the pitch of the M8
 straps (section 14.3). The channels hold no cells. Their rows are removed
 and placement blockages cover them.
@@ -837,12 +837,18 @@ The clock enters at the centre of the south edge. The top's tree drives the
 four slice clock pins and its own registers and SRAMs, and it is balanced
 against the slices' insertion delay, which each slice's timing views report.
 The tree aims at 60 ps between the top's landing registers and the slices'
-port registers. The SRAM clock pins are left out while the tree is built
-and are then hung on twins of the nearest leaf buffers, so that they follow
-the top's registers and not the slices. A slice adds an estimated 272 to
-315 ps inside (from its timing views), so its clock pin is reached about
-300 ps before the top registers' mean arrival, from which the port budgets
-at both levels count. Clock gates are ICG cells in a wrapper
+port registers. Inside the slice, each SRAM clock pin gets a buffer of its
+own before the tree is built, so that the tree balances it with the
+registers. At the top, each slice clock pin is driven from a tap and driver
+in the band right below it, the top's SRAM clock pins are hung on twins of
+the nearest leaf buffers after the tree, and the post-route repair adds
+25 ps delay stages ahead of a slice whose registers would otherwise arrive
+early against the mean of the top's registers. A slice adds about 226 ps
+inside (from its timing views, an estimate), so its clock pin is reached
+well before the top registers' mean arrival, from which the port budgets at
+both levels count. Flat timing of both levels measures 33.4 ps of skew
+across all register and SRAM clock pins at the slow corner and 35.7 ps at
+the fast corner (run r60). Clock gates are ICG cells in a wrapper
 (``vba_clock_gate``), with the test enable tied to ``scan_en``, on each
 lane, each sub-bank and the record path.
 
@@ -915,8 +921,9 @@ At 63% utilization, counted as cell and macro area over core area, a slice
 needs (15,449 + 7,000) / 0.63 = 35,600 um², which is about 225 x 158 um. The
 eleven macro columns take 11 x 16.72 = 184 um of the 225 um width and leave
 41 um for the six pin channels. The layout flow keeps the 63% and the 225 um
-width for the synthesized slice, which gives a core of 225.0 x 170.1 um and
-a slice of 227.16 x 172.28 um.
+utilization for the synthesized slice and sets the core 233.4 um wide, so
+that the die comes to the 1.3:1 outline (run r60). This gives a core of
+233.4 x 165.2 um and a slice of 235.56 x 167.50 um.
 
 The die is built up from the slices as follows. The slice origins and the
 die edges are snapped to the routing and placement grids, which adds a few
@@ -925,19 +932,20 @@ hundredths of a micron.
 ======  ====================================================================  =========
 Axis    Parts (um)                                                            Size
 ======  ====================================================================  =========
-width   west strip 28.08, two slices 2 x 227.16, channel 11.55, margin 1.08   495.07 um
-height  south band 48.60, two slices 2 x 172.28, channel 7.24, margin 1.08    401.49 um
+width   west strip 28.08, two slices 2 x 235.56, channel 11.55, margin 1.08   511.87 um
+height  south band 48.60, two slices 2 x 167.50, channel 6.59, margin 1.08    391.50 um
 ======  ====================================================================  =========
 
-The outline is 495.07 x 401.49 um, 1.23:1 and wider than tall. The strip
+The outline is 511.87 x 391.50 um (200,396 um²), 1.31:1 and wider than
+tall. The strip
 holds the 16.72 um intake SRAM with its 2.16 um halos and a column of logic.
 The band holds the 42 um record SRAMs upright with their halos.
 
 Every edge has ample room for its pins. The 132 west pins need about 25 um
 at their spacing of 0.192 um, against the 84 um beside the intake SRAM. The
-slice's south edge has 462 pins on 225 um, about one pin in ten M5 tracks.
+slice's south edge has 462 pins on 233 um, about one pin in ten M5 tracks.
 Each upper slice sends at most 462 wires over its lower neighbour, against
-about 2,360 M7 tracks that the reservation leaves free over its 227 um
+about 2,450 M7 tracks that the reservation leaves free over its 236 um
 width.
 
 15.3 Stage budgets
