@@ -7,7 +7,7 @@ BUILD ?= build
 .PHONY: all synth-slice place-slice cts-slice route-slice final-slice gds-slice \
         abstract-slice synth-top model ci signoff
 
-all: gds-slice abstract-slice gds-top
+all: gds-slice abstract-slice gds-top handoff
 
 include tools/flow.mk
 include tools/top.mk
