@@ -205,3 +205,31 @@ FLAT_TIMING = cd $(TOP_BUILD) && mkdir -p flat && MODE=$(1) FLOW_HOME=$(FLOW_HOM
 flat-timing:
 	$(call FLAT_TIMING,func)
 	$(call FLAT_TIMING,shift)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, LEF, Liberty for each corner, routed netlist, SPEF and resolved SDC of
+# both levels, in one folder for chip integration.
+HANDOFF := $(abspath $(BUILD))/handoff
+
+TOP_VIEW = cd $(HANDOFF) && CORNER=$(1) VIEW_DIR=$(HANDOFF) SLICE_VIEWS=$(SLICE_VIEWS) \
+    TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_SPEF=$(TOP_BUILD)/final/vba_top_slow.spef \
+    TOP_SDC=$(CURDIR)/constraints/vba_top.func.sdc FLOW_HOME=$(FLOW_HOME) \
+    $(LAYPNR) -exit -threads $(THREADS) $(CURDIR)/$(TOP_FLOW)/abstract.tcl > $(HANDOFF)/abstract_$(1).log 2>&1 \
+    || (tail -40 $(HANDOFF)/abstract_$(1).log; exit 1)
+
+.PHONY: handoff
+handoff: $(TOP_BUILD)/final/vba_top.gds $(TOP_BUILD)/final/vba_top.def $(SLICE_VIEWS)/vba_slice.lef
+	mkdir -p $(HANDOFF)
+	$(call TOP_VIEW,slow)
+	$(call TOP_VIEW,fast)
+	$(call TOP_VIEW,typical)
+	cp $(TOP_BUILD)/final/vba_top.gds $(TOP_BUILD)/final/vba_top.v $(HANDOFF)/
+	cp $(TOP_BUILD)/final/vba_top_slow.spef $(HANDOFF)/vba_top.spef
+	cp $(SLICE_BUILD)/final/vba_slice.gds $(SLICE_BUILD)/final/vba_slice.v $(HANDOFF)/
+	cp $(SLICE_BUILD)/final/vba_slice_slow.spef $(HANDOFF)/vba_slice.spef
+	cp $(SLICE_VIEWS)/vba_slice.lef $(SLICE_VIEWS)/vba_slice_slow.lib $(SLICE_VIEWS)/vba_slice_fast.lib \
+	    $(SLICE_VIEWS)/vba_slice_typical.lib $(HANDOFF)/
+	cp constraints/vba_slice.func.sdc $(HANDOFF)/vba_slice.sdc
+	ls -l $(HANDOFF)
