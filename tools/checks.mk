@@ -25,8 +25,8 @@ fourstate:
 # ----------------------------------------------------------------------------
 # SLVT share at each level
 # ----------------------------------------------------------------------------
-VT_SLICE_INPUT ?= $(SLICE_BUILD)/route/vba_slice.def
-VT_TOP_INPUT   ?= $(TOP_BUILD)/route/vba_top.def
+VT_SLICE_INPUT ?= $(SLICE_BUILD)/final/vba_slice.def
+VT_TOP_INPUT   ?= $(TOP_BUILD)/final/vba_top.def
 
 vt-share:
 	@status=0; \
@@ -40,8 +40,8 @@ vt-share:
 # ----------------------------------------------------------------------------
 # Routed DEFs by default; a Verilog netlist of the same level can be given
 # instead. The top is simulated with the slice's netlist in each instance.
-SCAN_SLICE_INPUT ?= $(SLICE_BUILD)/route/vba_slice.def
-SCAN_TOP_INPUT   ?= $(TOP_BUILD)/route/vba_top.def
+SCAN_SLICE_INPUT ?= $(SLICE_BUILD)/final/vba_slice.def
+SCAN_TOP_INPUT   ?= $(TOP_BUILD)/final/vba_top.def
 SCAN_LEFS         = $(CELL_LEFS) $(SLICE_VIEWS)/vba_slice.lef
 
 scan-sim:
