@@ -1,0 +1,39 @@
+.. ==========================================================================
+.. README.rst : table of runs and index of run records
+.. ==========================================================================
+
+====
+Runs
+====
+
+``runs.csv`` is the table of every layout run: stage reached, setup WNS and
+TNS at the slow corner, hold WNS at the fast corner, global-route overflow,
+router DRC count and cell area. The overflow column counts gcell edges over
+the router's derated capacity in the rows up to r56 and the router's final
+overflow from r60 on; no run had an edge out of tracks. ``signoff.csv`` holds
+the sign-off command's recorded figures, against which later runs are held.
+
+The records below give the cause, the change and the figures before and
+after of each run that decided something, failed ones included.
+
+======  =====================================================================
+Record  Subject
+======  =====================================================================
+r01     Walker lanes set from the first synthesis (LANES = 1)
+r10     Slice routed from a clean build folder; stage report timed unwired
+r11     Post-route repair of the slice
+r12     Layout checks of the final slice
+r13     DRC and LVS of the final slice
+r14     Logic checks of the final slice
+r30     Top-level RTL restructured at the placed paths' causes
+r31     The strip above the intake SRAM kept empty
+r32     Top clock tree and scan chain ends (r32 to r34)
+r35     Top routed, repaired and final (r35 to r38)
+r50     Slice SRAM clocks and output drive
+r51     Top tree balanced to the slices (r51 to r56)
+r60     Die outline brought to 1.31:1
+r70     Whole sign-off run of the slice (before r60)
+======  =====================================================================
+
+Pictures of the layouts are in ``doc/figures`` and short excerpts of the
+reports in ``excerpts``.
