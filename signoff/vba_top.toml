@@ -41,7 +41,7 @@ reason = "rst_n is asynchronous at the pin and passes the two-stage synchronizer
 
 # Scan
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_slice_*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement; the stitch also drives the slices' scan inputs, which the RTL ties low and which reach only scan multiplexers that scan_en = 0 deselects inside the slice"
