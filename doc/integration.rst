@@ -135,24 +135,22 @@ The SoC must provide the following:
 9 Status
 ========
 
-The block is not signed off. The open items are as follows.
+The block is not signed off. The slice's whole sign-off run (r71) is open
+only on the mutant bar. The top's whole run (r72) and the open items are as
+follows.
 
 ======================  ========================================================
 Item                    State
 ======================  ========================================================
-Reset input bound       missed by 70.8 ps at sign-off (r38) with the former
-                        input delay. The constraint now has none and has not
-                        been timed again.
-Slice output slew       346 to 365 ps against 320 ps on the nets from
-                        ``u_slice_3/scan_out[1]`` and ``u_slice_2/kin_credit[0]``
-                        (r38)
-Flat timing             not run, so the skew across the levels is not measured
-Top sign-off checks     DRC, LVS, antenna, drop and equivalence not run on the
-                        top's final layout
-Slice power and drop    no result (r12), since the gate-level workload printed
-                        testbench errors
-Top drop                14.1 mV (2.2% of 0.63 V) from the layout flow's own
-                        analysis with no slice current, not compared with
-                        sign-off
-Top abstract            no LEF or Liberty view of ``vba_top``
+Mutants                 24 of 30 in the slice and 25 of 30 at the top against
+                        26; the survivors change only grant order or power, or
+                        need 32,768 frames to show (signoff/pending)
+Top static drop         3.93% on VDD and 3.32% on VSS against 2.0% (r72); the
+                        slices' current passes thin M8 straps and sparse M7
+                        via stacks
+SRAM views              typical-only timing and no layout: paths through the
+                        SRAMs are estimates, and DRC and LVS treat them as
+                        black boxes
+Bump feed points        the top's drop is judged with its grid fed over all M9
+                        straps, not at the SoC's bumps
 ======================  ========================================================

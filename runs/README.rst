@@ -33,6 +33,9 @@ r50     Slice SRAM clocks and output drive
 r51     Top tree balanced to the slices (r51 to r56)
 r60     Die outline brought to 1.31:1
 r70     Whole sign-off run of the slice (before r60)
+r71     Whole sign-off run of the reshaped slice, figures recorded
+r72     Whole sign-off run of the top
+r73     Top power grid over the slices
 ======  =====================================================================
 
 Pictures of the layouts are in ``doc/figures`` and short excerpts of the
