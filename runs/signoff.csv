@@ -20,3 +20,26 @@ vba_slice,setup_slack_ns,0.015815
 vba_slice,synth_cells,62496
 vba_slice,timed_endpoints,52352
 vba_slice,wire_length_um,565106
+vba_top,bench_blocks_per_kband,2229
+vba_top,bench_cycles,16001
+vba_top,bench_first_record_latency,38
+vba_top,bench_lanes_per_slice,1
+vba_top,bench_model_listed_per_kkey,44
+vba_top,bench_model_sent_keys_per_lane_kcycle,246
+vba_top,bench_model_walked_keys_per_lane_kcycle,856
+vba_top,bench_pixels_per_kcycle,1535
+vba_top,bench_reset_release_cycles,23
+vba_top,cell_area_um2,5279.59
+vba_top,core_area_um2,69223.2
+vba_top,die_area_um2,200396
+vba_top,excepted_endpoints,2
+vba_top,exceptions,5
+vba_top,hold_slack_ns,0.007599
+vba_top,max_delays_ns,0.7407
+vba_top,period_ns,0.7407
+vba_top,pixels_per_lane_kcycle,1535
+vba_top,power_mw,569.225
+vba_top,setup_slack_ns,0.030574
+vba_top,synth_cells,23367
+vba_top,timed_endpoints,31816
+vba_top,wire_length_um,543345
