@@ -49,7 +49,7 @@ their typical-only timing views and are estimates.
 
 `LANES` is 1, which brings the slice nearest its planned size (run r01). The
 cell counts exclude taps and fill. The whole block holds 325,813 cells against
-the statement's estimate of 267,000 (sign-off counts 272,570 logic cells over
+the specification's estimate of 267,000 (sign-off counts 272,570 logic cells over
 all levels), because one walker lane is about 24,000
 cells rather than 19,000 and repair and hold buffers add about a fifth.
 
