@@ -28,3 +28,8 @@ top_supply_layer = "M6"
 [power.macro_mw]                    # assumed, since the models carry no power
 fakeram_256x128 = 5.0
 fakeram_256x64 = 3.0
+
+[[goal]]                            # outline fixed at RTL freeze: 235.56 x 167.50 um
+figure = "die_area_um2"
+min = 39400
+max = 39500

@@ -70,3 +70,8 @@ min = 1500
 [[goal]]                            # the throughput workload walks at least two blocks per band
 figure = "bench_blocks_per_kband"
 min = 2000
+
+[[goal]]                            # outline fixed at RTL freeze: 511.87 x 391.50 um, 1.31:1
+figure = "die_area_um2"
+min = 200200
+max = 200600
