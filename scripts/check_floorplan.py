@@ -694,6 +694,10 @@ def check_m7(report, design, macros):
     slices = [c.box for c in design.components.values() if c.master == SLICE_MASTER and c.box]
     straps = []
     for net, layer, box, point, via in design.special_shapes:
+        if box is None and via and touches_m7.search(via):
+            x = point[0] / dbu
+            shapes.append((net, x - M7_HALF_WIDTH, x + M7_HALF_WIDTH))
+            continue
         if layer != "M7" or box is None:
             continue
         shapes.append((net, box[0] / dbu, box[2] / dbu))

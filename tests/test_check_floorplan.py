@@ -138,6 +138,15 @@ def write_def(path, layout):
     for name, x, y1, y2 in layout["wires"]:
         lines.append("    - %s ( PIN %s ) + ROUTED M7 ( %d %d ) ( * %d ) ;" % (name, name, x, y1, y2))
     lines.append("END NETS")
+    stacks = layout.get("stacks", [])
+    if stacks:
+        lines.append("SPECIALNETS 1 ;")
+        lines.append("    - VDD ( * VDD ) + USE POWER")
+        for index, (x, y) in enumerate(stacks):
+            lines.append("      %s M6 0 + SHAPE STRIPE ( %d %d ) VIA67" % ("+ ROUTED" if index == 0 else "NEW", x, y))
+            lines.append("      NEW M7 0 + SHAPE STRIPE ( %d %d ) VIA78" % (x, y))
+        lines.append("    ;")
+        lines.append("END SPECIALNETS")
     lines.append("END DESIGN")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -199,6 +208,17 @@ class FloorplanCheck(unittest.TestCase):
     def test_wire_on_reserved_m7_track(self):
         layout = good_layout()
         layout["wires"].append(("rst_n", 16 + 64 * 300, 10000, 90000))
+        self.assert_fails(layout, "M7 reserved")
+
+    def test_stack_on_usable_track(self):
+        layout = good_layout()
+        layout["stacks"] = [(16 + 64 * 301, 50000), (16 + 64 * 325, 50000)]
+        code, failed, output = self.run_check(layout)
+        self.assertEqual(code, 0, output)
+
+    def test_stack_on_reserved_track(self):
+        layout = good_layout()
+        layout["stacks"] = [(16 + 64 * 301, 50000), (16 + 64 * 300, 50000)]
         self.assert_fails(layout, "M7 reserved")
 
     def test_broken_scan_chain(self):

@@ -13,13 +13,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # The M6 straps are the slice's supply pins. Their pitch, 5.44 um, is 17 times
 # 0.32 um, the common pitch of the M6 and M8 tracks, so the top's M8 straps
-# can lie over them once the slice origin sits on that pitch.
+# can lie over them once the slice origin sits on that pitch. VSS stands 42
+# M6 tracks above VDD, near half a pitch, so that the top can cover each pin
+# with a 1.6 um M8 strap. With the pins 0.096 um apart its straps had to stay
+# under 0.5 um, and the slices' current then dropped too much along them.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.44 -offset 0.30
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.44 -offset 0.512
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.4   -pitch 5.44 -offset 0.512
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -17,10 +17,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 # Strap rows taken from the slices
 # ------------------------------------------------------------------------------
-# The slices' M6 supply pins come in pairs, one strap of each net. The top's M6
-# straps continue those rows, and its M8 straps cover them from above, each
-# widened away from its partner. Above 0.5 um, parallel M8 needs 0.5 um of
-# space, so the M8 straps stay just under that width.
+# The slices' M6 supply pins come in pairs, one strap of each net, near half a
+# pitch apart. The top's M6 straps continue those rows, and its M8 straps
+# cover them from above. At 1.6 um an M8 strap needs 1.0 um of space to the
+# next, which the pin rows leave.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -43,10 +43,14 @@ if {$pair_gap < $strap_pitch / 2.0} {
   set pair_gap [expr {$strap_pitch - $pair_gap}]
 }
 set strap_spacing [expr {$pair_gap - $strap_width}]
-set m8_width 0.48
+set m8_width 1.6
+set m8_spacing [expr {$pair_gap - $m8_width}]
+if {$m8_spacing < 1.0} {
+  error "slice supply pins $pair_gap um apart leave no room for $m8_width um M8 straps"
+}
 
 set m6_offset [expr {fmod($first_y - $core_y, $strap_pitch)}]
-set m8_offset [expr {fmod($first_y + $strap_width / 2.0 - $m8_width / 2.0 - $core_y + $strap_pitch, $strap_pitch)}]
+set m8_offset [expr {fmod($first_y - $core_y + $strap_pitch, $strap_pitch)}]
 
 # ------------------------------------------------------------------------------
 # Grid
@@ -60,10 +64,15 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width $strap_width -pitch $strap_pitch \
   -offset $m6_offset -spacing $strap_spacing
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $strap_pitch \
-  -offset $m8_offset -spacing $strap_spacing
-# Each rail has an M9 strap every 20 um, so bumps on a 40 um pitch per rail
-# land on straps wherever the SoC puts them.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 20.0 -offset 5.0 -spacing 8.4
+  -offset $m8_offset -spacing $m8_spacing
+
+# Each rail has an M9 strap every 8 um, VDD at 2 um and VSS at 6 um past a
+# multiple of 8 um from the die's edge. Every bump pad of the SoC's 40 um
+# lattices then covers two straps of its rail.
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set m9_offset [expr {fmod(2.0 - $core_x + 80.0, 8.0)}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 8.0 -offset $m9_offset -spacing 2.4 \
+  -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -5,13 +5,14 @@
 # whole length and the M7 landing would close every M7 track there. The stacks
 # are instead dropped in narrow columns, each one M7 track wide and never on a
 # track reserved for the SoC, over the slices' M6 pins and the top's own M6
-# straps alike.
+# straps.
 
 source $::env(DESIGN_DIR)/outline.tcl
 
 set m7_offset      0.016
 set m7_pitch       0.064
 set column_tracks  96
+set slice_tracks   24
 set cut_pitch      0.078
 set cut_size       0.032
 set cut_enclosure  0.011
@@ -42,10 +43,16 @@ proc strap_boxes {net layer_name} {
   return $boxes
 }
 
-proc lower_boxes {block net} {
-  set boxes [strap_boxes $net M6]
+# Each lower box comes with the columns that may land on it.
+proc lower_boxes {block net strap_columns slice_columns} {
+  set boxes {}
+  foreach box [strap_boxes $net M6] {
+    lappend boxes [list $box $strap_columns]
+  }
   foreach inst [outline::slices $block] {
-    set boxes [concat $boxes [outline::pin_boxes $inst [$net getName] M6]]
+    foreach box [outline::pin_boxes $inst [$net getName] M6] {
+      lappend boxes [list $box $slice_columns]
+    }
   }
   return $boxes
 }
@@ -53,15 +60,27 @@ proc lower_boxes {block net} {
 # ------------------------------------------------------------------------------
 # Columns
 # ------------------------------------------------------------------------------
-# Track k is reserved when k is a multiple of three; k = 1 mod 3 is used.
+# Track k is reserved when k is a multiple of three; k = 1 mod 3 is used, so
+# every column step must be a multiple of three.
+#
+# A slice's current enters its M6 pins near the middle of the slice, and with
+# a column only every 96 tracks the top's drop came to 3.9%. Over the slices
+# a column stands every 24 tracks, which carries that current into M8 close
+# to where it enters and lets the M6 pin share the run to M9.
 
-set column_x {}
-set die [$block getDieArea]
-set track 1
-while {[to_dbu [expr {$m7_offset + $track * $m7_pitch}]] < [$die xMax]} {
-  lappend column_x [to_dbu [expr {$m7_offset + $track * $m7_pitch}]]
-  incr track $column_tracks
+proc column_list {die_x offset pitch step} {
+  set columns {}
+  set track 1
+  while {[to_dbu [expr {$offset + $track * $pitch}]] < $die_x} {
+    lappend columns [to_dbu [expr {$offset + $track * $pitch}]]
+    incr track $step
+  }
+  return $columns
 }
+
+set die [$block getDieArea]
+set strap_columns [column_list [$die xMax] $m7_offset $m7_pitch $column_tracks]
+set slice_columns [column_list [$die xMax] $m7_offset $m7_pitch $slice_tracks]
 
 # ------------------------------------------------------------------------------
 # Stacks
@@ -78,10 +97,11 @@ set placed [dict create]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set swire [odb::dbSWire_create $net ROUTED]
-  set lower [lower_boxes $block $net]
+  set lower [lower_boxes $block $net $strap_columns $slice_columns]
   foreach upper [strap_boxes $net M8] {
     lassign $upper ux1 uy1 ux2 uy2
-    foreach box $lower {
+    foreach entry $lower {
+      lassign $entry box column_x
       lassign $box lx1 ly1 lx2 ly2
       set y1 [expr {max($uy1, $ly1)}]
       set y2 [expr {min($uy2, $ly2)}]
