@@ -869,6 +869,31 @@ feed points on the M9 straps under 16 um pads on a 40 um pitch for each
 rail. SRAM power is taken as 5 mW per 256x128 and 3 mW per 256x64, since the
 models carry none.
 
+The grid's straps are given in the following table. Positions count from
+the die's lower-left corner, and a slice's M6 rows follow its origin.
+
+=====  ==========  ==========  ============================================
+Layer  Level       Width (um)  Pitch per rail and position
+=====  ==========  ==========  ============================================
+M5     slice       0.12        5.44 um, VDD and VSS 0.192 um apart
+M6     slice, top  0.288       5.44 um, VSS 2.688 um (42 tracks) above VDD
+M7     top         0.032       one-track stacks, every 24 tracks over the
+                               slices and every 96 elsewhere, on tracks
+                               1 mod 3 only
+M8     top         1.6         5.44 um, over each M6 row of its rail
+M9     top         1.6         8 um, VDD at 2 um and VSS at 6 um past a
+                               multiple of 8 um
+=====  ==========  ==========  ============================================
+
+The SoC's VDD bumps are centred at (20 + 40i, 20 + 40j) um and its VSS
+bumps at (40 + 40i, 40 + 40j) um, for every pad that reaches over the die.
+Each pad is a feed point on every M9 strap of its rail whose centre line
+lies under it, taken every 4 um along the strap within the pad. With the
+M9 phases above, every pad covers two straps of its rail. The feed points
+of the sign-off configuration are generated from the final layout by
+``scripts/feed_points.py``. A bump map of another phase has not been
+judged.
+
 15 Sizes and margins
 ====================
 
@@ -1058,6 +1083,14 @@ carries the current of all four slices and its own from feed points 40 um
 apart through M9 and M8, while a slice carries only its own current over
 short M6 straps fed from the M8 straps above. The top therefore takes 2.0%
 and the slice 1.0%. The assumed SRAM power is 58 mW per slice and 17 mW at
-the top. Scaling from the feed-point spacing and this load gives about 1.5%
-at the top and 0.4% in the slice. These figures are estimates until the
-power-grid analysis runs with the workload's activity.
+the top.
+
+A slice draws its current from its M6 pins, so at the top that current
+runs along the pin to the nearest via stack, up the stack into M8, and
+along M8 to the nearest M9 strap of its rail. With the slices' VDD and VSS
+pins 0.096 um apart, the M8 straps over them had to stay under 0.5 um (at
+0.5 um and wider, parallel M8 needs 0.5 um of space), stacks stood every
+96 M7 tracks and M9 every 20 um per rail. The top then dropped 3.9% fed
+over all of M9 (run r72). Moving VSS 42 tracks above VDD lets each M8
+strap be 1.6 um wide, the denser stacks shorten the run along the pins,
+and M9 every 8 um shortens the run along M8 to at most 4 um.
