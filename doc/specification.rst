@@ -886,9 +886,10 @@ M9     top         1.6         8 um, VDD at 2 um and VSS at 6 um past a
 =====  ==========  ==========  ============================================
 
 The SoC's VDD bumps are centred at (20 + 40i, 20 + 40j) um and its VSS
-bumps at (40 + 40i, 40 + 40j) um, for every pad that reaches over the die.
-Each pad is a feed point on every M9 strap of its rail whose centre line
-lies under it, taken every 4 um along the strap within the pad. With the
+bumps at (40i, 40j) um, for every integer i and j whose pad reaches over
+the die. Each pad is a feed point on every M9 strap of its rail whose
+centre line lies under it, taken every 4 um along the strap within the
+pad. With the
 M9 phases above, every pad covers two straps of its rail. The feed points
 of the sign-off configuration are generated from the final layout by
 ``scripts/feed_points.py``. A bump map of another phase has not been

@@ -6,19 +6,20 @@
 
 The SoC's bumps are 16 um pads on a 40 um pitch for each rail. VDD pads are
 centred at (20 + 40i, 20 + 40j) um from the die's lower-left corner and VSS
-pads at (40 + 40i, 40 + 40j) um. A pad feeds each M9 strap of its rail whose
-centre line lies under it, at points 4 um apart along the strap within the
-pad and the die.
+pads at (40i, 40j) um, for every integer i and j whose pad reaches over the
+die. A pad feeds each M9 strap of its rail whose centre line lies under it,
+at points 4 um apart along the strap within the pad and the die.
 """
 
 import argparse
+import math
 import re
 import sys
 
 PITCH = 40.0
 PAD = 16.0
 STEP = 4.0
-LATTICE = {"VDD": (20.0, 20.0), "VSS": (40.0, 40.0)}
+LATTICE = {"VDD": (20.0, 20.0), "VSS": (0.0, 0.0)}
 LAYER = "M9"
 
 HEADER = """\
@@ -75,17 +76,22 @@ def read_def(path):
 # ----------------------------------------------------------------------------
 # Pads and points
 # ----------------------------------------------------------------------------
+def lattice_line(origin, low, high):
+    """Pad centres of one lattice row or column whose pads reach over [low, high]."""
+    centre = origin - PITCH * math.floor((origin - low + PAD / 2) / PITCH)
+    while centre + PAD / 2 <= low:
+        centre += PITCH
+    centres = []
+    while centre - PAD / 2 < high:
+        centres.append(centre)
+        centre += PITCH
+    return centres
+
+
 def pad_centres(die, origin):
     x_low, y_low, x_high, y_high = die
-    centres = []
-    y = origin[1]
-    while y - PAD / 2 < y_high:
-        x = origin[0]
-        while x - PAD / 2 < x_high:
-            centres.append((x, y))
-            x += PITCH
-        y += PITCH
-    return centres
+    return [(x, y) for y in lattice_line(origin[1], y_low, y_high)
+            for x in lattice_line(origin[0], x_low, x_high)]
 
 
 def feed_points(die, straps):
