@@ -1,5 +1,5 @@
 # ============================================================================
-# eqcheck.mk : equivalence of the netlists against the RTL
+# equivalence.mk : equivalence of the netlists against the RTL
 # ============================================================================
 # Included after tools/flow.mk, whose variables it uses. A proof whose netlist
 # does not exist yet fails; none of them builds its netlist.
@@ -48,31 +48,31 @@ $(EQ_STAGES)/%/stages/hints.lec: $(RTL_FILES) constraints/%.func.sdc tools/synth
 # At the top each slice is a black box, compared at its pins. In the layout
 # the top chains enter the slices' scan_in pins, which the RTL ties low; the
 # copy of the routed top ties them low again, so the chains are left out.
-.PHONY: eqcheck eqcheck-slice-synth eqcheck-top-synth eqcheck-slice-final eqcheck-top-final
+.PHONY: equivalence equivalence-slice-synth equivalence-top-synth equivalence-slice-final equivalence-top-final
 
-eqcheck: eqcheck-slice-synth eqcheck-top-synth eqcheck-slice-final eqcheck-top-final
+equivalence: equivalence-slice-synth equivalence-top-synth equivalence-slice-final equivalence-top-final
 
-eqcheck-slice-synth eqcheck-slice-final: EQ_TOP = vba_slice
-eqcheck-slice-synth eqcheck-slice-final: EQ_SYNTH = $(SLICE_NETLIST)
-eqcheck-top-synth eqcheck-top-final:     EQ_TOP = vba_top
-eqcheck-top-synth eqcheck-top-final:     EQ_SYNTH = $(TOP_NETLIST)
-eqcheck-top-synth eqcheck-top-final:     EQ_REF_OPTIONS = --blackbox vba_slice
-eqcheck-slice-final:                     EQ_COPY_OPTIONS = $(EQ_PHYSICAL)
-eqcheck-top-final:                       EQ_COPY_OPTIONS = $(EQ_PHYSICAL) --tie-input vba_slice/scan_in=4
+equivalence-slice-synth equivalence-slice-final: EQ_TOP = vba_slice
+equivalence-slice-synth equivalence-slice-final: EQ_SYNTH = $(SLICE_NETLIST)
+equivalence-top-synth equivalence-top-final:     EQ_TOP = vba_top
+equivalence-top-synth equivalence-top-final:     EQ_SYNTH = $(TOP_NETLIST)
+equivalence-top-synth equivalence-top-final:     EQ_REF_OPTIONS = --blackbox vba_slice
+equivalence-slice-final:                         EQ_COPY_OPTIONS = $(EQ_PHYSICAL)
+equivalence-top-final:                           EQ_COPY_OPTIONS = $(EQ_PHYSICAL) --tie-input vba_slice/scan_in=4
 
 EQ_RUN = EQ_LIBERTY='$(strip $(EQ_LIBERTY))' EQ_HINTS=$(EQ_STAGES)/$(EQ_TOP) EQ_SYNTH_NETLIST=$(EQ_SYNTH) \
     REF_OPTIONS="$(EQ_REF_OPTIONS)" COPY_OPTIONS="$(EQ_COPY_OPTIONS)" \
     EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S) EQ_RSS_GB=$(EQ_RSS_GB) \
     tools/eqcheck_run.sh $(EQ_TOP) $(1) $(EQ_BUILD)/$(2)
 
-eqcheck-slice-synth: $(EQ_STAGES)/vba_slice/stages/hints.lec
+equivalence-slice-synth: $(EQ_STAGES)/vba_slice/stages/hints.lec
 	@$(call EQ_RUN,$(EQ_SLICE_SYNTH_NETLIST),slice_synth)
 
-eqcheck-slice-final: $(EQ_STAGES)/vba_slice/stages/hints.lec
+equivalence-slice-final: $(EQ_STAGES)/vba_slice/stages/hints.lec
 	@$(call EQ_RUN,$(EQ_SLICE_FINAL_NETLIST),slice_final)
 
-eqcheck-top-synth: $(EQ_STAGES)/vba_top/stages/hints.lec
+equivalence-top-synth: $(EQ_STAGES)/vba_top/stages/hints.lec
 	@$(call EQ_RUN,$(EQ_TOP_SYNTH_NETLIST),top_synth)
 
-eqcheck-top-final: $(EQ_STAGES)/vba_top/stages/hints.lec
+equivalence-top-final: $(EQ_STAGES)/vba_top/stages/hints.lec
 	@$(call EQ_RUN,$(EQ_TOP_FINAL_NETLIST),top_final)
