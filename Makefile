@@ -12,7 +12,7 @@ all: gds-slice abstract-slice gds-top handoff
 include tools/flow.mk
 include tools/top.mk
 include tools/checks.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # ----------------------------------------------------------------------------
 # Slice partition

@@ -74,7 +74,7 @@ signoff_step top_layout signoff/vba_top.toml --only lock,size,structure,placemen
 # ----------------------------------------------------------------------------
 # Netlists
 # ----------------------------------------------------------------------------
-step equivalence make eqcheck-slice-final eqcheck-top-final
+step equivalence make equivalence-slice-final equivalence-top-final
 step vt_share    make vt-share
 step scan_shift  make scan-sim
 
