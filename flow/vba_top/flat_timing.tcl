@@ -55,16 +55,19 @@ read_verilog $::env(SLICE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design vba_top
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(TOP_SPEF)_$corner.spef
   foreach slice $slices {
     read_spef -corner $corner -path $slice $::env(SLICE_SPEF)_$corner.spef
   }
 }
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks as it is read, so the wires must be loaded first.
+# Read ahead of them, it picked a pin 58 ps after the mean at the fast corner.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
 # Figures
