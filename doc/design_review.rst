@@ -11,9 +11,11 @@ checked against the plan and the kit, and the plan was changed as its fix
 says. The specification named in the table is the Hendaye-VBA Specification.
 A covering test is a testbench run (``+test=NAME``), a Murphi model, a
 simulation of the four-state reset or of scan shift, a layout run named by
-its run record, or flat timing. Bench results are those of the RTL under
-Verilator, with all twelve runs passing. Layout results are those of the
-run records.
+its run record, or flat timing. A bench result of pass means that the run
+passed in the whole sign-off runs of both levels (runs r71 and r72), on the
+RTL (bench, 15 of 15 items) and on the synthesized and final netlists from
+random and all-ones starts (gatesim, 24 of 24 items at each level). Layout
+and timing results are those of the run records named.
 
 The findings are as follows.
 
@@ -37,7 +39,7 @@ The findings are as follows.
        the wrong length is ended by its ``tlast`` and marked (specification,
        section 9.3).
      - ``+test=packets``, ``+test=clear``
-     - pass
+     - pass (r71, r72)
    * - R2
      - The slices leave reset later than the top, so credits granted in
        between are lost and the link deadlocks, and a short pulse leaves a
@@ -47,11 +49,12 @@ The findings are as follows.
        the reset is stretched to 16 cycles, and senders start full with no
        credit granted in reset (specification, section 11).
      - ``+test=reset`` with 1, 2 and 20 cycle pulses in mid-traffic and
-       credit assertions. Sign-off timing of the reset input (r38). Flat
-       timing of the reset tree.
-     - bench pass. The reset input's bound missed by 70.8 ps at sign-off
-       with the former port delay, and the constraint without it has not
-       been timed again. Flat timing not run.
+       credit assertions. Sign-off timing of the reset input (r56, r60,
+       r72). Flat timing of the reset tree (r60).
+     - pass (r71, r72). The reset input's bound of one period missed by
+       70.8 ps with the former port delay (r38), and is met without it at
+       sign-off (r56, r60, r72). Flat timing of both levels, reset stages
+       included, gives +5.4 ps setup and +7.6 ps hold (r60).
    * - R3
      - ``s_axis_tready`` is loaded with 1 in the cycle before the intake's
        reset takes effect, so a beat completes in reset and is lost, and
@@ -63,7 +66,7 @@ The findings are as follows.
        (specification, section 11).
      - ``+test=reset`` with a reset in mid-burst and a beat in the first
        cycle after reset
-     - pass
+     - pass (r71, r72)
    * - R4
      - Registers behind a closed clock gate see no edge during a synchronous
        reset, so a lock entry can stay valid from power-up and hang its
@@ -72,7 +75,8 @@ The findings are as follows.
      - Every clock gate is open while its unit is in reset.
      - ``+test=reset``, four-state reset simulation of the top and the
        slice RTL (r35)
-     - pass, both mutants of the four-state check caught
+     - pass (r71, r72). Four-state simulation passes, and both of its
+       mutants are caught (r35).
    * - R5
      - A registered ``scan_en`` is itself a scan cell, so one edge into shift
        it takes its neighbour's bit, and a 0 there stops every chain.
@@ -80,7 +84,7 @@ The findings are as follows.
      - ``scan_en`` is unregistered at both levels and buffered to every scan
        enable, clock-gate test enable and SRAM wrapper.
      - scan shift simulation of the routed netlists (r38)
-     - pass, 16 chains and 55,449 flip-flops with no mismatch
+     - pass, 16 chains and 55,449 flip-flops with no mismatch (r38)
    * - O1
      - With signed coordinates a key and its mirror through the origin share
        a hash, so a room centred on the origin (12,784 blocks, 8,389
@@ -89,7 +93,7 @@ The findings are as follows.
      - Coordinates are offset by 2048 before hashing, in the RTL and the
        model alike (specification, section 6).
      - ``+test=origin``, which allows no full record
-     - pass
+     - pass (r71, r72)
    * - O2
      - Slots, and insert against full, depend on arrival order, so correct
        records differ from an untimed model's when two slices send new keys
@@ -101,7 +105,7 @@ The findings are as follows.
        (type, key) sets per frame, merges insert and full where a pool ran
        out, and checks slots by invariants.
      - ``+test=collide``, ``+test=pool``, ``+test=bucket``
-     - pass
+     - pass (r71, r72)
    * - O3
      - A lane that waits for a new beat after finishing one loses the credit
        round trip and its front-end fill, 8 cycles or more per 21-cycle
@@ -110,7 +114,8 @@ The findings are as follows.
      - Each lane holds its next beat (two job credits per lane) and streams
        pixels across beats.
      - ``+test=workload``
-     - pass, 1,535 pixels per 1,000 cycles at L = 1 against 1,500
+     - pass, 1,535 pixels per lane per 1,000 cycles at L = 1 against
+       1,500 (r71, r72)
    * - B1
      - Fourteen upright macros in one row need 234 um, more than the 225 um
        slice, before any pin channel.
@@ -118,10 +123,12 @@ The findings are as follows.
      - The six 256x64 macros stack two high, so eleven columns take 184 um
        with six shared pin channels, and the macros are flipped so that
        their control pins face the logic (specification, section 13).
-     - slice layout runs r10 to r14
-     - pass. Routing, placement, grid, macro and LVS checks passed, and
-       DRC passed on the 83 of 414 windows that it checks. Power and IR
-       gave no result (r12).
+     - slice layout runs r10 to r14, whole sign-off run of the slice
+       (r71)
+     - pass. Placement, macros, grid, routing, DRC, LVS and power pass,
+       and the static drop is 0.54% against 1.0% (r71). The slice's
+       supply pins have moved since (section 4), and the slice has not
+       been signed off again.
    * - B2
      - The first stage budget of 610 ps left out the flip-flop's clock to
        output and set-up, the skew between levels and SRAM hold buffers, so
@@ -132,10 +139,13 @@ The findings are as follows.
        SRAM input has one mux at most, all landing registers sit in the
        band beside the arbiter, and the tree aims at 60 ps between levels
        (specification, section 15.3).
-     - slice runs r10 and r11, top runs r30 to r38, flat timing
-     - slice +16.2 ps set-up and +13.2 ps hold, top register paths met at
-       sign-off in both modes (r38). Flat timing and the skew across the
-       levels not run.
+     - sign-off runs of the slice (r71) and the top (r60, r72), flat
+       timing and skew across both levels (r60)
+     - pass. Sign-off gives +15.8 ps setup and +13.2 ps hold in the slice
+       (r71) and +30.6 ps and +7.6 ps at the top (r72). Flat timing gives
+       +5.4 ps and +7.6 ps, and the skew across the levels is 33.4 ps at
+       the slow corner and 35.7 ps at the fast corner against 120 ps
+       (r60).
    * - B3
      - The throughput check counted only crossbar conflicts, but a listed
        key takes two cycles of its filter and bucket SRAMs, so uniform keys
@@ -148,7 +158,7 @@ The findings are as follows.
        sections 1 and 15.5).
      - ``+test=workload``
      - pass, 44 listed records per 1,000 walked keys (model), within the
-       one in three that the record port carries at L = 1
+       one in three that the record port carries at L = 1 (r71, r72)
 
 The review also checked the following and found them sound: the stamp
 scrub, the lock that makes a second copy of a key wait and then hit, the
@@ -160,7 +170,8 @@ slice, the intake and record port budgets, and the IR split.
 ========================
 
 A later review of the frame sequence and the drain found three more cases.
-Each is settled in the specification as its outcome says.
+Each is settled in the specification as its outcome says, and each has a
+bench run of its own.
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +191,8 @@ Each is settled in the specification as its outcome says.
        accepted configuration packet advances, and the frame number appears
        only in records. The scrub assumes steps of one, which then hold
        (specification, sections 7.2 and 9.5).
-     - ``+test=packets``, ``+test=repeat``, ``+test=filter``
-     - pass
+     - ``+test=repeat``, ``+test=filter``
+     - pass (r71, r72)
    * - F2
      - Pixels without a depth measurement (d = 0) give bands at the camera
        centre and allocate blocks around it.
@@ -189,7 +200,7 @@ Each is settled in the specification as its outcome says.
      - Settled. A pixel with d = 0 produces no key but still advances the
        column and the ray direction (specification, section 5).
      - ``+test=holes``
-     - pass
+     - pass (r71, r72)
    * - F3
      - The ``idle`` outputs can report a drained frame while its last key is
        between slices, so the key's record follows the end-of-frame record.
@@ -200,8 +211,8 @@ Each is settled in the specification as its outcome says.
        credit until its sub-bank frees the queue entry, and the 16 cycles
        exceed the path from there to the fall of ``idle`` (specification,
        section 9.2).
-     - ``+test=backpressure``, ``+test=collide``
-     - pass
+     - ``+test=collide``, ``+test=backpressure``
+     - pass (r71, r72)
 
 3 Sub-bank protocol review
 ==========================
@@ -237,8 +248,8 @@ specification (section 7.4). Both models pass, the message model with
      - pipeline model, whose fault 7 keeps the lock and fails the liveness
        check. ``+test=filter`` repeats keys that live in the pool behind
        full buckets many times within a frame.
-     - model pass. Bench pass, but the exact sequence (K, K, then a new
-       key J of the same bucket) is not a case of its own.
+     - model pass. Bench pass (r71, r72), but the exact sequence (K, K,
+       then a new key J of the same bucket) is not a case of its own.
 
 The other cases that the models show to be visible in the records are as
 follows. Each is held to the expected records by the bench run named, where
@@ -259,19 +270,19 @@ listing per key and of full counts apply in every run.
      - one insert and no hit for K
      - ``+test=workload``, ``+test=origin``, in which several lanes walk
        the same keys. Arrival in one cycle is not forced.
-     - pass
+     - pass (r71, r72)
    * - M3
      - Slice pool exhausted, a new key K of a full bucket sent twice
      - two full records for K and a full count of 2
      - ``+test=pool``, with the refused key in each of 16 beats and its
        full records counted exactly
-     - pass
+     - pass (r71, r72)
    * - M4
      - Filter row holds K from an older frame, K sent
      - one hit for K
      - ``+test=filter``, with one image listed under stamps 1, 5, 13 and
        15, and ``+test=repeat``
-     - pass
+     - pass (r71, r72)
    * - M5
      - Two sub-banks of one slice reach a chain end in one cycle with one
        pool entry left
@@ -279,16 +290,187 @@ listing per key and of full counts apply in every run.
        order
      - ``+test=pool``, with all four sub-banks at the last entries, and
        ``+test=collide``. Arrival in one cycle is not forced.
-     - pass
+     - pass (r71, r72)
    * - M6
      - Empty bucket, two new keys of one bucket sent back to back
      - ways 0 and 1 in arrival order
      - ``+test=bucket`` and ``+test=collide``. The bench checks unique,
        stable slots in the home bucket, not the arrival order of the ways.
-     - pass
+     - pass (r71, r72)
    * - M7
      - Full bucket with a chain of one pool entry, two new keys of the
        bucket sent
      - a pool entry linked behind a pool entry, both slots stable
      - ``+test=bucket``, with forty new keys in each of three buckets
+     - pass (r71, r72)
+
+4 Power grid review
+===================
+
+The change to the slice's supply pins and the top's grid (commit
+``0811497``, with the specification's grid section and the feed points
+that followed it up to commit ``7422846``) was reviewed independently of
+the change against the statement of work and the plan. The review read the
+grid scripts of both levels, the stack script, the floorplan check and the
+feed point script, and the final DEF of both levels built from commit
+``7422846``. On that DEF it listed the straps and stacks by layer, ran the
+floorplan check and the feed point script, and ran the floorplan check's
+own tests. The drop, DRC, LVS, routing and timing of the changed grid were
+not run, so those cases stay open until the grid rebuild (run r74) and the
+whole sign-off runs that follow.
+
+The cases are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 17 11
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - G1
+     - The plan ends the slice's grid in M6 straps that are its supply
+       pins, with the top's M8 straps over them and the slice origins on
+       the strap pitch, and one abstract must serve all four placements.
+       The pins are 0.288 um M6 straps on 5.44 um per rail. VDD lies
+       2.688 um (42 tracks) above VSS and the next VSS 2.752 um (43
+       tracks) above that VDD. MY keeps their heights, and both slice rows
+       lie 32 pitches apart, so one set of M8 straps lands on all four
+       slices.
+     - none
+     - None needed. The change described VSS as 42 tracks above VDD, the
+       reverse of the layout. The specification now gives the layout's
+       order (section 14.3), and the comment in the slice's grid script
+       still gives the reverse.
+     - floorplan check (strap rows), final DEF of ``7422846``
      - pass
+   * - G2
+     - Each level must pass sign-off within its share of the drop. The
+       slice's figures of record (r71: drop 0.54%, DRC, LVS, grid and
+       timing) were made with its VSS pins 0.096 um above VDD. The moved
+       pins change the slice's grid, GDS and abstract, and no sign-off run
+       has judged the slice since.
+     - medium
+     - A whole sign-off run of the rebuilt slice, with its figures
+       recorded again.
+     - whole sign-off run of the slice after the change
+     - open
+   * - G3
+     - M8 and M9 carry only the supply, and the top's M8 straps lie over
+       the slices' pins. Each M8 strap is 1.6 um wide and centred on an M6
+       row of its rail, so the straps of the two rails are 1.088 and
+       1.152 um apart. The kit asks 1.0 um between M8 wires of 1.0 um or
+       wider over parallel runs of 1.8 um or more, and allows up to 2.0 um
+       of width. The top's grid script stops with an error where the pins
+       leave less than 1.0 um. No signal is routed above M7.
+     - none
+     - None needed.
+     - the kit's M8 rules, floorplan check (signal layers). DRC of the
+       rebuilt top.
+     - pass by the rules. DRC open.
+   * - G4
+     - The SoC reserves every third M7 track from the die's west edge for
+       its NoC, and the top places no M7 straps over a slice. Every stack
+       stands on a track k with k = 1 mod 3, in columns every 24 tracks
+       over the slices and every 96 elsewhere, and its M7 piece is one
+       track wide and 0.288 um long. The final DEF holds 39,104 stacks,
+       none on a reserved track. The floorplan check now counts stack vias
+       as M7 shapes, and its test of a stack on a reserved track fails as
+       it must. A NoC wire on a reserved track meets a stack at the same
+       spacing as the top's own wires on the track at the stack's other
+       side.
+     - none
+     - None needed.
+     - floorplan check (M7 tracks, M7 reserved free, M7 straps) and its
+       test of a stack on a reserved track
+     - pass
+   * - G5
+     - The upper slices' wires cross the lower slices on M7, at most 462
+       for each slice. A stack column interrupts its track at every pin
+       row, about every 2.7 um, so each column is lost to these wires.
+       Over a slice 235.56 um wide the reservation leaves about 2,450
+       tracks, and the 152 columns leave about 2,300.
+     - none
+     - None needed if the rebuilt top routes without violation and meets
+       timing.
+     - grid rebuild (r74): routing, overflow, setup and hold
+     - pass by track count. Routing and timing open.
+   * - G6
+     - Power enters at bumps, modelled as feed points on the M9 straps
+       under 16 um pads on a 40 um pitch for each rail. Each rail has a
+       1.6 um M9 strap every 8 um, VDD centred 2 um and VSS 6 um past each
+       multiple of 8 um, 2.4 um apart. With half the pad as pitch, a pad
+       covers two straps of its rail wherever the lattice lies. On the
+       final DEF every VDD pad covers two straps and every VSS pad two,
+       except the ten VSS pads centred on the die's west edge, which reach
+       half over the die and cover one. Every M9 strap meets the M8 straps
+       of its rail.
+     - none
+     - None needed.
+     - feed point script on the final DEF
+     - pass
+   * - G7
+     - Neither the statement of work nor the plan gives the phase of the
+       SoC's bump lattices. The feed points assume VDD pads at (20 + 40i,
+       20 + 40j) um and VSS pads at (40i, 40j) um. Strap coverage does not
+       depend on the phase, but the drop does, and it is judged for this
+       phase only.
+     - medium
+     - State the assumed lattices in the integration notes as a
+       requirement on the SoC's bump map, or judge the drop at a second
+       phase (both lattices shifted by half a pitch), which the feed point
+       script cannot yet produce.
+     - integration notes, or a drop run at a second phase
+     - open
+   * - G8
+     - The drop must be judged with the grid fed at the bumps. At commit
+       ``7422846`` the feed point script exists, but the top's sign-off
+       configuration does not read its output and the output is not
+       committed. The sign-off drop is then judged with the grid fed over
+       every M9 strap, which leaves out the run along M9 from the pads,
+       and the CI step that compares the committed points with the final
+       DEF fails on the missing file.
+     - serious
+     - Generate the feed points from the final DEF, commit them with
+       their generator, and include them in the top's sign-off
+       configuration.
+     - CI feed point step, sign-off ir of the rebuilt top (r74)
+     - fail
+   * - G9
+     - The static drop is at most 3% per rail, shared out as 2.0% at the
+       top and 1.0% in the slice, and the sign-off limits hold those
+       shares. The last measured top drop, 3.93% on VDD and 3.32% on VSS
+       (r72), is that of the former grid. The estimate of run r73 (1.72%
+       and 1.69%) is of another variant, with 0.48 um M8 straps, M9 every
+       10 um and the pins 0.096 um apart, fed over every M9 strap. The
+       committed grid shortens each stretch of the path that run r73
+       found: stacks stand every 1.536 um along a pin instead of every
+       6.144 um, the M8 strap is 3.3 times as wide, and the run along M8
+       to an M9 strap of the rail is at most 4 um instead of 10 um. No
+       figure of its drop exists, and fed at the bumps the current also
+       runs up to 20 um along M9 from each pad.
+     - serious
+     - Judge the rebuilt top's drop at the bump feed points against 2.0%
+       on each rail (r74), and the rebuilt slice's against 1.0%.
+     - sign-off ir of both levels after the rebuild
+     - open
+   * - G10
+     - The specification, the integration notes and the README must agree
+       with the layout. The slice's abstract carries the moved pins, and
+       the top's grid script reads the rows from the placed abstract, so
+       the two levels cannot disagree. The specification gave VSS 42
+       tracks above VDD and two straps under every pad. The integration
+       notes (sections 5 and 9) still give an M9 strap every 20 um per
+       rail, ask for bumps about 40 um apart without the lattices that the
+       drop assumes, and describe the former grid's drop, as does the
+       README's list of open items.
+     - medium
+     - The specification corrected (sections 14.3, 15.2 and 15.6). The
+       integration notes and the README to give M9 every 8 um per rail
+       with its positions, the assumed bump lattices and the drop of the
+       rebuilt top.
+     - reading of the documents
+     - fail (integration notes and README)
