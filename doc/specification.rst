@@ -704,8 +704,9 @@ Order  Chain k passes
 1      ``scan_in[k]`` and its port buffer
 2      the flip-flop of top segment k nearest that pin
 3      chain k mod 4 of slice k div 4
-4      the rest of top segment k, ending at the flip-flop nearest
-       ``scan_out[k]``
+4      the rest of top segment k, from the flip-flop nearest the point
+       where the slice's scan output enters the band to the flip-flop
+       nearest ``scan_out[k]``
 5      the port buffer of ``scan_out[k]``
 =====  ===========================================================
 
@@ -717,6 +718,13 @@ therefore missed its budget by up to 28 ps once the clock tree stood. A chain th
 ended in a slice drove ``scan_out`` from the slice's own output across the
 lower slice, where the top places no buffer. Every scan port has its own
 buffer next to the pin.
+
+Slice chain n takes the n-th vertical strip of the slice's flip-flops,
+counted from west to east, runs north through the strip's west half and
+back south through its east half, and has a buffer at each scan port. No
+chain at either level ends on the first flip-flop of a synchronizer. Each
+scan flip-flop passes its inverted output (QN) to the next, so a bit is
+inverted at every flip-flop it passes.
 
 Flip-flops are swapped for scan cells after the floorplan and stitched by
 location after global placement. Shift runs at 100 MHz.
@@ -836,6 +844,7 @@ Static IR drop                 3% per rail, 2.0% at the top, 1.0% in the slice
 The clock enters at the centre of the south edge. The top's tree drives the
 four slice clock pins and its own registers and SRAMs, and it is balanced
 against the slices' insertion delay, which each slice's timing views report.
+At both levels the tree is built of LVT buffers with a skew bound of 30 ps.
 The tree aims at 60 ps between the top's landing registers and the slices'
 port registers. Inside the slice, each SRAM clock pin gets a buffer of its
 own before the tree is built, so that the tree balances it with the
@@ -876,12 +885,14 @@ the die's lower-left corner, and a slice's M6 rows follow its origin.
 Layer  Level       Width (um)  Pitch per rail and position
 =====  ==========  ==========  ============================================
 M5     slice       0.12        5.44 um, VDD and VSS 0.192 um apart
-M6     slice, top  0.288       5.44 um, VSS 2.688 um (42 tracks) above VDD
+M5     top         0.12        5.4 um, VDD and VSS 0.192 um apart
+M6     slice, top  0.288       5.44 um, VDD 2.688 um (42 tracks) above VSS,
+                               the next VSS 2.752 um (43 tracks) above VDD
 M7     top         0.032       one-track stacks, every 24 tracks over the
                                slices and every 96 elsewhere, on tracks
                                1 mod 3 only
-M8     top         1.6         5.44 um, over each M6 row of its rail
-M9     top         1.6         8 um, VDD at 2 um and VSS at 6 um past a
+M8     top         1.6         5.44 um, centred on each M6 row of its rail
+M9     top         1.6         8 um, VDD centred 2 um and VSS 6 um past a
                                multiple of 8 um
 =====  ==========  ==========  ============================================
 
@@ -889,8 +900,9 @@ The SoC's VDD bumps are centred at (20 + 40i, 20 + 40j) um and its VSS
 bumps at (40i, 40j) um, for every integer i and j whose pad reaches over
 the die. Each pad is a feed point on every M9 strap of its rail whose
 centre line lies under it, taken every 4 um along the strap within the
-pad. With the
-M9 phases above, every pad covers two straps of its rail. The feed points
+pad. With the M9 phases above, every pad covers two straps of its rail,
+except the VSS pads centred on the die's west edge, which reach half over
+the die and cover one. The feed points
 of the sign-off configuration are generated from the final layout by
 ``scripts/feed_points.py``. A bump map of another phase has not been
 judged.
@@ -919,7 +931,7 @@ Record     fakeram_256x64   4            one FIFO of 256 records per slice
 A 256x128 macro is 16.72 x 84 um (1,404.5 um²) and a 256x64 is 16.72 x 42 um
 (702.2 um²). A slice holds 15,449 um² of SRAM and the top 4,213 um², 66,010
 um² in all for the 61 macros. At about 0.12 um² a cell, the plan budgeted
-the area as follows.
+the area for two lanes per slice as follows.
 
 =====================  =======  ==========  ==========
 Level                  Cells    SRAM area   Cell area
@@ -929,50 +941,87 @@ Level                  Cells    SRAM area   Cell area
 Total                  267,000  66,010 um²  32,200 um²
 =====================  =======  ==========  ==========
 
-With L = 1 the slice had 59,206 cells at its first synthesis, 2% over its
-budget (run r01). After layout, with clock tree, hold and port buffers, the
-levels are as follows.
+The lane count moves the size most. At the first synthesis (run r01) one
+lane gave 59,206 cells per slice, and the second and third lanes added
+28,860 and 23,654 cells. A lane is therefore about 24,000 to 29,000 cells
+against the plan's 19,000, and the rest of the slice (four sub-banks, the
+pool, the boundary registers and the SRAM and clock-gate wrappers) about
+30,000 to 35,500 cells against the plan's 20,000, so L is 1 (section 1).
 
-=====================  ======  ==========  =========
+The top's own logic holds the intake, the configuration unit with its
+serial divider and multiplier, the dispatch, the crossbar with its 4L
+landing buffers and 16 outputs, the record FIFOs and merge, and the reset
+synchronizer and stretcher. The plan's 35,000 cells assumed eight lanes.
+With four, the crossbar has half its inputs and the dispatch serves half
+the lanes, while the intake, the configuration unit and the record path do
+not depend on L. No count per unit was taken.
+
+The planned sizes for L = 1 are those of the synthesis of the frozen RTL,
+which carries the whole function. They are as follows, with cells counted
+without the SRAMs.
+
+=====================  =======  ==========  ======
+Level                  Cells    SRAM area   Run
+=====================  =======  ==========  ======
+``vba_slice``          62,496   15,449 um²  r71
+``vba_top`` own logic  23,367   4,213 um²   r72
+Total                  273,351  66,010 um²
+=====================  =======  ==========  ======
+
+The total is 2.4% over the plan's 267,000. After layout, with clock tree,
+hold, repair and port buffers, the levels are as follows, taps and fill
+aside.
+
+=====================  ======  ==========  ==========
 Level                  Run     Cells       Cell area
-=====================  ======  ==========  =========
-``vba_slice``          r11     73,018      10,695 um²
-``vba_top`` own logic  r38     33,358      5,185 um²
-=====================  ======  ==========  =========
+=====================  ======  ==========  ==========
+``vba_slice``          r71     72,984      10,708 um²
+``vba_top`` own logic  r72     33,877      5,280 um²
+=====================  ======  ==========  ==========
+
+The whole block then holds 325,813 cells.
 
 15.2 Slice and die outline
 --------------------------
 
-At 63% utilization, counted as cell and macro area over core area, a slice
-needs (15,449 + 7,000) / 0.63 = 35,600 um², which is about 225 x 158 um. The
-eleven macro columns take 11 x 16.72 = 184 um of the 225 um width and leave
-41 um for the six pin channels. The layout flow keeps the 63% and the 225 um
-utilization for the synthesized slice and sets the core 233.4 um wide, so
-that the die comes to the 1.3:1 outline (run r60). This gives a core of
-233.4 x 165.2 um and a slice of 235.56 x 167.50 um.
+At 63% utilization, counted as cell and macro area over core area, the
+plan's slice needed (15,449 + 7,000) / 0.63 = 35,600 um², about
+225 x 158 um. The synthesized slice holds 8,862 um² of cells beside its
+SRAMs, 24,311 um² in all (run r60), and so needs 24,311 / 0.63 =
+38,589 um². The eleven macro columns take 11 x 16.72 = 184 um of the
+width. The layout flow sets the core 233.4 um wide, which leaves 49 um for
+the six pin channels and brings the die to the 1.3:1 outline (run r60),
+and takes the height from the area in whole rows. This gives a core of
+233.4 x 165.2 um (38,565 um²) and a slice of 235.559 x 167.495 um.
 
-The die is built up from the slices as follows. The slice origins and the
-die edges are snapped to the routing and placement grids, which adds a few
-hundredths of a micron.
+The die is built up from the slices as follows. The edge margin is
+1.08 um. The east column of slices is snapped up to the routing grid, and
+the die's edges to the placement sites (0.054 um) and rows (0.27 um),
+which widens the channel between the columns from 11.52 to 11.546 um, the
+east margin to 1.122 um and the north margin to 1.325 um. The channel
+between the rows is 32 M8 strap pitches (174.08 um) less the slice height,
+the widest that stays within 12 um.
 
-======  ====================================================================  =========
-Axis    Parts (um)                                                            Size
-======  ====================================================================  =========
-width   west strip 28.08, two slices 2 x 235.56, channel 11.55, margin 1.08   511.87 um
-height  south band 48.60, two slices 2 x 167.50, channel 6.59, margin 1.08    391.50 um
-======  ====================================================================  =========
+======  =========================================================================  ==========
+Axis    Parts (um)                                                                 Size
+======  =========================================================================  ==========
+width   west strip 28.080, slices 2 x 235.559, channel 11.546, east margin 1.122   511.866 um
+height  south band 48.600, slices 2 x 167.495, channel 6.585, north margin 1.325   391.500 um
+======  =========================================================================  ==========
 
 The outline is 511.87 x 391.50 um (200,396 um²), 1.31:1 and wider than
-tall. The strip
-holds the 16.72 um intake SRAM with its 2.16 um halos and a column of logic.
-The band holds the 42 um record SRAMs upright with their halos.
+tall. The strip holds the 16.72 um intake SRAM with its 2.16 um halos and
+a column of logic. The band holds the 42 um record SRAMs upright with their
+halos. The band and the strip are sized by the SRAMs that they hold, and
+the top's logic fills their rows to 26.5% (run r60).
 
 Every edge has ample room for its pins. The 132 west pins need about 25 um
 at their spacing of 0.192 um, against the 84 um beside the intake SRAM. The
 slice's south edge has 462 pins on 233 um, about one pin in ten M5 tracks.
 Each upper slice sends at most 462 wires over its lower neighbour, against
 about 2,450 M7 tracks that the reservation leaves free over its 236 um
-width.
+width. The via stack columns, one every 24 tracks, interrupt about 152 of
+them at every pin row, which leaves about 2,300.
 
 15.3 Stage budgets
 ------------------
@@ -1092,6 +1141,9 @@ along M8 to the nearest M9 strap of its rail. With the slices' VDD and VSS
 pins 0.096 um apart, the M8 straps over them had to stay under 0.5 um (at
 0.5 um and wider, parallel M8 needs 0.5 um of space), stacks stood every
 96 M7 tracks and M9 every 20 um per rail. The top then dropped 3.9% fed
-over all of M9 (run r72). Moving VSS 42 tracks above VDD lets each M8
-strap be 1.6 um wide, the denser stacks shorten the run along the pins,
-and M9 every 8 um shortens the run along M8 to at most 4 um.
+over all of M9 (run r72). With the pins of the two rails about half a
+pitch apart (VDD 42 M6 tracks above VSS) each M8 strap can be 1.6 um wide,
+stacks every 24 M7 tracks over the slices shorten the run along the pins
+to at most 0.77 um, and M9 every 8 um shortens the run along M8 to at most
+4 um. Fed at the bumps, the current also runs up to 20 um along M9 from
+each pad. No sign-off run has yet judged the drop of this grid.
