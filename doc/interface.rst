@@ -52,8 +52,8 @@ synchronizer. It has no input delay. Its path is bounded by a set_max_delay
 of 740.7 ps from the pin with clock latency ignored, and its hold is not
 timed. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``. "Not
 reset" means that the value is unknown after reset and is qualified by the
-valid output. A scan output shows the last flip-flop of its chain through a
-port buffer.
+valid output. A scan output shows the inverted output (QN) of the last
+flip-flop of its chain through a port buffer.
 
 Every stream input enters a flip-flop before any logic.
 ``s_axis_tvalid`` is captured as it arrives and ``m_axis_tready`` is
@@ -466,5 +466,8 @@ top chain k     ``scan_in[k]``, the flip-flop of top segment k nearest that
                 segment k, ``scan_out[k]``
 slice chain n   slice ``scan_in[n]`` to slice ``scan_out[n]``, n = 0 to 3
 ==============  ==============================================================
+
+Each scan flip-flop passes its inverted output (QN) to the next, so a bit
+shifted in is inverted once for every flip-flop that it passes.
 
 After shift the design must be reset before functional use.
