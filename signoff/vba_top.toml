@@ -1,7 +1,7 @@
 # ============================================================================
 # vba_top.toml : sign-off configuration of the top level
 # ============================================================================
-include = "signoff/vba_top.limits.toml"
+include = ["signoff/vba_top.limits.toml", "signoff/vba_top.power.toml"]
 design  = "designs/vba_top.json"
 patience = 4
 
