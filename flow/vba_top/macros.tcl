@@ -124,11 +124,14 @@ cut_rows_in $block [$die xMin] $strip_cut_y $strip_right [$die yMax]
 # ------------------------------------------------------------------------------
 # Record SRAMs
 # ------------------------------------------------------------------------------
-# Two facing pairs at the east end of the band, each pair sharing one pin
-# channel, with a column of logic left between them and the east pins.
+# A row at the east end of the band, each SRAM in R0 with its pins on its west
+# edge and a column of logic west of it, and a column of logic left between
+# the last one and the east pins. Facing pairs put three SRAMs' pins behind
+# the first one, whose logic the placer keeps west of the row: their wires then
+# crossed it on M6, the only free horizontal layer over an SRAM, and global
+# routing overflowed there.
 
-set pin_channel   6.48
-set pair_gap      4.32
+set logic_column 12.96
 set east_column  10.8
 
 set records [macros_of $block fakeram_256x64]
@@ -140,8 +143,8 @@ set record_height [microns [[[lindex $records 0] getMaster] getHeight]]
 
 lassign [dict get $plan band] band_x1 band_y1 band_x2 band_y2
 set record_y [expr {$band_y1 + ($band_y2 - $band_y1 - $record_height) / 2.0}]
-set x [expr {$band_x2 - $east_column - 4 * $record_width - 2 * $pin_channel - $pair_gap}]
-foreach inst $records orientation {MY R0 MY R0} step [list $pin_channel $pair_gap $pin_channel 0] {
-  place_fixed $inst $x $record_y $orientation
-  set x [expr {$x + $record_width + $step}]
+set x [expr {$band_x2 - $east_column - 4 * $record_width - 3 * $logic_column}]
+foreach inst $records {
+  place_fixed $inst $x $record_y R0
+  set x [expr {$x + $record_width + $logic_column}]
 }
