@@ -13,9 +13,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # The M6 straps are the slice's supply pins. Their pitch, 5.44 um, is 17 times
 # 0.32 um, the common pitch of the M6 and M8 tracks, so the top's M8 straps
-# can lie over them once the slice origin sits on that pitch. VSS stands 42
-# M6 tracks above VDD, near half a pitch, so that the top can cover each pin
-# with a 1.6 um M8 strap. With the pins 0.096 um apart its straps had to stay
+# can lie over them once the slice origin sits on that pitch. The pins of the
+# two rails stand 43 and 42 tracks of 0.064 um apart, near half a pitch, so
+# that the top can cover each pin with a 1.6 um M8 strap. With the pins 0.096 um apart its straps had to stay
 # under 0.5 um, and the slices' current then dropped too much along them.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 

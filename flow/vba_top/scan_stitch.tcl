@@ -7,16 +7,15 @@
 # sixteen vertical strips, west to east, and the west strips serve the west
 # slices.
 #
-# The specification's section on scan puts the whole top segment first. Most
-# of it comes last here. A chain that ended in a slice drove scan_out from
-# the slice's own output, unbuffered across the lower slice, since the top
-# places no cells over a slice, and at placement the upper slices' scan
-# outputs missed the 30% port budget by 0.2 to 0.26 ns. Each chain now leaves
-# from a top flip-flop next to the south edge. One flip-flop stays in front
-# of the slice, because a scan input that went straight to an upper slice
-# missed by up to 28 ps once the clock tree stood: the slices' clock pins are
-# reached about 300 ps before the top's registers, against whose mean
-# arrival the port budget counts.
+# Most of the top segment comes last. A chain that ended in a slice drove
+# scan_out from the slice's own output, unbuffered across the lower slice,
+# since the top places no cells over a slice, and at placement the upper
+# slices' scan outputs missed the 30% port budget by 0.2 to 0.26 ns. Each
+# chain now leaves from a top flip-flop next to the south edge. One
+# flip-flop stays in front of the slice, because a scan input that went
+# straight to an upper slice missed by up to 28 ps once the clock tree
+# stood. The slices' clock pins are reached about 300 ps before the top's
+# registers, against whose mean arrival the port budget counts.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
