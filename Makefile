@@ -31,6 +31,21 @@ abstract-slice: $(SLICE_BUILD)/abstract/vba_slice.lef
 synth-top: $(TOP_NETLIST)
 
 # ----------------------------------------------------------------------------
+# Picture of the routed top
+# ----------------------------------------------------------------------------
+# Drawn from the final DEFs of both levels; a DEF that exists is not rebuilt.
+PICTURE_TOP_DEF   ?= $(TOP_BUILD)/final/vba_top.def
+PICTURE_SLICE_DEF ?= $(SLICE_BUILD)/final/vba_slice.def
+PICTURE_DIR       ?= $(abspath $(BUILD))/picture
+
+.PHONY: picture
+picture: | $(PICTURE_TOP_DEF) $(PICTURE_SLICE_DEF)
+	mkdir -p $(PICTURE_DIR)
+	$(PYTHON_EXE) $(TOP_FLOW)/picture.py $(PICTURE_TOP_DEF) $(PICTURE_DIR)/vba_top $(TOP_LEFS) \
+	    --slice-def $(PICTURE_SLICE_DEF) --views routing
+	cp $(PICTURE_DIR)/vba_top.routing.png doc/figures/vba_top_routing.png
+
+# ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 ci:

@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# picture.py : placement and grid pictures of a DEF
+# picture.py : placement, grid and routing pictures of a DEF
 # ==============================================================================
-# Usage: python3 picture.py DEF PREFIX LEF... (Python with the klayout module)
+# Usage: python3 picture.py DEF PREFIX LEF... [--slice-def SLICE.def] [--views NAME,...]
+# (Python with the klayout module)
 
+import argparse
+import collections
 import os
+import struct
 import sys
+import zlib
 
 import klayout.db as db
 import klayout.lay as lay
@@ -13,29 +18,65 @@ import klayout.lay as lay
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 import check_floorplan  # noqa: E402
 
-WIDTH = 1600
+WIDTH = 1400
+LEGEND_WIDTH = 205.0
+LEGEND_TEXT = 7.0
+LEGEND_STEP = 13.0
+LABEL_TEXT = 9.0
+WIRE_JOIN = 0.25
+FANOUT_LIMIT = 24
 
-# name, fill colour, frame colour, dither pattern
+# ------------------------------------------------------------------------------
+# Kinds of shape
+# ------------------------------------------------------------------------------
+# name: (legend, fill colour, frame colour, dither pattern, line width)
+# Dither 0 is solid, 1 hollow and 5 hatched. Later kinds are drawn over
+# earlier ones, and the legend lists them from the top down.
 KINDS = {
-    "slice":  (0x2a3f5f, 0x6f8fbf, 1),
-    "sram":   (0x8f6a20, 0xd9a441, 1),
-    "cell":   (0x3c9a5a, 0x3c9a5a, 0),
-    "pin":    (0xe04040, 0xe04040, 0),
-    "M6":     (0x7a5cc0, 0x7a5cc0, 0),
-    "M8":     (0x3070d0, 0x3070d0, 1),
-    "M9":     (0x30a0a0, 0x30a0a0, 0),
-    "M7":     (0xd03030, 0xd03030, 0),
-    "wires":  (0x303030, 0x303030, 0),
+    "slice_area":    (None,                        0xf1f3f7, 0xf1f3f7, 0, 1),
+    "wire_M1":       ("M1 wires",                  0xa0a0a0, 0xa0a0a0, 1, 1),
+    "wire_M2":       ("M2 wires",                  0x6f8fc0, 0x6f8fc0, 1, 1),
+    "wire_M3":       ("M3 wires",                  0x5aa55a, 0x5aa55a, 1, 1),
+    "wire_M4":       ("M4 wires",                  0xd08a30, 0xd08a30, 1, 1),
+    "wire_M5":       ("M5 wires",                  0x9a5cb0, 0x9a5cb0, 1, 1),
+    "wire_M6":       ("M6 wires",                  0x20a0a0, 0x20a0a0, 1, 1),
+    "cell":          ("standard cells",            0x3c9a5a, 0x3c9a5a, 0, 1),
+    "band":          ("other cells",               0xb8b8b8, 0xb8b8b8, 0, 1),
+    "u_reset":       ("u_reset, reset",            0xe04848, 0xe04848, 0, 1),
+    "u_config":      ("u_config, configuration",   0x8a7fd0, 0x8a7fd0, 0, 1),
+    "u_dispatch":    ("u_dispatch, dispatch",      0x4fb04f, 0x4fb04f, 0, 1),
+    "u_xbar":        ("u_xbar, crossbar",          0x3f86c8, 0x3f86c8, 0, 1),
+    "u_records":     ("u_records, record FIFOs",   0xd070c8, 0xd070c8, 0, 1),
+    "u_intake":      ("u_intake, intake",          0xf0b050, 0xf0b050, 0, 1),
+    "slice_sram":    ("slice SRAMs",               0xa9bfe0, 0x45689c, 0, 1),
+    "records_sram":  ("record SRAMs",              0x9a2f92, 0x5c1a56, 0, 1),
+    "intake_sram":   ("intake SRAM",               0xc87000, 0x7c4600, 0, 1),
+    "sram":          ("SRAMs",                     0x8f6a20, 0xd9a441, 1, 1),
+    "pin":           ("ports",                     0xe04040, 0xe04040, 0, 1),
+    "M6":            ("M6 supply",                 0x7a5cc0, 0x7a5cc0, 0, 1),
+    "M8":            ("M8 supply",                 0x3070d0, 0x3070d0, 1, 1),
+    "M9":            ("M9 supply",                 0x30a0a0, 0x30a0a0, 0, 1),
+    "M7":            ("M7 supply",                 0xd03030, 0xd03030, 0, 1),
+    "wire_M7":       ("M7 wires",                  0xd00000, 0xd00000, 5, 1),
+    "slice":         ("vba_slice outline",         0x1f3a68, 0x1f3a68, 1, 2),
+    "die":           ("die outline",               0x000000, 0x000000, 1, 1),
+    "label_back":    (None,                        0xffffff, 0x1f3a68, 0, 1),
+    "label":         (None,                        0x000000, 0x000000, 0, 1),
 }
+MODULES = ("u_intake", "u_records", "u_dispatch", "u_xbar", "u_config", "u_reset")
+WIRE_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
+
 VIEWS = {
     "placement": ("slice", "sram", "cell", "pin"),
     "grid": ("slice", "sram", "M6", "M8", "M9", "M7"),
     "grid_detail": ("slice", "M6", "M7", "M8"),
 }
-# A routed DEF adds a view of its signal wires.
+# A routed DEF adds a view of its signal wires over the cells by module.
 ROUTED_VIEWS = {
-    "routing": ("slice", "sram", "wires"),
+    "routing": ("slice_area", "slice", "slice_sram", "intake_sram", "records_sram", "band", "die")
+               + MODULES + tuple("wire_" + metal for metal in WIRE_LAYERS),
 }
+LABELLED_VIEWS = ("routing",)
 WIRE_SUFFIX = ".WIRE"
 
 # The detail view shows 24 x 16 um around the south-west corner of the
@@ -43,7 +84,16 @@ WIRE_SUFFIX = ".WIRE"
 # columns meet.
 DETAIL = (-8.0, -8.0, 16.0, 8.0)
 
+# Slice placement in the top, from DEF orientation to a mirror in x and y
+MIRRORS = {"N": (False, False), "FN": (True, False), "FS": (False, True), "S": (True, True)}
 
+GENERATOR_NOTE = ("Generated by flow/vba_top/picture.py from the layout's DEF; "
+                  "regenerate it rather than edit it.")
+
+
+# ------------------------------------------------------------------------------
+# Reading
+# ------------------------------------------------------------------------------
 def read(def_file, lefs, wires):
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
@@ -61,17 +111,98 @@ def read(def_file, lefs, wires):
     return layout
 
 
-def kind_of(cell_name):
-    if cell_name == "vba_slice":
-        return "slice"
-    if cell_name.startswith("fakeram"):
-        return "sram"
-    if cell_name.startswith(("TAPCELL", "FILLER", "DECAP", "VIA_")):
-        return None
-    return "cell"
+def module_of(name):
+    """First level of an instance name, such as u_xbar."""
+    head = name.replace("\\", "")
+    for separator in "./":
+        head = head.split(separator)[0]
+    return head
 
 
-def picture(source, wired, def_file, lefs):
+def is_physical(master):
+    return master.startswith(("TAPCELL", "FILLER", "DECAP", "VIA_"))
+
+
+def owners(design):
+    """Module of every logic cell that the netlist ties to one.
+
+    Synthesis flattens the top, so only registers and SRAMs keep their
+    module's name. Every other cell takes the module of the nearest named
+    cell, counted in nets, and nets of more than FANOUT_LIMIT pins (clock,
+    reset, scan enable) are not followed, since they would join all modules.
+    """
+    owner = {}
+    for name, component in design.components.items():
+        if component.master != check_floorplan.SLICE_MASTER and module_of(name) in MODULES:
+            owner[name] = module_of(name)
+
+    cells_of_net = {}
+    nets_of_cell = collections.defaultdict(list)
+    for net, connections in design.nets.items():
+        cells = [instance for instance, _ in connections if instance in design.components]
+        if len(cells) > FANOUT_LIMIT:
+            continue
+        cells_of_net[net] = cells
+        for cell in cells:
+            nets_of_cell[cell].append(net)
+
+    # Breadth first from every named cell at once, in name order
+    frontier = sorted(owner)
+    while frontier:
+        following = []
+        for cell in frontier:
+            for net in nets_of_cell[cell]:
+                for other in cells_of_net[net]:
+                    master = design.components[other].master
+                    if other in owner or master == check_floorplan.SLICE_MASTER or is_physical(master):
+                        continue
+                    owner[other] = owner[cell]
+                    following.append(other)
+        frontier = following
+    return owner
+
+
+def kinds_of(component, owner):
+    """Kinds of a placed component: its own and its module's."""
+    master = component.master
+    if master == check_floorplan.SLICE_MASTER:
+        return ("slice_area", "slice")
+    if is_physical(master):
+        return ()
+    module = owner.get(component.name)
+    if master.startswith(check_floorplan.SRAM_PREFIX):
+        return ("sram", {"u_intake": "intake_sram", "u_records": "records_sram"}.get(module, "slice_sram"))
+    return ("cell", module or "band")
+
+
+def slice_srams(slice_def, lefs, problems):
+    """SRAM boxes of the slice in its own frame (DEF units), and its die."""
+    design = check_floorplan.read_def(slice_def)
+    check_floorplan.place_boxes(design, check_floorplan.read_lefs(lefs, problems), problems)
+    boxes = [component.box for component in design.components.values()
+             if component.master.startswith(check_floorplan.SRAM_PREFIX) and component.box]
+    return design, boxes
+
+
+def placed_in(box, slice_design, component, top_dbu):
+    """A box of the slice's frame, moved to where the top places the slice."""
+    scale = top_dbu / slice_design.dbu
+    x0, y0, x1, y1 = slice_design.die
+    width, height = x1 - x0, y1 - y0
+    mirror_x, mirror_y = MIRRORS[component.orient]
+    left, bottom, right, top = box[0] - x0, box[1] - y0, box[2] - x0, box[3] - y0
+    if mirror_x:
+        left, right = width - right, width - left
+    if mirror_y:
+        bottom, top = height - top, height - bottom
+    return (component.x + left * scale, component.y + bottom * scale,
+            component.x + right * scale, component.y + top * scale)
+
+
+# ------------------------------------------------------------------------------
+# Drawing
+# ------------------------------------------------------------------------------
+def picture(source, wired, def_file, lefs, slice_def):
     top = source.top_cell()
     result = db.Layout()
     result.dbu = source.dbu
@@ -83,21 +214,48 @@ def picture(source, wired, def_file, lefs):
     problems = []
     design = check_floorplan.read_def(def_file)
     check_floorplan.place_boxes(design, check_floorplan.read_lefs(lefs, problems), problems)
+
+    def insert(kind, box):
+        x1, y1, x2, y2 = (round(value / design.dbu / source.dbu) for value in box)
+        cell.shapes(layers[kind]).insert(db.Box(x1, y1, x2, y2))
+
+    insert("die", design.die)
+    owner = owners(design)
     for component in design.components.values():
-        kind = kind_of(component.master)
-        if kind and component.box:
-            x1, y1, x2, y2 = (round(value / design.dbu / source.dbu) for value in component.box)
-            cell.shapes(layers[kind]).insert(db.Box(x1, y1, x2, y2))
+        if component.box:
+            for kind in kinds_of(component, owner):
+                insert(kind, component.box)
+
+    # The slices' own SRAMs, from the slice's DEF where one is given
+    if slice_def:
+        slice_design, boxes = slice_srams(slice_def, lefs, problems)
+        for component in design.components.values():
+            if component.master != check_floorplan.SLICE_MASTER:
+                continue
+            if component.orient not in MIRRORS:
+                raise SystemExit("picture.py: %s is placed %s, which is not drawn"
+                                 % (component.name, component.orient))
+            for box in boxes:
+                insert("slice_sram", placed_in(box, slice_design, component, design.dbu))
+
+    routed = False
+    for info in wired.layer_infos():
+        name = info.name or ""
+        metal = name[:-len(WIRE_SUFFIX)] if name.endswith(WIRE_SUFFIX) else None
+        if metal not in WIRE_LAYERS:
+            continue
+        # Neighbouring wires are joined into one outline for each layer,
+        # since single wires are thinner than a pixel.
+        region = db.Region()
+        for shape in wired.top_cell().shapes(wired.layer(info)).each():
+            region.insert(shape.bbox())
+        if not region.is_empty():
+            routed = True
+            joined = round(WIRE_JOIN / source.dbu)
+            cell.shapes(layers["wire_" + metal]).insert(region.sized(joined).merged().sized(-joined))
 
     # Port pins come from the top cell alone; supply metal also from inside
     # the macros, so the slices' M6 pins show.
-    routed = False
-    for info in wired.layer_infos():
-        if (info.name or "").endswith(WIRE_SUFFIX):
-            for shape in wired.top_cell().shapes(wired.layer(info)).each():
-                cell.shapes(layers["wires"]).insert(shape.bbox())
-                routed = True
-
     for info in source.layer_infos():
         name = info.name or ""
         index = source.layer(info)
@@ -112,7 +270,50 @@ def picture(source, wired, def_file, lefs):
         while not iterator.at_end():
             cell.shapes(layers[metal]).insert(iterator.shape().bbox().transformed(iterator.trans()))
             iterator.next()
-    return result, design, routed
+    return result, cell, layers, design, routed
+
+
+def glyphs(words, height, unit):
+    """Words in the default font, height um tall, lower left at the origin."""
+    generator = db.TextGenerator.default_generator()
+    scale = height / max(generator.text(words, unit, 1.0).bbox().height() * unit, unit)
+    return generator.text(words, unit, scale)
+
+
+def labels(result, layers, design, shown, view_name):
+    """Legend right of the die and the slices' names, in a cell of the view's own."""
+    label_cell = result.create_cell("labels_" + view_name)
+    unit = result.dbu
+    die = [value / design.dbu for value in design.die]
+    x = die[2] + 12.0
+    y = die[3] - LEGEND_STEP
+    for name in reversed(list(KINDS)):
+        legend_text = KINDS[name][0]
+        if name not in shown or legend_text is None:
+            continue
+        swatch = db.DBox(x, y, x + 10.0, y + LEGEND_TEXT)
+        label_cell.shapes(layers[name]).insert(swatch.to_itype(unit))
+        words = glyphs(legend_text, LEGEND_TEXT, unit)
+        words.move(round((x + 14.0) / unit), round(y / unit))
+        label_cell.shapes(layers["label"]).insert(words)
+        y -= LEGEND_STEP
+
+    # Each slice's name below its SRAMs, on a white ground so that it reads
+    # over the M7 wires
+    for component in design.components.values():
+        if component.master != check_floorplan.SLICE_MASTER or component.box is None:
+            continue
+        box = [value / design.dbu for value in component.box]
+        words = glyphs("%s (%s)" % (component.name, check_floorplan.SLICE_NAMES.get(component.name, "")),
+                       LABEL_TEXT, unit)
+        width = words.bbox().width() * unit
+        left = (box[0] + box[2] - width) / 2.0
+        bottom = box[1] + 0.3 * (box[3] - box[1])
+        words.move(round(left / unit), round(bottom / unit))
+        label_cell.shapes(layers["label"]).insert(words)
+        ground = db.DBox(left - 2.0, bottom - 2.0, left + width + 2.0, bottom + LABEL_TEXT + 2.0)
+        label_cell.shapes(layers["label_back"]).insert(ground.to_itype(unit))
+    return label_cell
 
 
 def slice_corner(design):
@@ -123,41 +324,81 @@ def slice_corner(design):
     return (component.box[0] / design.dbu, component.box[1] / design.dbu)
 
 
+def note_generator(path):
+    """A PNG text chunk after the header, naming the script that drew it."""
+    with open(path, "rb") as handle:
+        data = handle.read()
+    body = b"Description\0" + GENERATOR_NOTE.encode("latin-1")
+    chunk = struct.pack(">I", len(body)) + b"tEXt" + body + struct.pack(">I", zlib.crc32(b"tEXt" + body))
+    header_end = 8 + 8 + 13 + 4
+    with open(path, "wb") as handle:
+        handle.write(data[:header_end] + chunk + data[header_end:])
+
+
 def main():
-    def_file, prefix, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
-    layout, design, routed = picture(read(def_file, lefs, False), read(def_file, lefs, True), def_file, lefs)
+    parser = argparse.ArgumentParser(description="placement, grid and routing pictures of a DEF")
+    parser.add_argument("def_file")
+    parser.add_argument("prefix")
+    parser.add_argument("lefs", nargs="+")
+    parser.add_argument("--slice-def", help="the slice's DEF, for the SRAMs inside each slice")
+    parser.add_argument("--views", help="views to draw, with commas between them (default: all)")
+    args = parser.parse_args()
+
+    layout, cell, layers, design, routed = picture(
+        read(args.def_file, args.lefs, False), read(args.def_file, args.lefs, True),
+        args.def_file, args.lefs, args.slice_def)
+    views = dict(VIEWS, **(ROUTED_VIEWS if routed else {}))
+    if args.views:
+        wanted = args.views.split(",")
+        missing = [name for name in wanted if name not in views]
+        if missing:
+            raise SystemExit("picture.py: no view %s in %s" % (", ".join(missing), args.def_file))
+        views = {name: views[name] for name in wanted}
+
+    # One label cell for each view that has one, placed beside the die
+    label_cells = {}
+    for view_name in LABELLED_VIEWS:
+        if view_name in views:
+            label_cells[view_name] = labels(layout, layers, design, views[view_name], view_name)
+            cell.insert(db.CellInstArray(label_cells[view_name].cell_index(), db.Trans()))
+
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
     view.show_layout(layout, False)
     view.clear_layers()
-    for name, (fill, frame, dither) in KINDS.items():
+    for index, (name, (_, fill, frame, dither, width)) in enumerate(KINDS.items()):
         properties = lay.LayerProperties()
-        properties.source = "%d/0" % (list(KINDS).index(name) + 1)
+        properties.source = "%d/0" % (index + 1)
         properties.name = name
         properties.fill_color = fill
         properties.frame_color = frame
         properties.dither_pattern = dither
+        properties.width = width
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
+
     corner = slice_corner(design)
-    die = design.die
-    height = round(WIDTH * (die[3] - die[1]) / (die[2] - die[0]))
-    views = dict(VIEWS, **(ROUTED_VIEWS if routed else {}))
+    die = [value / design.dbu for value in design.die]
     for view_name, shown in views.items():
+        box = db.DBox(die[0], die[1], die[2], die[3])
+        if view_name in label_cells:
+            box = db.DBox(die[0], die[1], die[2] + LEGEND_WIDTH, die[3])
         if view_name == "grid_detail" and corner:
-            view.zoom_box(db.DBox(corner[0] + DETAIL[0], corner[1] + DETAIL[1],
-                                  corner[0] + DETAIL[2], corner[1] + DETAIL[3]))
-        else:
-            view.zoom_fit()
+            box = db.DBox(corner[0] + DETAIL[0], corner[1] + DETAIL[1],
+                          corner[0] + DETAIL[2], corner[1] + DETAIL[3])
         iterator = view.begin_layers()
         while not iterator.at_end():
             properties = iterator.current()
-            properties.visible = properties.name in shown
+            properties.visible = properties.name in shown or (
+                properties.name in ("label", "label_back") and view_name in label_cells)
             view.set_layer_properties(iterator, properties)
             iterator.next()
-        view.save_image("%s.%s.png" % (prefix, view_name), WIDTH, height)
+        height = round(WIDTH * box.height() / box.width())
+        path = "%s.%s.png" % (args.prefix, view_name)
+        view.save_image_with_options(path, WIDTH, height, 0, 1, 0, box, False)
+        note_generator(path)
 
 
 if __name__ == "__main__":
