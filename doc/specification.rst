@@ -742,9 +742,12 @@ and placement blockages cover them.
 
 The band holds the crossbar at its centre, the dispatch, the configuration
 unit, the reset and clock entry, and all landing registers beside the
-arbiter. At its east end the four record SRAMs stand as two facing pairs,
-each pair sharing one pin channel, with the record FIFO logic in a column
-between them and the east pins.
+arbiter. At its east end the four record SRAMs stand in one row, each with
+its pins on its west edge and a 12.96 um column of logic before it, and a
+10.8 um column is left between the last one and the east pins. As two facing
+pairs, three SRAMs' pins lay behind the first one, and the wires to them
+crossed it on M6, the only horizontal layer left over an SRAM, so global
+routing overflowed there (run r74).
 
 The intake SRAM is 84 um tall in every orientation that keeps its M4 pins on
 a vertical edge, so it stands upright at the east side of the strip, just
