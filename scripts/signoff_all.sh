@@ -10,7 +10,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
-JOBS=${JOBS:-8}
+JOBS=${JOBS:-12}
 OUT=$BUILD/signoff_all
 mkdir -p "$OUT"
 
@@ -38,8 +38,8 @@ step() {
 step layout make gds-slice abstract-slice gds-top
 
 # The command, one level at a time
-step signoff_slice signoff run signoff/vba_slice.toml -j "$JOBS"
-step signoff_top   signoff run signoff/vba_top.toml -j "$JOBS"
+step signoff_slice signoff run signoff/vba_slice.toml -j "$JOBS" --record
+step signoff_top   signoff run signoff/vba_top.toml -j "$JOBS" --record
 
 # The project's own checks
 step flat_timing   make flat-timing
@@ -48,6 +48,8 @@ step vt_share      make vt-share
 step scan_shift    make scan-sim
 step fourstate     make fourstate
 step floorplan     make check-place-top
+step feed_points   python3 scripts/feed_points.py --def "$BUILD/vba_top/final/vba_top.def" \
+                       --out signoff/vba_top.power.toml --check
 
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
