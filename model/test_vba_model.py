@@ -425,5 +425,70 @@ class SequenceTest(unittest.TestCase):
         self.assertEqual(vm.lane_filter_survivors([many + [many[0]]], 1), 10)
 
 
+
+# ----------------------------------------------------------------------------
+# Lanes on one sub-bank
+# ----------------------------------------------------------------------------
+
+def rotation_order(lanes, per_lane, starts):
+    """Keys in the order a round-robin arbiter grants them, one per cycle.
+
+    Lane i offers its keys from cycle starts[i] on and always has the next
+    one waiting.
+    """
+    keys = [[vm.pack_key(lane, index, 0) for index in range(per_lane)] for lane in range(lanes)]
+    sent = [0] * lanes
+    last = lanes - 1
+    order = []
+    cycle = 0
+    while len(order) < lanes * per_lane:
+        for step in range(1, lanes + 1):
+            lane = (last + step) % lanes
+            if cycle >= starts[lane] and sent[lane] < per_lane:
+                order.append(keys[lane][sent[lane]])
+                sent[lane] += 1
+                last = lane
+                break
+        cycle += 1
+    return order, {key: lane for lane in range(lanes) for key in keys[lane]}
+
+
+class RotationTest(unittest.TestCase):
+    def test_groups_follow_the_beats(self):
+        beats = [[vm.pack_key(beat, i, 0) for i in range(8)] for beat in range(8)]
+        group = vm.rotation_groups(beats, 4)
+        self.assertEqual(group[vm.pack_key(5, 3, 0)], 1)
+        self.assertEqual(group[vm.pack_key(3, 0, 0)], 3)
+        self.assertEqual(len(group), 64)
+
+    def test_groups_refuse_what_the_rule_does_not_cover(self):
+        with self.assertRaises(vm.ModelError):
+            vm.rotation_groups([[vm.pack_key(beat, 0, 0)] for beat in range(9)], 4)
+        shared = vm.pack_key(1, 1, 1)
+        with self.assertRaises(vm.ModelError):
+            vm.rotation_groups([[shared], [shared]], 4)
+        self.assertEqual(vm.rotation_groups([[shared], [], [], [], [shared]], 4), {shared: 0})
+
+    def test_round_robin_keeps_the_bound(self):
+        for starts in ([0, 1, 2, 3], [0, 2, 4, 6], [3, 0, 5, 1]):
+            order, group = rotation_order(4, 16, starts)
+            self.assertLessEqual(vm.rotation_lead(order, group), vm.ROTATION_LEAD, starts)
+        order, group = rotation_order(4, 16, [0, 0, 0, 0])
+        self.assertEqual(vm.rotation_lead(order, group), 1)
+
+    def test_fixed_priority_breaks_the_bound(self):
+        order, group = rotation_order(4, 16, [0, 0, 0, 0])
+        by_lane = sorted(order, key=lambda key: group[key])
+        self.assertEqual(vm.rotation_lead(by_lane, group), 16)
+        self.assertGreater(vm.rotation_lead(by_lane, group), vm.ROTATION_LEAD)
+
+    def test_finished_lane_is_not_compared(self):
+        short = [vm.pack_key(9, 0, 0)]
+        long = [vm.pack_key(9, i, 1) for i in range(10)]
+        group = {short[0]: 1, **{key: 0 for key in long}}
+        self.assertEqual(vm.rotation_lead(short + long, group), 1)
+        self.assertEqual(vm.rotation_lead(long[:5] + short + long[5:], group), 5)
+
+
 if __name__ == "__main__":
     unittest.main()

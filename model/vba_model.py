@@ -485,3 +485,46 @@ def lane_filter_survivors(keys_by_beat, lanes, depth=FILTER_DEPTH):
             if len(lane) > depth:
                 lane.pop(0)
     return sent
+
+
+# ----------------------------------------------------------------------------
+# Lanes on one sub-bank
+# ----------------------------------------------------------------------------
+
+# Largest lead in records of one lane over another on one sub-bank, while
+# every lane streams new keys into it (Hendaye-VBA Interface, section 9.1)
+ROTATION_LEAD = 4
+
+
+def rotation_groups(beat_keys, lanes):
+    """Lane group of every key walked in the first 2 * lanes beats of a frame.
+
+    lanes is the lane count 4L. Beats k and k + lanes go to one lane, and
+    beats 0 to lanes - 1 to different lanes, so beat k has group k mod lanes.
+    """
+    if len(beat_keys) > 2 * lanes:
+        raise ModelError(f"{len(beat_keys)} beats, the rule covers {2 * lanes}")
+    group = {}
+    for beat, keys in enumerate(beat_keys):
+        for key in keys:
+            if group.setdefault(key, beat % lanes) != beat % lanes:
+                raise ModelError(f"key {key:#x} is walked by two lanes")
+    return group
+
+
+def rotation_lead(order, group):
+    """Largest lead of one group's records over a group with records to come.
+
+    order lists the keys of one sub-bank's records as they leave the design.
+    """
+    total = {}
+    for key in order:
+        total[group[key]] = total.get(group[key], 0) + 1
+    seen = dict.fromkeys(total, 0)
+    lead = 0
+    for key in order:
+        seen[group[key]] += 1
+        for other in total:
+            if seen[other] < total[other]:
+                lead = max(lead, seen[group[key]] - seen[other])
+    return lead
