@@ -9,6 +9,7 @@ module vba_tb;
   // Sizes and formats
   // ==========================================================================
   localparam int LANES_PER_SLICE = vba_pkg::LANES;
+  localparam int LANE_GROUPS     = 4 * LANES_PER_SLICE;
 
   localparam int STIM_DEPTH    = 16384;
   localparam int EXPECT_DEPTH  = 65536;
@@ -290,6 +291,8 @@ module vba_tb;
   logic [1:0]   exp_type [logic [35:0]];
   int           exp_arrivals [logic [35:0]];
   longint       exp_budget;
+  int           exp_lead;
+  int           exp_group [logic [35:0]];
   longint       frame_begin;
   logic [1:0]   prev_type [logic [35:0]];
 
@@ -298,6 +301,10 @@ module vba_tb;
   int           listed_records;
   int           full_records;
   int           inserts [4];
+  int           group_total [16][LANE_GROUPS];
+  int           group_seen [16][LANE_GROUPS];
+  int           lead_seen;
+  bit           lead_failed;
   logic [11:0]  pool_buckets [$];
 
   // Slots held since the last reset or clear
@@ -326,6 +333,16 @@ module vba_tb;
     exp_type.delete();
     exp_arrivals.delete();
     exp_budget = 0;
+    exp_lead = 0;
+    exp_group.delete();
+    lead_seen = 0;
+    lead_failed = 1'b0;
+    for (int home = 0; home < 16; home++) begin
+      for (int group = 0; group < LANE_GROUPS; group++) begin
+        group_total[home][group] = 0;
+        group_seen[home][group]  = 0;
+      end
+    end
     listed_seen.delete();
     full_seen.delete();
     pool_buckets.delete();
@@ -343,6 +360,7 @@ module vba_tb;
     exp_exhausted = expect_mem[line][123:120];
     keys          = int'(expect_mem[line][111:96]);
     exp_budget    = longint'(expect_mem[line][95:64]);
+    exp_lead      = int'(expect_mem[line][118:112]);
     if (expect_mem[line][119]) begin
       clear_map();
     end
@@ -362,7 +380,21 @@ module vba_tb;
       if (expect_mem[line + 2 + k][63:48] != 16'h0) begin
         exp_arrivals[expect_mem[line + 2 + k][35:0]] = int'(expect_mem[line + 2 + k][63:48]);
       end
+      if (expect_mem[line + 2 + k][71:64] != 8'h0) begin
+        add_group(expect_mem[line + 2 + k][35:0], int'(expect_mem[line + 2 + k][71:64]) - 1);
+      end
     end
+  endtask
+
+  task automatic add_group(logic [35:0] key, int group);
+    logic [31:0] h;
+    h = key_hash(key);
+    if (group >= LANE_GROUPS) begin
+      fail($sformatf("frame %0d: key %h has lane group %0d", frame_index, key, group));
+      return;
+    end
+    exp_group[key] = group;
+    group_total[h[31:28]][group]++;
   endtask
 
   function automatic string frame_tag();
@@ -410,6 +442,8 @@ module vba_tb;
     tracked   = slot_of_key.exists(key);
     if (listed_seen.exists(key)) begin
       fail($sformatf("%s: key already listed in this frame", tag));
+    end else if (kind != FULL && exp_group.exists(key)) begin
+      check_rotation(key, h[31:28], tag);
     end
 
     // Slot form
@@ -492,6 +526,28 @@ module vba_tb;
     endcase
   endtask
 
+  // A lane's records on one sub-bank may lead those of a lane that still has
+  // keys to come by at most exp_lead (Hendaye-VBA Interface, section 9.1).
+  task automatic check_rotation(logic [35:0] key, logic [3:0] home, string tag);
+    int group;
+    int lead;
+    group = exp_group[key];
+    group_seen[home][group]++;
+    for (int other = 0; other < LANE_GROUPS; other++) begin
+      if (group_seen[home][other] < group_total[home][other]) begin
+        lead = group_seen[home][group] - group_seen[home][other];
+        if (lead > lead_seen) begin
+          lead_seen = lead;
+        end
+        if (lead > exp_lead && !lead_failed) begin
+          lead_failed = 1'b1;
+          fail($sformatf("%s: lane group %0d leads group %0d by %0d records on sub-bank %0d, bound %0d",
+                         tag, group, other, lead, home, exp_lead));
+        end
+      end
+    end
+  endtask
+
   // ==========================================================================
   // End-of-frame record
   // ==========================================================================
@@ -537,6 +593,10 @@ module vba_tb;
         fail($sformatf("%s: %0d full records for key %h, which arrives %0d times", tag,
                        full_seen[key], key, exp_arrivals[key]));
       end
+    end
+
+    if (exp_lead != 0) begin
+      $display("%s: lane lead %0d, bound %0d", frame_tag(), lead_seen, exp_lead);
     end
 
     // Cycle budget from the previous end-of-frame record

@@ -22,6 +22,7 @@ sys.path.insert(0, str(HERE.parent.parent / "model"))
 import vba_model as vm  # noqa: E402
 
 GENERATOR = "tests/cases/generate.py"
+LANES = 1
 
 # ----------------------------------------------------------------------------
 # Line formats
@@ -189,6 +190,7 @@ class Stream:
         self.strict = strict
         self.arrivals = {}
         self.budgeted = {}
+        self.rotation = set()
 
     def packet(self, beats, tuser, send=True):
         for i, data in enumerate(beats):
@@ -278,8 +280,8 @@ def walk_budget(frame, percent, lanes=4):
 
 
 def expect_lines(frames, figures, stream):
-    """Arrivals and budgets are looked up by frame number, so a case that
-    sets them uses each of those numbers once."""
+    """Arrivals, budgets and rotation frames are looked up by frame number,
+    so a case that sets them uses each of those numbers once."""
     lines = []
     for ident, value in sorted(figures.items()):
         lines.append(expect_line((EXPECT_FIGURE << 124) | (ident << 116) | value))
@@ -288,8 +290,13 @@ def expect_lines(frames, figures, stream):
         arrivals = stream.arrivals.get(frame.number, {})
         percent = stream.budgeted.get(frame.number)
         budget = walk_budget(frame, percent) if percent else 0
+        groups = {}
+        lead = 0
+        if frame.number in stream.rotation:
+            groups = vm.rotation_groups(frame.beat_keys, 4 * LANES)
+            lead = vm.ROTATION_LEAD
         header = ((EXPECT_FRAME << 124) | (frame.exhausted << 120) | (int(frame.clear) << 119)
-                  | (len(keys) << 96) | (budget << 64) | frame.end_record())
+                  | (lead << 112) | (len(keys) << 96) | (budget << 64) | frame.end_record())
         lines.append(expect_line(header))
         totals = EXPECT_TOTALS << 124
         for s in range(vm.SLICES):
@@ -297,7 +304,8 @@ def expect_lines(frames, figures, stream):
             totals |= frame.pool_after[s] << (64 + 10 * s)
         lines.append(expect_line(totals))
         for key in keys:
-            lines.append(expect_line((EXPECT_KEY << 124) | (arrivals.get(key, 0) << 48)
+            group = groups[key] + 1 if key in groups else 0
+            lines.append(expect_line((EXPECT_KEY << 124) | (group << 64) | (arrivals.get(key, 0) << 48)
                                      | (frame.outcome[key] << 36) | key))
     lines.append(expect_line((EXPECT_END << 124) | len(frames)))
     return lines
@@ -862,7 +870,32 @@ def case_collide(rng):
     stream.depth(image)
     stream.configuration(camera, 521)
     stream.depth(image)
+
+    # Every lane streams new keys into one sub-bank, one frame for each
+    # sub-bank. A pixel gives one key, so each lane offers a key per cycle
+    # and the crossbar's rotation alone decides how the lanes keep pace.
+    wide = Camera(64, 1, focal=30, yaw=-110.0, pitch=15.0, centre_blocks=[-60.0, 80.0, -25.0],
+                  du_per_block=40, mu=2)
+    wide_cfg = wide.config()
+    for target in range(vm.SLICES * vm.SUBBANKS):
+        image = [one_key_depth(wide_cfg, u, target, taken, rng) for u in range(wide.width)]
+        stream.configuration(wide, 540 + target)
+        stream.depth(image)
+        stream.rotation.add(540 + target)
     return stream
+
+
+def one_key_depth(cfg, u, home, taken, rng, dmin=200, dmax=30000):
+    """Depth of a pixel whose band is one new key homed in one sub-bank."""
+    start = rng.randrange(dmin, dmax)
+    for depth in list(range(start, dmax, 7)) + list(range(dmin, start, 7)):
+        band = vm.band_of_pixel(cfg, u, 0, depth, strict=True)
+        if band.dropped or len(band.keys) != 1 or band.keys[0] in taken:
+            continue
+        if vm.key_hash(band.keys[0]) >> 28 == home:
+            taken.add(band.keys[0])
+            return depth
+    raise SystemExit(f"collide case: no key of sub-bank {home} for pixel {u}")
 
 
 def parallel_camera(rng, slice_index, subbank, mu=320, depth=2000, homed_min=6):
