@@ -293,6 +293,8 @@ def expect_lines(frames, figures, stream):
         groups = {}
         lead = 0
         if frame.number in stream.rotation:
+            if set(frame.outcome.values()) != {vm.INSERT}:
+                raise SystemExit(f"frame {frame.number}: the lane rule needs new keys only")
             groups = vm.rotation_groups(frame.beat_keys, 4 * LANES)
             lead = vm.ROTATION_LEAD
         header = ((EXPECT_FRAME << 124) | (frame.exhausted << 120) | (int(frame.clear) << 119)
