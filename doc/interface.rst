@@ -400,8 +400,9 @@ Requests                      Outcome seen at the ports
 Lanes to one sub-bank         one key per cycle on ``kin_valid[j]``,
                               round-robin over the 4L landing buffers, so a
                               waiting key is sent after at most 4L - 1 others.
-                              Order between lanes is free, and keys of one
-                              lane keep their order.
+                              Order between lanes is free within the bound of
+                              section 9.1, and keys of one lane keep their
+                              order.
 One key twice in a frame      one hit or insert record, never two
 Two new keys for one bucket   two insert records in one bucket. Which key has
                               the lower way is free.
@@ -420,6 +421,40 @@ Configuration behind a frame  waits until that frame's end-of-frame record has
 Beat offered during reset     not taken (``s_axis_tready`` low)
 Record pending at reset       lost with the rest of the abandoned frame
 ============================  ================================================
+
+9.1 Lanes streaming into one sub-bank
+-------------------------------------
+
+The crossbar's rotation shows on ``m_axis`` when every lane streams new keys
+into one sub-bank. The rule covers the first 8L beats of a depth packet that
+meet the following conditions:
+
+- the beats have been taken before the frame's configuration has been
+  applied (section 8)
+- every pixel of the beats is non-zero and its band holds exactly one key
+- every such key is new since the last clear, is homed in sub-bank j and is
+  walked by one pixel only
+
+The dispatch deals beats to the lanes in turn, and every lane holds both of
+its job credits when a frame starts. Beats k and k + 4L are therefore walked
+by one lane, and the first 4L beats by 4L different lanes. The keys of beats
+k and k + 4L form lane group k, for k = 0 to 4L - 1.
+
+The sub-bank handles its keys in arrival order, and a slice's records leave
+in the order in which its sub-bank sends them, so the records of sub-bank j
+show the crossbar's grant order. At each record of sub-bank j, the record
+count of any lane group may exceed that of a group with keys still to come
+by at most 4 (at L = 1).
+
+The bound follows from the rotation. A lane offers a key in every cycle,
+and the sub-bank takes at most one, so once a lane has started it always
+has a key waiting, and the crossbar serves the waiting lanes in turn. While
+all lanes wait, the rotation lets a lane's count rise at most one above any
+other's. The lanes start in turn as their beats arrive. The bound allows
+the last lane to offer its first key up to six cycles after the first, in
+which the rotation gives the first lane at most three records more than the
+last. A crossbar that lost its rotation would instead let one lane's 16
+records pass before another lane's first.
 
 10 Reset
 ========
