@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl : top LEF, one corner's timing view and resolved SDC
+# abstract.tcl : top LEF and one corner's timing view
 # ============================================================================
 
 set corner   $::env(CORNER)
@@ -11,7 +11,8 @@ file mkdir $view_dir
 # ----------------------------------------------------------------------------
 # Libraries and design
 # ----------------------------------------------------------------------------
-# One corner a session, as for the slice's views.
+# One corner a session. With several loaded, the fast view takes the slow
+# corner's delays.
 foreach vt {R L SL} {
     foreach file [list \
         asap7sc7p5t_AO_${vt}VT_${process}_nldm_211120.lib.gz \
@@ -30,12 +31,12 @@ read_db $::env(TOP_DB)
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# The port driver would be counted into every arc, so the view is written
-# from the constraints without their set_driving_cell lines.
+# The model would count the port driver into every arc, the clock's included,
+# so the constraints are read without their set_driving_cell lines.
 set handle [open $::env(TOP_SDC)]
 set lines  [split [read $handle] "\n"]
 close $handle
-set view_sdc $view_dir/vba_top_$corner.source.sdc
+set view_sdc $view_dir/vba_top_$corner.view.sdc
 set handle [open $view_sdc w]
 puts $handle [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\y}] "\n"]
 close $handle
@@ -47,13 +48,70 @@ set_clock_latency -source 0 [all_clocks]
 read_spef $::env(TOP_SPEF)
 
 # ----------------------------------------------------------------------------
-# Views
+# Timing view
 # ----------------------------------------------------------------------------
 write_timing_model -library_name vba_top_$corner -cell_name vba_top $view_dir/vba_top_$corner.lib
 
-# The hand-off SDC has the port budgets resolved to numbers, so the SoC's
-# tools need no helper of the sign-off command to read it.
-if {$corner eq "typical"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/vba_top.lef
-    write_sdc -no_timestamp $view_dir/vba_top.sdc
+# ----------------------------------------------------------------------------
+# LEF
+# ----------------------------------------------------------------------------
+# Every layer the block uses is blocked over the whole die, except M7: there
+# the SoC routes on the reserved tracks, so M7 keeps the shapes as drawn. They
+# are taken from a second abstract that keeps every shape apart.
+if {$corner eq "slow"} {
+    set blocked  $view_dir/vba_top.blocked.lef
+    set detailed $view_dir/vba_top.detailed.lef
+    write_abstract_lef -bloat_occupied_layers $blocked
+    write_abstract_lef -bloat_factor 0 $detailed
+
+    set m7_shapes {}
+    set in_obstruction 0
+    set layer ""
+    set handle [open $detailed]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstruction 1
+        } elseif {[regexp {^\s*END\s*$} $line]} {
+            set in_obstruction 0
+        } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            continue
+        } elseif {$in_obstruction && $layer eq "M7" && [regexp {^\s*RECT\s} $line]} {
+            lappend m7_shapes $line
+        }
+    }
+    close $handle
+    if {![llength $m7_shapes]} {
+        error "no M7 obstruction in $detailed"
+    }
+
+    set source [open $blocked]
+    set target [open $view_dir/vba_top.lef w]
+    set in_obstruction 0
+    set skip 0
+    set spliced 0
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstruction 1
+        } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+            set skip [expr {$name eq "M7"}]
+            if {$skip} {
+                set spliced 1
+                puts $target $line
+                puts $target [join $m7_shapes "\n"]
+                continue
+            }
+        } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+            set in_obstruction 0
+            set skip 0
+        }
+        if {!$skip} {
+            puts $target $line
+        }
+    }
+    close $source
+    close $target
+    if {!$spliced} {
+        error "no M7 obstruction in $blocked"
+    }
+    file delete $blocked $detailed
 }
