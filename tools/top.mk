@@ -209,27 +209,127 @@ flat-timing:
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# GDS, LEF, Liberty for each corner, routed netlist, SPEF and resolved SDC of
-# both levels, in one folder for chip integration.
-HANDOFF := $(abspath $(BUILD))/handoff
+# Each level gets a folder of its own: GDS, LEF, Liberty and SPEF for each
+# corner, routed netlist, and SDC for each mode and corner with the port
+# budgets resolved. Logs and the check's timing go to handoff_work.
+HANDOFF         := $(abspath $(BUILD))/handoff
+HANDOFF_WORK    := $(abspath $(BUILD))/handoff_work
+HANDOFF_CORNERS := slow fast typical
+HANDOFF_MODES   := func shift
+SLICE_HANDOFF   := $(HANDOFF)/vba_slice
+TOP_HANDOFF     := $(HANDOFF)/vba_top
+TOP_ABSTRACT    := $(TOP_BUILD)/abstract
 
-TOP_VIEW = cd $(HANDOFF) && CORNER=$(1) VIEW_DIR=$(HANDOFF) SLICE_VIEWS=$(SLICE_VIEWS) \
-    TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_SPEF=$(TOP_BUILD)/final/vba_top_slow.spef \
-    TOP_SDC=$(CURDIR)/constraints/vba_top.func.sdc FLOW_HOME=$(FLOW_HOME) \
-    $(LAYPNR) -exit -threads $(THREADS) $(CURDIR)/$(TOP_FLOW)/abstract.tcl > $(HANDOFF)/abstract_$(1).log 2>&1 \
-    || (tail -40 $(HANDOFF)/abstract_$(1).log; exit 1)
+# The hand-off GDS holds the slice's layout, so the top's merge waits for the
+# slice's GDS and is redone when it changes.
+$(TOP_RESULTS)/6_final.gds: $(SLICE_GDS)
 
-.PHONY: handoff
-handoff: $(TOP_BUILD)/final/vba_top.gds $(TOP_BUILD)/final/vba_top.def $(SLICE_VIEWS)/vba_slice.lef
-	mkdir -p $(HANDOFF)
-	$(call TOP_VIEW,slow)
-	$(call TOP_VIEW,fast)
-	$(call TOP_VIEW,typical)
-	cp $(TOP_BUILD)/final/vba_top.gds $(TOP_BUILD)/final/vba_top.v $(HANDOFF)/
-	cp $(TOP_BUILD)/final/vba_top_slow.spef $(HANDOFF)/vba_top.spef
-	cp $(SLICE_BUILD)/final/vba_slice.gds $(SLICE_BUILD)/final/vba_slice.v $(HANDOFF)/
-	cp $(SLICE_BUILD)/final/vba_slice_slow.spef $(HANDOFF)/vba_slice.spef
-	cp $(SLICE_VIEWS)/vba_slice.lef $(SLICE_VIEWS)/vba_slice_slow.lib $(SLICE_VIEWS)/vba_slice_fast.lib \
-	    $(SLICE_VIEWS)/vba_slice_typical.lib $(HANDOFF)/
-	cp constraints/vba_slice.func.sdc $(HANDOFF)/vba_slice.sdc
-	ls -l $(HANDOFF)
+# Top LEF and one Liberty a corner, each corner in a session of its own.
+# Scan enable stays free, as for the slice's views.
+TOP_VIEW_CORNER = cd $(TOP_ABSTRACT) && SCAN_ENABLE_FREE=1 CORNER=$(1) VIEW_DIR=$(TOP_ABSTRACT) \
+    SLICE_VIEWS=$(SLICE_VIEWS) TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+    TOP_SDC=$(CURDIR)/$(TOP_SDC) FLOW_HOME=$(FLOW_HOME) \
+    $(LAYPNR) -exit -threads $(THREADS) $(CURDIR)/$(TOP_FLOW)/abstract.tcl > $(TOP_ABSTRACT)/abstract_$(1).log 2>&1 \
+    || (tail -40 $(TOP_ABSTRACT)/abstract_$(1).log; exit 1)
+
+$(TOP_ABSTRACT)/vba_top.lef: $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(TOP_FLOW)/abstract.tcl $(SLICE_VIEW_FILES)
+	mkdir -p $(@D)
+	rm -f $@ $(@D)/vba_top_*.lib
+	$(call TOP_VIEW_CORNER,slow)
+	$(call TOP_VIEW_CORNER,fast)
+	$(call TOP_VIEW_CORNER,typical)
+	test -s $(@D)/vba_top_slow.lib -a -s $(@D)/vba_top_fast.lib -a -s $(@D)/vba_top_typical.lib -a -s $@
+
+# Resolved SDC: the project's SDC read on the final layout and written out,
+# one mode and corner a session.
+SLICE_HANDOFF_SDC = MODE=$$mode CORNER=$$corner VIEW_DIR=$(SLICE_HANDOFF) \
+    SLICE_DB=$(SLICE_RESULTS)/6_final.odb SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
+    SLICE_SDC=$(CURDIR)/constraints/vba_slice.$$mode.sdc FLOW_HOME=$(FLOW_HOME) \
+    $(LAYPNR) -exit -threads $(THREADS) $(CURDIR)/$(SLICE_FLOW)/handoff_sdc.tcl
+
+TOP_HANDOFF_SDC = MODE=$$mode CORNER=$$corner VIEW_DIR=$(TOP_HANDOFF) SLICE_VIEWS=$(SLICE_VIEWS) \
+    TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+    TOP_SDC=$(CURDIR)/constraints/vba_top.$$mode.sdc FLOW_HOME=$(FLOW_HOME) \
+    $(LAYPNR) -exit -threads $(THREADS) $(CURDIR)/$(TOP_FLOW)/handoff_sdc.tcl
+
+# Runs SDC command $(2) once for each mode and corner, in log folder $(1).
+HANDOFF_SDC_LOOP = for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+    (cd $(1) && $(2)) > $(1)/sdc_$${mode}_$${corner}.log 2>&1 \
+    || { tail -40 $(1)/sdc_$${mode}_$${corner}.log; exit 1; }; done; done
+
+$(SLICE_HANDOFF)/vba_slice.lef: $(SLICE_ABSTRACT)/vba_slice.lef $(SLICE_BUILD)/final/vba_slice.def \
+                                $(SLICE_BUILD)/final/vba_slice.gds $(SLICE_FLOW)/handoff_sdc.tcl \
+                                constraints/vba_slice.func.sdc constraints/vba_slice.shift.sdc
+	rm -rf $(@D) $(HANDOFF_WORK)/vba_slice
+	mkdir -p $(@D) $(HANDOFF_WORK)/vba_slice
+	$(call HANDOFF_SDC_LOOP,$(HANDOFF_WORK)/vba_slice,$(SLICE_HANDOFF_SDC))
+	cp $(SLICE_BUILD)/final/vba_slice.gds $(SLICE_BUILD)/final/vba_slice.v $(@D)/
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(SLICE_ABSTRACT)/vba_slice_$$corner.lib $(@D)/ && \
+	  cp $(SLICE_RESULTS)/6_final.spef $(@D)/vba_slice_$$corner.spef || exit 1; done
+	cp $(SLICE_ABSTRACT)/vba_slice.lef $@
+
+$(TOP_HANDOFF)/vba_top.lef: $(TOP_ABSTRACT)/vba_top.lef $(TOP_BUILD)/final/vba_top.def \
+                            $(TOP_BUILD)/final/vba_top.gds $(TOP_FLOW)/handoff_sdc.tcl \
+                            constraints/vba_top.func.sdc constraints/vba_top.shift.sdc
+	rm -rf $(@D) $(HANDOFF_WORK)/vba_top
+	mkdir -p $(@D) $(HANDOFF_WORK)/vba_top
+	$(call HANDOFF_SDC_LOOP,$(HANDOFF_WORK)/vba_top,$(TOP_HANDOFF_SDC))
+	cp $(TOP_BUILD)/final/vba_top.gds $(TOP_BUILD)/final/vba_top.v $(@D)/
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(TOP_ABSTRACT)/vba_top_$$corner.lib $(@D)/ && \
+	  cp $(TOP_RESULTS)/6_final.spef $(@D)/vba_top_$$corner.spef || exit 1; done
+	cp $(TOP_ABSTRACT)/vba_top.lef $@
+
+.PHONY: handoff check-handoff check-handoff-slice check-handoff-top test-handoff-check
+
+handoff: $(SLICE_HANDOFF)/vba_slice.lef $(TOP_HANDOFF)/vba_top.lef
+	ls -l $(SLICE_HANDOFF) $(TOP_HANDOFF)
+
+# ----------------------------------------------------------------------------
+# Hand-off views against the layout
+# ----------------------------------------------------------------------------
+# The layout is timed afresh for the check: each resolved SDC beside the
+# project's at its corner, and the ports against the clock pin at each
+# corner, flat at the top.
+SLICE_HANDOFF_TIMING = CHECK=$(1) CORNER=$(2) SDC=$(3) OUT=$(4) \
+    SLICE_NETLIST=$(SLICE_BUILD)/final/vba_slice.v SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
+    FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -exit -threads $(THREADS) $(CURDIR)/$(SLICE_FLOW)/handoff_check.tcl
+
+TOP_HANDOFF_TIMING = CHECK=$(1) CORNER=$(2) SDC=$(3) OUT=$(4) SLICE_VIEWS=$(SLICE_VIEWS) \
+    TOP_NETLIST=$(TOP_BUILD)/final/vba_top.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+    SLICE_NETLIST=$(SLICE_BUILD)/final/vba_slice.v SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
+    FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -exit -threads $(THREADS) $(CURDIR)/$(TOP_FLOW)/handoff_check.tcl
+
+# Times level $(1) with the command named $(2) into folder $(3), then checks
+# its views against DEF $(5) with the further options $(4).
+HANDOFF_CHECK = rm -rf $(3) && mkdir -p $(3) && cd $(3) && \
+    for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+      for source in project handoff; do \
+        if [ $$source = project ]; then sdc=$(CURDIR)/constraints/$(1).$$mode.sdc; \
+        else sdc=$(HANDOFF)/$(1)/$(1).$$mode.$$corner.sdc; fi; \
+        $(call $(2),sdc,$$corner,$$sdc,$(3)/sdc_$${mode}_$${corner}_$$source.txt) \
+          > $(3)/sdc_$${mode}_$${corner}_$$source.log 2>&1 \
+          || { tail -40 $(3)/sdc_$${mode}_$${corner}_$$source.log; exit 1; }; \
+      done; done; done && \
+    for corner in $(HANDOFF_CORNERS); do \
+      $(call $(2),arcs,$$corner,$(HANDOFF)/$(1)/$(1).func.$$corner.sdc,$(3)/arcs_$$corner.txt) \
+        > $(3)/arcs_$$corner.log 2>&1 || { tail -40 $(3)/arcs_$$corner.log; exit 1; }; \
+    done && cd $(CURDIR) && \
+    python3 scripts/check_handoff.py --name $(1) --views $(HANDOFF)/$(1) --def $(5) --timing $(3) $(4) \
+      > $(3)/check.txt; status=$$?; cat $(3)/check.txt; exit $$status
+
+check-handoff-slice: $(SLICE_HANDOFF)/vba_slice.lef
+	$(call HANDOFF_CHECK,vba_slice,SLICE_HANDOFF_TIMING,$(HANDOFF_WORK)/check_slice,,$(SLICE_BUILD)/final/vba_slice.def)
+
+check-handoff-top: $(TOP_HANDOFF)/vba_top.lef
+	$(call HANDOFF_CHECK,vba_top,TOP_HANDOFF_TIMING,$(HANDOFF_WORK)/check_top,--child vba_slice --reserved-m7,$(TOP_BUILD)/final/vba_top.def)
+
+check-handoff:
+	@status=0; \
+	$(MAKE) --no-print-directory check-handoff-slice || status=1; \
+	$(MAKE) --no-print-directory check-handoff-top || status=1; \
+	exit $$status
+
+test-handoff-check:
+	python3 -m unittest tests/test_check_handoff.py
