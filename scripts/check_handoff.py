@@ -287,6 +287,34 @@ def check_reserved_m7(report, macro):
                     len(shapes), len(blocked),
                     " (first at %.3f %.3f %.3f %.3f)" % blocked[0] if blocked else ""))
 
+    # What the block leaves free on the other tracks
+    width, height = macro["size"] or (0.0, 0.0)
+    count = int((width - M7_OFFSET) / M7_PITCH + 1e-6) + 1
+    spans = {}
+    for layer, x1, y1, x2, y2 in shapes:
+        first = max(0, math.ceil((x1 - M7_OFFSET) / M7_PITCH - 1e-6))
+        last = min(count - 1, math.floor((x2 - M7_OFFSET) / M7_PITCH + 1e-6))
+        for track in range(first, last + 1):
+            spans.setdefault(track, []).append((y1, y2))
+    used = 0.0
+    for track, intervals in spans.items():
+        if track % M7_RESERVED_EVERY == 0:
+            continue
+        end = None
+        for low, high in sorted(intervals):
+            if end is None or low > end:
+                used += high - low
+                end = high
+            elif high > end:
+                used += high - end
+                end = high
+    other = [track for track in range(count) if track % M7_RESERVED_EVERY]
+    untouched = [track for track in other if track not in spans]
+    print("     M7 tracks %d, reserved %d; on the other %d the block takes %.1f%% of the length, "
+          "and %d carry none of its shapes" % (count, count - len(other), len(other),
+                                               100.0 * used / (len(other) * height) if other and height else 0.0,
+                                               len(untouched)))
+
 
 # ------------------------------------------------------------------------------
 # Liberty
