@@ -5,152 +5,356 @@ Hendaye-VBA Integration Notes
 1 Block
 =======
 
-``vba_top`` is a hard block of 511.87 x 391.50 um in ASAP7. It has one
-clock, ``clk``, at 1.35 GHz, one active-low reset, ``rst_n``, a 128-bit
-AXI4-Stream slave for depth images and a 64-bit AXI4-Stream master for
-block records. It holds four instances of the hardened ``vba_slice``. The
-ports, formats and behaviour are given in the Hendaye-VBA Interface, and
-the floorplan in the Hendaye-VBA Specification, section 13.
+``vba_top`` is a hard block of 511.866 x 391.500 um in ASAP7. It has one
+clock, ``clk``, at 1.35 GHz (740.7 ps), one active-low reset, ``rst_n``, a
+128-bit AXI4-Stream slave for depth images, a 64-bit AXI4-Stream master for
+block records and 16 scan chains. It holds four instances of the hardened
+``vba_slice`` and 61 SRAM macros. The ports, formats and behaviour are given
+in the Hendaye-VBA Interface, and the floorplan, clock and grid in the
+Hendaye-VBA Specification, sections 13 and 14.
 
-The north edge abuts the SoC's L2 and has no pins. The intake pins are on
-the west edge, the record pins on the east edge, and the clock, reset and
-scan pins on the south edge.
+Unless a figure names a run, it was read from the views and the layout
+that ``make handoff`` and ``make check-handoff`` built from commit
+``6907edc``, whose layout scripts are those of run r74. The layout changes with each rebuild, so the views and this
+document must be taken from the same build.
 
 2 Hand-off views
 ================
 
-The views are built by ``make`` from the repository and the installed
-tools. They are as follows.
+``make handoff`` builds the views of both levels from the repository and
+the installed tools, each level into a folder of its own under
+``$(BUILD)/handoff``. They are build outputs and are not kept in the
+repository. The views of each level are as follows.
 
-=====================  ==================================================
-View                   Contents
-=====================  ==================================================
-GDS                    final layout, with the slices' GDS merged in. The
-                       SRAM cells are empty, since the fakeram macros
-                       have LEF views only.
-DEF                    final placement and routing
-Netlist                routed netlist, with ``vba_slice`` as a macro
-SPEF                   one extraction of the final layout, written for the
-                       slow and the fast corner alike
-SDC                    ``func`` and ``shift`` constraints of the top
-Slice views            LEF, Liberty (slow, fast and typical), netlist,
-                       SPEF and GDS of ``vba_slice``
-=====================  ==================================================
+====================================  =========================================
+File                                  Contents
+====================================  =========================================
+``NAME.gds``                          final layout. The top's holds the slice's
+                                      layout. The SRAM cells are empty, since
+                                      the SRAM macros have LEF views only.
+``NAME.lef``                          abstract with the outline, the pins and
+                                      the supply pins as built
+``NAME_CORNER.lib``                   timing view of one corner (slow, fast,
+                                      typical), each written in a session of
+                                      its own
+``NAME.v``                            routed netlist with scan chains and clock
+                                      tree. The top's netlist and SPEF hold
+                                      ``vba_slice`` as a cell, whose own are in
+                                      the slice's folder.
+``NAME_CORNER.spef``                  parasitics of the final layout. The kit
+                                      has one set of extraction rules, so the
+                                      three files hold the same extraction.
+``NAME.MODE.CORNER.sdc``              constraints of ``func`` and ``shift`` at
+                                      each corner, with every budget resolved
+                                      to a number
+====================================  =========================================
 
-No LEF or Liberty abstract of ``vba_top`` is built yet. The integrator must
-build one from the final database or use the DEF and netlist directly. The
-SDC files count port delays from the mean clock arrival through a procedure
-of the sign-off installation (``at_mean_arrival``). Outside it, the
-procedure must be replaced by the arrival of section 3.
+The timing views are written without the driving cell of the constraints,
+so an arc does not carry the SoC's driver twice. Scan enable is left free
+in them, so they hold the scan paths as well as the functional ones. Their
+delays are not derated. The tool that reads them applies its own derates,
+and the project applies 5% early and late. Their set-up and hold constraints
+carry the 5% derates already.
 
-3 Clock and reset entry
-=======================
+The port budgets of the constraints count from the clock arrival at the
+register nearest the mean arrival of the level's registers (section 4).
+That register differs between corners, so each corner has its own file.
+Each file names it with ``-reference_pin``, as a clock pin of the level's
+netlist. The files source no script and name no installed file.
 
-``clk`` enters at the centre of the south edge on M5. The block's tree is
-balanced to the slices' insertion delay, and its registers see the clock
-about 469 ps after the pin (sign-off on run r60). This figure rests partly
-on the slices' timing views and is an estimate. Every port budget counts
-from the mean clock arrival at the block's registers, not from the pin, so
-the SoC's clock tree must be balanced to that arrival.
+``make check-handoff`` times the layout afresh and holds each view against
+it. The checks are as follows.
 
-``rst_n`` is asynchronous at the pin. It passes a two-stage synchronizer
-and a 16-cycle stretch inside the block. It must be held low for at least
-two ``clk`` periods to be certain of a reset, and it may be released at any
-time. ``s_axis_tready`` rises 23 cycles after ``rst_n`` rises. The path from
-the pin is bounded by a set_max_delay of 740.7 ps, with clock latency
-ignored and no input delay, and its hold is not timed. ``rst_n`` must be
-high while the chains shift.
+=================  ===========================================================
+View               Check
+=================  ===========================================================
+LEF                size, pin names, directions, shapes and supply pins against
+                   the final DEF. At the top, no M7 obstruction on a reserved
+                   track (section 8).
+Liberty            pin names against the LEF. Clock-to-output, set-up and hold
+                   of every port and the clock tree's insertion against the
+                   layout's timing at the same corner, within 2 ps or 1%.
+                   The top is timed flat, with each slice by its netlist and
+                   parasitics.
+SDC                no installed path, sourced file, variable or procedure.
+                   Read back at its corner, it gives the same slack and
+                   register arrival as the project's constraints.
+Netlist, SPEF      ports against the LEF, scan flip-flops and clock tree
+                   buffers present, design name
+GDS                one top cell within the outline, the slice's cell not
+                   empty, no empty cell but the SRAMs
+=================  ===========================================================
 
-4 Port timing budgets
-=====================
+On the layout of commit ``6907edc`` every item passed at both levels. The
+largest gap between a timing view and the layout was 1.2 ps at the top and
+0.5 ps in the slice, over 926 and 1,840 arcs. The check fails on each
+kind of bad view in its tests (``tests/test_check_handoff.py``).
 
-The budgets are input and output delays outside the block in ``func``,
-counted from the mean clock arrival. Minimum delays are 0 ps. The budgets
-are as follows.
+The SRAM macros have typical timing views only, which the constraints
+derate by 10%, and no layout. Every port of both levels is registered
+inside its level, so no port arc of a timing view passes an SRAM. The
+following figures rest on the SRAM models and are estimates: the minimum
+period of each timing view and every slack of a path that starts or ends at
+an SRAM, the SRAM cells of the GDS, which DRC and LVS treat as black boxes,
+and every power and drop figure, since the SRAM power is assumed (section
+7).
 
-==============================  ================  =================================
-Ports                           Budget            Environment
-==============================  ================  =================================
-``s_axis_*``                    300 ps            BUFx4_ASAP7_75t_R drive, 4 fF load
-``m_axis_*``                    330 ps            BUFx4_ASAP7_75t_R drive, 10 fF load
-``scan_in``, ``scan_out``       222.3 ps (30%)    BUFx4_ASAP7_75t_R drive, 4 fF load
-``scan_en``                     case analysis     0 in ``func``, 1 in ``shift``
-every port in ``shift``         3 ns (30%)        ``rst_n`` held at 1
-==============================  ================  =================================
+3 Outline and pins
+==================
 
-Every stream input enters a flip-flop before any logic. Every stream output
-is driven from flip-flops through at most a reset gate or a 2:1 multiplexer
-with a registered select. ``m_axis_tready`` is registered before any use,
-so the block has no combinational path from it to any output.
+The die is 511.866 x 391.500 um with its origin at the lower-left corner.
+The north edge abuts the SoC's L2 and has no pins. The pins are placed as
+follows, with positions along the edge counted from the die's lower-left
+corner.
 
-5 Power pins and bumps
-======================
+=====  =====  ====  ======================  ======================================
+Edge   Layer  Pins  Span (um)               Ports
+=====  =====  ====  ======================  ======================================
+west   M4     132   y 50.604 to 63.180      ``s_axis_tdata[127:0]``,
+                                            ``s_axis_tlast``, ``s_axis_tready``,
+                                            ``s_axis_tuser``, ``s_axis_tvalid``
+east   M4     67    y 3.564 to 10.284       ``m_axis_tready``, ``m_axis_tvalid``,
+                                            ``m_axis_tdata[63:0]``,
+                                            ``m_axis_tlast``
+south  M5     35    x 225.996 to 285.900    ``clk`` (x 254.988), ``rst_n``
+                                            (x 259.212), ``scan_en``
+                                            (x 226.572), ``scan_in[15:0]``,
+                                            ``scan_out[15:0]``
+north  none   0
+=====  =====  ====  ======================  ======================================
 
-The block's grid ends in M9 straps, which are its supply pins. Each rail
-has a strap 1.6 um wide every 20 um across the whole die, so bumps on a
-40 um pitch per rail land on a strap wherever the SoC places them. The
-drop analysis assumes 16 um pads on a 40 um pitch for each rail. Of the 3%
-static drop budget the block takes 2.0% at the top and 1.0% in the slices.
-SRAM power is assumed at 5 mW per 256x128 and 3 mW per 256x64 macro, since
-the SRAM models carry none, so every power and drop figure is an estimate.
+The slice is 235.559 x 167.495 um. Its 462 signal pins lie on its south
+edge on M5, and its supply pins are its M6 straps.
 
-6 M7 reservation
-================
+4 Clock
+=======
 
-Every third M7 track, counted from the die's west edge, belongs to the SoC.
-M7 tracks lie on a pitch of 0.064 um from an offset of 0.016 um, and the
-reserved ones are tracks 0, 3, 6 and so on. The block's track grid on M7
-holds only the other two, and its via stacks from M6 to M8 keep off the
-reserved tracks. The SoC may route its NoC on the reserved tracks over the
-whole block. M8 and M9 carry only the block's supply.
+``clk`` enters on M5 at x = 254.988 um on the south edge. Its input
+capacitance is 8.54 fF at the slow corner and 9.00 fF at the fast corner.
+The constraints drive it with BUFx4_ASAP7_75t_R. One tree drives the top's
+registers and SRAMs and the four slices' clock pins, and it is balanced
+against the slices' insertion, so the block's registers at both levels see
+the clock as one group.
 
-7 Scan hook-up
+The insertion delay from the pin to the register and SRAM clock pins of
+both levels (56,094 pins), with the 5% derates and an ideal edge at the
+pin, is as follows.
+
+========  ========  ========  ========
+Corner    Earliest  Mean      Latest
+========  ========  ========  ========
+slow      395.0 ps  450.5 ps  508.4 ps
+typical   302.0 ps  343.7 ps  385.5 ps
+fast      246.2 ps  283.2 ps  317.7 ps
+========  ========  ========  ========
+
+The skew across both levels is 51.6 ps at most (run r74), against the
+specification's 120 ps. The port budgets count from the mean arrival at the
+top's own registers, with the BUFx4 driver at the pin. That arrival is
+462.6 ps at the slow corner, 346.4 ps at the typical corner and 281.5 ps at
+the fast corner.
+
+The SoC must clock the registers that drive or capture the block's stream
+ports at the arrival of ``clk`` at the pin plus that mean. Any offset of
+those registers from it is taken from the SoC's own share of the port
+budget at set-up and from its hold margin, since the budgets of section 6
+assume none.
+
+5 Reset
+=======
+
+``rst_n`` enters on M5 at x = 259.212 um on the south edge. It is
+asynchronous at the pin and drives only the first stage of a two-stage
+synchronizer. A stretcher behind the synchronizer holds the reset for at
+least 16 cycles after the synchronized ``rst_n`` rises, and every unit at
+both levels leaves reset in the same cycle (Hendaye-VBA Specification,
+section 11). The SoC's reset is as follows.
+
+=================================  ==========================================
+Item                               Value
+=================================  ==========================================
+Assertion                          low for at least two ``clk`` periods
+Release                            at any time, not timed to ``clk``
+Path from the pin                  one ``func`` period by set_max_delay,
+                                   clock latency ignored, no input delay,
+                                   hold not timed
+``s_axis_tready`` after release    23 cycles
+During scan shift                  held high
+=================================  ==========================================
+
+The timing views carry no set_max_delay. They give ``rst_n`` an ordinary
+set-up against ``clk`` (at most -354 ps at the slow corner), which the SoC
+does not need to meet.
+
+6 Port budgets
 ==============
 
-The block has 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, with
-55,449 flip-flops in all. Every chain runs through the top level and one
-slice chain (Hendaye-VBA Specification, section 12). ``scan_en`` is not
-registered and must be a static test-mode signal, 0 in functional operation
-and 1 while shifting. Shift runs at 100 MHz. While ``scan_en`` is high every
-SRAM chip enable is held low and every clock gate is open. Shifting leaves
-the registers inconsistent with the SRAMs, so the block must be reset before
-functional use.
+The budgets are input and output delays outside the block in ``func``,
+counted from the mean register arrival of section 4. The SoC must meet them
+at its side of each port. They are as follows.
 
-8 What the integrator provides
-==============================
+============================  =========  =========  ==============================
+Ports                         Maximum    Minimum    Environment
+============================  =========  =========  ==============================
+``s_axis_t*`` inputs          300 ps     0 ps       BUFx4_ASAP7_75t_R drive
+``s_axis_tready``             300 ps     0 ps       4 fF load
+``m_axis_t*`` outputs         330 ps     0 ps       10 fF load
+``m_axis_tready``             330 ps     0 ps       BUFx4_ASAP7_75t_R drive
+``scan_in``, ``scan_out``     222.3 ps   0 ps       BUFx4_ASAP7_75t_R drive,
+                                                    4 fF load
+every port in ``shift``       3,000 ps   0 ps       ``rst_n`` held at 1
+============================  =========  =========  ==============================
 
-The SoC must provide the following:
+``scan_en`` has no budget. It is held at 0 in ``func`` and at 1 in
+``shift`` by case analysis.
 
-- ``clk`` at the south pin, balanced to the mean register arrival of
-  section 3
+Every stream input enters a flip-flop before any logic, and every stream
+output comes from flip-flops through at most a gate and a 2:1 multiplexer
+with a registered select. The block has no combinational path from an input
+to an output.
+
+The timing at the pins is as follows, with the 5% derates, an ideal edge
+at ``clk`` and the loads above. Set-up and hold are against ``clk`` at the
+pin. Each figure is the worst bit of its bus, read from the layout's timing
+that ``make check-handoff`` writes, which the timing views match.
+
+=========================  ===========================  ===========================
+Ports                      Slow corner                  Fast corner
+=========================  ===========================  ===========================
+``s_axis_t*`` inputs       set-up -124.3 ps,            set-up -125.6 ps,
+                           hold 297.4 ps                hold 214.8 ps
+``m_axis_tready``          set-up -218.3 ps,            set-up -154.3 ps,
+                           hold 324.5 ps                hold 218.9 ps
+``s_axis_tready``          clock-to-output 624.3 to     clock-to-output 362.4 to
+                           764.7 ps                     449.5 ps
+``m_axis_t*`` outputs      clock-to-output 555.7 to     clock-to-output 341.4 to
+                           773.6 ps                     459.2 ps
+=========================  ===========================  ===========================
+
+7 Power
+=======
+
+The block's supply pins are its M9 straps, 64 for each rail. Each strap is
+1.6 um wide and runs the height of the die. The straps of each rail stand
+8 um apart, VDD centred 2 um and VSS 6 um past each multiple of 8 um from
+the die's west edge. Below them, M8 straps of 1.6 um lie over the slices'
+M6 supply pins and join them through M7 via stacks (Hendaye-VBA
+Specification, section 14.3).
+
+The static drop was judged with the SoC's bumps modelled as 16 um pads on
+a 40 um pitch for each rail. The SoC's bump map must keep these lattices,
+since the drop depends on their phase and was judged at this phase only.
+The lattices are as follows.
+
+=====  ==================================  ===========  =============
+Rail   Pad centres (um, integers i and j)  Pads         Feed points
+=====  ==================================  ===========  =============
+VDD    (20 + 40i, 20 + 40j)                130          1,300
+VSS    (40i, 40j)                          130          1,175
+=====  ==================================  ===========  =============
+
+Each pad feeds every M9 strap of its rail whose centre line lies under it,
+at points 4 um apart along the strap within the pad and the die. Every pad
+covers two straps of its rail, except the VSS pads centred on the die's
+west edge, which reach half over it and cover one. The points are
+generated from the final DEF by ``scripts/feed_points.py`` and read by the
+sign-off configuration.
+
+The drop at each level is as follows. The two levels add, against the
+specification's 3% per rail.
+
+=========  =====  ======  ======  =====
+Level      Share  VDD     VSS     Run
+=========  =====  ======  ======  =====
+vba_top    2.0%   0.82%   0.89%   r74
+vba_slice  1.0%   0.40%   0.40%   r74
+Sum        3.0%   1.22%   1.29%
+=========  =====  ======  ======  =====
+
+The SRAM power is taken as 5 mW per 256x128 and 3 mW per 256x64 macro,
+since the SRAM models carry none, so these figures are estimates.
+
+8 M7 tracks
+===========
+
+Every third M7 track, counted from the die's west edge, belongs to the SoC.
+M7 tracks lie 0.064 um apart from an offset of 0.016 um, so the reserved
+tracks are centred at x = 0.016 + 0.192k um, 2,666 of the 7,998 tracks. The
+top's M7 track grid holds only the other two in three, and the block's via
+stacks from M6 to M8 stand on tracks 1 mod 3 only. The SoC may route its
+NoC on the reserved tracks over the whole die.
+
+On the other 5,332 tracks the block's own wires and stacks take 8.7% of the
+length, and 2,921 of those tracks carry no shape of the block. The LEF keeps
+every M7 shape as drawn, so the SoC's router sees what is free, and no M7
+shape of the LEF touches a reserved track. The LEF blocks M1 to M6 and M8
+to M9 over the whole die. M8 and M9 carry only the block's supply.
+
+9 Scan hook-up
+==============
+
+The block has 16 chains, ``scan_in[k]`` to ``scan_out[k]`` for k = 0 to 15,
+with 56,033 flip-flops in all and none off a chain. Chain k runs from the
+buffer of ``scan_in[k]`` through the flip-flop of top segment k nearest it,
+then chain k mod 4 of slice k div 4, then the rest of segment k, to the
+buffer of ``scan_out[k]`` (Hendaye-VBA Specification, section 12). The
+chains, as ``scripts/scan_chains.py`` traces them in the final netlists, are
+as follows.
+
+=========  ===========  ==================  =====================
+Chains     Flip-flops   Of them in a slice  Bit at ``scan_out``
+=========  ===========  ==================  =====================
+0 to 14    3,502 each   3,064               as shifted in
+15         3,503        3,064               inverted
+=========  ===========  ==================  =====================
+
+Each scan flip-flop passes its inverted output to the next, so a bit is
+inverted once at each flip-flop. Shift runs at 100 MHz. ``scan_en`` is not
+registered and must be a static test signal, 0 in functional operation and
+1 while shifting. While ``scan_en`` is high every SRAM chip enable is held
+low and every clock gate is open. Shifting leaves the registers
+inconsistent with the SRAMs, so the block must be reset before functional
+use, and ``rst_n`` must be high while the chains shift.
+
+10 What the integrator provides
+===============================
+
+The SoC provides the following:
+
+- ``clk`` at the south pin, with its stream registers clocked at the
+  arrival of section 4
 - ``rst_n`` held low for at least two periods for each reset
-- ``scan_en`` tied to 0 outside test, and the scan sources and sinks
+- ``scan_en`` at 0 outside test, and the scan sources and sinks
 - the depth DMA on ``s_axis`` and the integration engine on ``m_axis``,
-  within the budgets of section 4
-- VDD and VSS bumps over the M9 straps, about 40 um apart per rail
-- the NoC on the reserved M7 tracks only, with no other routing over the
+  within the budgets of section 6
+- VDD and VSS bumps on the lattices of section 7
+- the NoC on the reserved M7 tracks only, and no other routing over the
   block on M7 to M9
-- layouts for the 61 SRAM macros, which the GDS leaves empty
+- layouts for the 61 SRAM macros, whose cells the GDS leaves empty
 
-9 Status
-========
+11 Status
+=========
 
-The block is not signed off. The slice's whole sign-off run (r71) is open
-only on the mutant bar. The top's whole run (r72) and the open items are as
-follows.
+The block is not signed off. The slice's last whole sign-off run (r71)
+was open only on the mutant bar, and the top's (r72) failed on its static
+drop and the netlist comparisons and was open on the mutant bar. Both
+levels were rebuilt since with the present grid and record SRAM row (r74).
+On that layout sign-off judged placement, grid, macros, routing and drop at
+the top and grid, routing and drop in the slice, and nothing else.
+The items are as follows.
 
-======================  ========================================================
-Item                    State
-======================  ========================================================
-Mutants                 24 of 30 in the slice and 25 of 30 at the top against
-                        26; the survivors change only grant order or power, or
-                        need 32,768 frames to show (signoff/pending)
-Top static drop         3.93% on VDD and 3.32% on VSS against 2.0% (r72); the
-                        slices' current passes thin M8 straps and sparse M7
-                        via stacks
-SRAM views              typical-only timing and no layout: paths through the
-                        SRAMs are estimates, and DRC and LVS treat them as
-                        black boxes
-Bump feed points        the top's drop is judged with its grid fed over all M9
-                        straps, not at the SoC's bumps
-======================  ========================================================
+========================  ===========================================  ===========
+Item                      State                                        Run
+========================  ===========================================  ===========
+Static drop               met at both levels at the bump feed points   r74
+Routing                   no router violation at either level          r74
+Flat timing               setup +16.0 ps, hold +9.3 ps                 r74
+Skew across both levels   51.6 ps against 120 ps                       r74
+Hand-off views            every check passed at both levels            ``6907edc``
+Whole sign-off            not run on the rebuilt layout of either      r71, r72
+                          level
+Mutants                   24 of 30 in the slice and 25 of 30 at the    r71, r72
+                          top against 26 (listed as pending)
+SRAM views                typical timing only and no layout (section
+                          2)
+========================  ===========================================  ===========
