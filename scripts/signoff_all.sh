@@ -37,6 +37,9 @@ step() {
 # Layout of both levels
 step layout make gds-slice abstract-slice gds-top
 
+# Hand-off views, held against the layout they came from
+step handoff make check-handoff
+
 # The command, one level at a time
 step signoff_slice signoff run signoff/vba_slice.toml -j "$JOBS" --record
 step signoff_top   signoff run signoff/vba_top.toml -j "$JOBS" --record
