@@ -342,10 +342,10 @@ The cases are as follows.
        slices.
      - none
      - None needed. The change described VSS as 42 tracks above VDD, the
-       reverse of the layout. The specification now gives the layout's
-       order (section 14.3), and the comment in the slice's grid script
-       still gives the reverse.
-     - floorplan check (strap rows), final DEF of ``7422846``
+       reverse of the layout. The specification gives the layout's order
+       (section 14.3), and the comment in the slice's grid script now gives
+       the two spacings.
+     - floorplan check (strap rows), final DEF of ``7422846`` and of r74
      - pass
    * - G2
      - Each level must pass sign-off within its share of the drop. The
@@ -397,7 +397,8 @@ The cases are as follows.
      - None needed if the rebuilt top routes without violation and meets
        timing.
      - grid rebuild (r74): routing, overflow, setup and hold
-     - pass by track count. Routing and timing open.
+     - pass (r74: no router violation, flat setup +16.0 ps and hold
+       +9.3 ps)
    * - G6
      - Power enters at bumps, modelled as feed points on the M9 straps
        under 16 um pads on a 40 um pitch for each rail. Each rail has a
@@ -424,7 +425,8 @@ The cases are as follows.
        phase (both lattices shifted by half a pitch), which the feed point
        script cannot yet produce.
      - integration notes, or a drop run at a second phase
-     - open
+     - the integration notes (section 7) now require the SoC to keep these
+       lattices. A drop run at a second phase was not made.
    * - G8
      - The drop must be judged with the grid fed at the bumps. At commit
        ``7422846`` the feed point script exists, but the top's sign-off
@@ -436,9 +438,9 @@ The cases are as follows.
      - serious
      - Generate the feed points from the final DEF, commit them with
        their generator, and include them in the top's sign-off
-       configuration.
+       configuration. Done at commit ``6b551d7``.
      - CI feed point step, sign-off ir of the rebuilt top (r74)
-     - fail
+     - pass (r74: 1,300 VDD and 1,175 VSS points read)
    * - G9
      - The static drop is at most 3% per rail, shared out as 2.0% at the
        top and 1.0% in the slice, and the sign-off limits hold those
@@ -456,7 +458,7 @@ The cases are as follows.
      - Judge the rebuilt top's drop at the bump feed points against 2.0%
        on each rail (r74), and the rebuilt slice's against 1.0%.
      - sign-off ir of both levels after the rebuild
-     - open
+     - pass (r74: top 0.82% VDD and 0.89% VSS, slice 0.40% and 0.40%)
    * - G10
      - The specification, the integration notes and the README must agree
        with the layout. The slice's abstract carries the moved pins, and
@@ -473,4 +475,5 @@ The cases are as follows.
        with its positions, the assumed bump lattices and the drop of the
        rebuilt top.
      - reading of the documents
-     - fail (integration notes and README)
+     - integration notes pass (commit ``8638e5a``), README with the
+       release run
