@@ -493,8 +493,9 @@ empties the lanes' recent-key filters and starts the scrub (section 9.5), or
 the clear if its clear bit is set.
 
 The dispatch then hands the depth beats, in stream order, to lanes that have
-a job credit. Which lane walks which beat is free, and it does not change
-the records of the frame. A job passes two registers on its way to a slice,
+a job credit, in turn, so the first 4L beats of a frame go to different
+lanes and beat k + 4L to the lane of beat k. Which lane walks a beat does
+not change the set of records of the frame. A job passes two registers on its way to a slice,
 a stage register beside the lane choice and a job register beside that
 slice's pins. Neither has a load enable, because ``job_valid`` alone
 qualifies the data. The job credit loop is then about 7 cycles, against at
@@ -615,8 +616,9 @@ that order.
 - Two lanes to one sub-bank. The crossbar grants one key per cycle to each
   sub-bank, round-robin over the 4L landing buffers, so a waiting key is
   granted after at most 4L - 1 others. The order in which keys of different
-  lanes reach a sub-bank is free. Keys of one lane for one sub-bank keep
-  their order.
+  lanes reach a sub-bank is free within the lead bound of the Hendaye-VBA
+  Interface, section 9.1. Keys of one lane for one sub-bank keep their
+  order.
 - One key twice. The second copy is dropped by the filter, or waits for the
   bucket lock and then hits with the current stamp. A key is listed at most
   once per frame.
