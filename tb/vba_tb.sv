@@ -701,6 +701,7 @@ module vba_tb;
   int     release_cycles;
   int     tail;
   bit     finished;
+  bit     design_asserts;
 
   initial begin
     cycle                = 0;
@@ -731,11 +732,13 @@ module vba_tb;
     release_cycles       = -1;
     tail                 = 0;
     finished             = 1'b0;
+    design_asserts       = 1'b0;
     frame_index          = 0;
     frame_begin          = -1;
     frames_checked       = 0;
     records_checked      = 0;
     random_state         = 32'h2545F491;
+    $assertoff;
   end
 
   // ==========================================================================
@@ -751,6 +754,15 @@ module vba_tb;
       since_fall++;
     end
     hold = pulse_active && since_fall >= RESET_REACH;
+
+    // The design's assertions are held off from the start until every unit
+    // is in reset. Each waits for a first reset of its own, but registers
+    // that start in random states can give a unit a one-cycle reset pulse,
+    // and the edge that ends it still samples the state from before it.
+    if (hold && !design_asserts) begin
+      design_asserts = 1'b1;
+      $asserton;
+    end
     if (hold) begin
       if (s_tready !== 1'b0) begin
         fail($sformatf("s_axis_tready is %b %0d cycles after rst_n fell", s_tready, since_fall));
