@@ -893,7 +893,7 @@ M5     slice       0.12        5.44 um, VDD and VSS 0.192 um apart
 M5     top         0.12        5.4 um, VDD and VSS 0.192 um apart
 M6     slice, top  0.288       5.44 um, VDD 2.688 um (42 tracks) above VSS,
                                the next VSS 2.752 um (43 tracks) above VDD
-M7     top         0.032       one-track stacks, every 24 tracks over the
+M7     top         0.032       one-track stacks, every 6 tracks over the
                                slices and every 96 elsewhere, on tracks
                                1 mod 3 only
 M8     top         1.6         5.44 um, centred on each M6 row of its rail
@@ -1025,8 +1025,8 @@ at their spacing of 0.192 um, against the 84 um beside the intake SRAM. The
 slice's south edge has 462 pins on 233 um, about one pin in ten M5 tracks.
 Each upper slice sends at most 462 wires over its lower neighbour, against
 about 2,450 M7 tracks that the reservation leaves free over its 236 um
-width. The via stack columns, one every 24 tracks, interrupt about 152 of
-them at every pin row, which leaves about 2,300.
+width. The via stack columns, one every 6 tracks, interrupt about 610 of
+them at every pin row, which leaves about 1,840.
 
 15.3 Stage budgets
 ------------------
@@ -1148,7 +1148,13 @@ pins 0.096 um apart, the M8 straps over them had to stay under 0.5 um (at
 96 M7 tracks and M9 every 20 um per rail. The top then dropped 3.9% fed
 over all of M9 (run r72). With the pins of the two rails about half a
 pitch apart (VDD 42 M6 tracks above VSS) each M8 strap can be 1.6 um wide,
-stacks every 24 M7 tracks over the slices shorten the run along the pins
-to at most 0.77 um, and M9 every 8 um shortens the run along M8 to at most
-4 um. Fed at the bumps, the current also runs up to 20 um along M9 from
-each pad. No sign-off run has yet judged the drop of this grid.
+and M9 every 8 um shortens the run along M8 to at most 4 um. Fed at the
+bumps, the current also runs up to 20 um along M9 from each pad.
+
+The sign-off analysis draws each slice's current from the middle of each
+of its M6 pins, about 6 mA a pin for 129 mW a slice. With stacks every 24
+M7 tracks over the slices the top dropped 2.21% on VDD and 2.44% on VSS
+(run r74). Most of it built along the 0.288 um pin and in the four cuts of
+each of the nearest stacks, so stacks now stand every 6 tracks over the
+slices (0.384 um), which shares each pin's current among more stacks close
+to where it enters (run r75).

@@ -12,7 +12,7 @@ source $::env(DESIGN_DIR)/outline.tcl
 set m7_offset      0.016
 set m7_pitch       0.064
 set column_tracks  96
-set slice_tracks   24
+set slice_tracks    6
 set cut_pitch      0.078
 set cut_size       0.032
 set cut_enclosure  0.011
@@ -63,10 +63,12 @@ proc lower_boxes {block net strap_columns slice_columns} {
 # Track k is reserved when k is a multiple of three; k = 1 mod 3 is used, so
 # every column step must be a multiple of three.
 #
-# A slice's current enters its M6 pins near the middle of the slice, and with
-# a column only every 96 tracks the top's drop came to 3.9%. Over the slices
-# a column stands every 24 tracks, which carries that current into M8 close
-# to where it enters and lets the M6 pin share the run to M9.
+# The drop analysis draws each slice's current from the middle of each of its
+# M6 pins, about 6 mA a pin, and the pin is only 0.288 um wide. With a column
+# every 24 tracks the run along the pin and the four cuts of the nearest
+# stacks left the top at 2.2% on VDD and 2.4% on VSS. Over the slices a
+# column stands every 6 tracks, and the M6 pin shares the current among more
+# stacks close to where it enters.
 
 proc column_list {die_x offset pitch step} {
   set columns {}
