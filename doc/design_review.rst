@@ -377,7 +377,8 @@ The cases are as follows.
        stands on a track k with k = 1 mod 3, in columns every 24 tracks
        over the slices and every 96 elsewhere, and its M7 piece is one
        track wide and 0.288 um long. The final DEF holds 39,104 stacks,
-       none on a reserved track. The floorplan check now counts stack vias
+       none on a reserved track. From run r75 the columns over the slices
+       stand every 6 tracks (149,946 stacks), still on tracks 1 mod 3. The floorplan check now counts stack vias
        as M7 shapes, and its test of a stack on a reserved track fails as
        it must. A NoC wire on a reserved track meets a stack at the same
        spacing as the top's own wires on the track at the stack's other
@@ -392,7 +393,8 @@ The cases are as follows.
        for each slice. A stack column interrupts its track at every pin
        row, about every 2.7 um, so each column is lost to these wires.
        Over a slice 235.56 um wide the reservation leaves about 2,450
-       tracks, and the 152 columns leave about 2,300.
+       tracks, and the 152 columns leave about 2,300. With columns every 6
+       tracks (r75) about 610 are interrupted and 1,840 remain.
      - none
      - None needed if the rebuilt top routes without violation and meets
        timing.
@@ -458,7 +460,9 @@ The cases are as follows.
      - Judge the rebuilt top's drop at the bump feed points against 2.0%
        on each rail (r74), and the rebuilt slice's against 1.0%.
      - sign-off ir of both levels after the rebuild
-     - pass (r74: top 0.82% VDD and 0.89% VSS, slice 0.40% and 0.40%)
+     - slice pass (r74: 0.40% and 0.40%). Top fail at r74 (2.21% VDD,
+       2.44% VSS, each slice's current drawn from the middle of its pins),
+       then stacks every 6 tracks over the slices (run r75)
    * - G10
      - The specification, the integration notes and the README must agree
        with the layout. The slice's abstract carries the moved pins, and

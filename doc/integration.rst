@@ -266,9 +266,9 @@ specification's 3% per rail.
 =========  =====  ======  ======  =====
 Level      Share  VDD     VSS     Run
 =========  =====  ======  ======  =====
-vba_top    2.0%   0.82%   0.89%   r74
+vba_top    2.0%   2.21%   2.44%   r74
 vba_slice  1.0%   0.40%   0.40%   r74
-Sum        3.0%   1.22%   1.29%
+Sum        3.0%   2.61%   2.84%
 =========  =====  ======  ======  =====
 
 The SRAM power is taken as 5 mW per 256x128 and 3 mW per 256x64 macro,

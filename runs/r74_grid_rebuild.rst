@@ -8,25 +8,50 @@ Run r74: both levels rebuilt with the new grid and record SRAM row
 Both levels were rebuilt from commit ``9898f2b`` with the grid of commit
 ``0811497`` (slice supply pins near half a strap pitch apart, 1.6 um M8
 straps over them, stacks every 24 M7 tracks over the slices, M9 every 8 um
-per rail) and the record SRAMs in one row. The top was judged by
-``signoff run`` with lock, placement, grid, macros, routing and ir, and the
-slice with lock, grid, routing and ir. The top's drop is judged at the bump
-feed points of the specification, which the sign-off configuration now
-reads from the generated power table. Both levels meet their share of the
-drop. The lines below are from the two ir reports.
+per rail) and the record SRAMs in one row. The top's drop is judged at the
+bump feed points of the specification, which the sign-off configuration now
+reads from the generated power table.
+
+A first ``signoff run --only ir`` of the top read 0.82% on VDD and 0.89% on
+VSS. That run had no sign-off run of the slice beside it, and its analysis
+took each slice at 0 W (the instance powers in its ir script), so the
+figure left out the slices' current and is not a result. The pending row of
+the top's drop was removed on the strength of it at commit ``5f3f23e``.
+
+Whole sign-off runs of both levels on this layout then judged the drop with
+each slice's power from the slice's own run (129 mW each). The slice meets
+its share and the top does not. The lines below are from the two reports.
 
 ::
 
-    vba_top    drop/VDD: 0.82014 % (at most 2), 5.74 mV at u_slice_3_clock_tap (414.531, 46.17)
-               drop/VSS: 0.88871 % (at most 2), 6.22 mV at hold14531 (414.531, 45.9)
-               note: static, with ideal supplies: VDD at the 1300 points of power.sources;
-                     VSS at the 1175 points of power.sources
-    vba_slice  drop/VDD: 0.39729 % (at most 1), 2.78 mV at u_pool_sram_1.u_macro (117.764, 145.128)
-               drop/VSS: 0.40114 % (at most 1), 2.81 mV at clkbuf_0_sram_clock_8 (212.76, 78.84)
+    vba_top    FAIL  ir  drop/VDD: 2.2114 % (at most 2), 15.5 mV at u_slice_3 (392.97, 305.84)
+                         drop/VSS: 2.4387 % (at most 2), 17.1 mV at u_slice_2 (145.854, 305.872)
+    vba_slice  PASS  ir  drop/VDD: 0.39729 % (at most 1), 2.78 mV at u_pool_sram_1.u_macro
+                         drop/VSS: 0.40114 % (at most 1), 2.81 mV at clkbuf_0_sram_clock_8
 
-The worst points of the top now lie in the band beside the record SRAMs,
-not under the slices. The two levels add up to 1.29% against the
-specification's 3%.
+The analysis draws each slice's current from the middle of each of its M6
+pins, about 6 mA a pin, and the worst points lie there. The currents that
+it wrote show each pin carrying 3 mA either way from the middle and the
+nearest stacks 1.2 to 1.8 mA each, fading within about 7 um. The run was
+repeated with the resistance of one layer at a time set near zero. The
+following table gives the worst VDD drop of each.
+
+=================================  ========
+Layer set near zero                VDD drop
+=================================  ========
+none (the run)                     15.5 mV
+M6 (the slices' pins)              5.4 mV
+V6 and V7 (the stacks' cuts)       9.9 mV
+M8                                 9.6 mV
+M9                                 13.4 mV
+V8                                 14.8 mV
+=================================  ========
+
+Most of the drop builds along the 0.288 um pins and in the four cuts of
+each stack near the middle of the pins. Stacks every 12 and every 6 tracks
+over the slices were then built and analysed with the same instance
+powers: 1.90% and 2.17% for every 12, and 1.61% and 1.89% for every 6.
+Every 6 tracks was taken into the layout (run r75).
 
 2 Global routing of the top
 ===========================
@@ -86,16 +111,20 @@ Top setup / hold                 +45.6 / +6.5 ps     +30.1 / +11.6 ps
 Flat setup (slow), func          +16.0 ps            +16.0 ps
 Flat hold (fast), func / shift   +6.5 / +6.5 ps      +9.3 / +9.3 ps
 Skew across both levels          54.2 ps             51.6 ps
-Top drop VDD / VSS at bumps      1.09% / 0.98%       0.82% / 0.89%
+Top drop VDD / VSS at bumps      not judged          2.21% / 2.44%
 ===============================  ==================  ==========
 
-The figures of the ``7422846`` build come from ``signoff run --only ir``
-and the flow's reports on that layout, whose reports were not kept. The
-placement check of the floorplan passed all 19 items on r74, with 0 stack
+The figures of the ``7422846`` build come from the flow's reports on that
+layout, whose reports were not kept. An ``--only ir`` run on that layout
+also took the slices at 0 W, so its drop is left out here. The placement
+check of the floorplan passed all 19 items on r74, with 0 stack
 or wire on a reserved M7 track.
 
-4 Not run here
-==============
+4 Whole sign-off runs
+=====================
 
-DRC, LVS, antennas and the full timing groups of sign-off were not run in
-this record. They are judged by the whole sign-off runs that follow.
+The slice's whole run passed every check but the mutant bar (24 of 30, on
+the pending list) and the record of its figures, whose wire length
+changed with the grid (550,320 um against the recorded 565,110 um). The
+top's whole run failed the drop. Its mutants caught 27 of 30 after the
+lane lead check of the collide run, so its pending row was removed.

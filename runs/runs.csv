@@ -38,5 +38,5 @@ r70,slice,signoff,24.7,0.0,13.4,,0,,"whole sign-off of the slice of run r55: FAI
 r71,slice,signoff,15.8,0.0,13.2,,0,10708,"whole sign-off of the slice after run r60 with --record: OPEN, only mutants (24 of 30); drop 0.54%"
 r72,top,signoff,30.6,0.0,7.6,,0,5280,"whole sign-off of the top after run r60 with --record: FAIL on equiv and rtl (slices' scan inputs, since held at 0) and on drop (3.93% VDD, 3.32% VSS, fed over all M9 straps); open on mutants (25 of 30) and levels"
 r73,top,estimate,,,,,,,"drop of a changed grid estimated with sign-off's own script on the r60 layout, not rebuilt: 1.72% VDD, 1.69% VSS fed over all M9 straps"
-r74,slice,final,16.0,0.0,13.8,,0,10657,"grid rebuilt (pins 43 and 42 M6 tracks apart, stacks every 24 M7 tracks, M9 every 8 um per rail); sign-off ir 0.40% VDD and 0.40% VSS"
-r74,top,final,30.1,0.0,11.6,808,0,4984,"record SRAMs in one row with pins west; global route 808 tracks over adjusted capacity, 0 edges short of tracks; sign-off ir at the bump feed points 0.82% VDD and 0.89% VSS; flat setup +16.0 ps, hold +9.3 ps; skew 51.6 ps"
+r74,slice,final,16.0,0.0,13.8,,0,10657,"grid rebuilt (pins 43 and 42 M6 tracks apart, stacks every 24 M7 tracks, M9 every 8 um per rail); whole sign-off run: ir 0.40% VDD and 0.40% VSS; open on mutants (24 of 30), record failed on wire length"
+r74,top,final,30.1,0.0,11.6,808,0,4984,"record SRAMs in one row with pins west; global route 808 tracks over adjusted capacity, 0 edges short of tracks; whole sign-off run: ir at the bump feed points 2.21% VDD and 2.44% VSS (fail), all else passed but mutants open before the row change; flat setup +16.0 ps, hold +9.3 ps; skew 51.6 ps"
