@@ -123,8 +123,24 @@ or wire on a reserved M7 track.
 4 Whole sign-off runs
 =====================
 
-The slice's whole run passed every check but the mutant bar (24 of 30, on
-the pending list) and the record of its figures, whose wire length
-changed with the grid (550,320 um against the recorded 565,110 um). The
-top's whole run failed the drop. Its mutants caught 27 of 30 after the
-lane lead check of the collide run, so its pending row was removed.
+The slice's whole run (24 minutes on 8 cores) passed every check but the
+mutant bar (24 of 30, on the pending list) and the record of its figures,
+whose wire length changed with the grid (550,320 um against the recorded
+565,110 um). DRC, LVS, ir, gatesim (24 of 24), equiv and rtl passed.
+
+The top's whole run (42 minutes on 8 cores, 10.7 GB at most) passed DRC
+(416 windows), LVS, equiv and rtl (with the slices' scan inputs held),
+gatesim, timing and both goals, and failed the drop. Its mutants caught 27
+of 30 after the lane lead check of the collide run, so sign-off asked for
+the pending row to go, and it went. Its levels check failed because the
+slice's run had failed on its record, and its record failed on cell area
+and wire length, which the rebuild changed.
+
+::
+
+    FAIL  ir       drop/VDD: 2.2114 % (at most 2), 15.5 mV at u_slice_3 (392.97, 305.84)
+    FAIL  mutants  pending/*: nothing fails under the pending row vba_top:mutants: remove the row
+    PASS  drc      3 of 3 items passed
+    FAIL  levels   vba_slice: build/signoff/vba_slice/report.json says FAIL
+    FAIL  record   cell_area_um2: 5161.5, recorded as 5279.6 (within 106)
+    SIGNOFF FAIL vba_top (not signed off): 26 passed; failed: mutants, ir, levels, record
