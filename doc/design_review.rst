@@ -12,8 +12,8 @@ says. The specification named in the table is the Hendaye-VBA Specification.
 A covering test is a testbench run (``+test=NAME``), a Murphi model, a
 simulation of the four-state reset or of scan shift, a layout run named by
 its run record, or flat timing. A bench result of pass means that the run
-passed in the whole sign-off runs of both levels (runs r71 and r72), on the
-RTL (bench, 15 of 15 items) and on the synthesized and final netlists from
+passed in the whole sign-off runs of both levels of run r76, on the RTL
+(bench, 15 of 15 items) and on the synthesized and final netlists from
 random and all-ones starts (gatesim, 24 of 24 items at each level). Layout
 and timing results are those of the run records named.
 
@@ -39,7 +39,7 @@ The findings are as follows.
        the wrong length is ended by its ``tlast`` and marked (specification,
        section 9.3).
      - ``+test=packets``, ``+test=clear``
-     - pass (r71, r72)
+     - pass (r76)
    * - R2
      - The slices leave reset later than the top, so credits granted in
        between are lost and the link deadlocks, and a short pulse leaves a
@@ -50,11 +50,11 @@ The findings are as follows.
        credit granted in reset (specification, section 11).
      - ``+test=reset`` with 1, 2 and 20 cycle pulses in mid-traffic and
        credit assertions. Sign-off timing of the reset input (r56, r60,
-       r72). Flat timing of the reset tree (r60).
-     - pass (r71, r72). The reset input's bound of one period missed by
+       r72, r76). Flat timing of the reset tree (r60, r76).
+     - pass (r76). The reset input's bound of one period missed by
        70.8 ps with the former port delay (r38), and is met without it at
-       sign-off (r56, r60, r72). Flat timing of both levels, reset stages
-       included, gives +5.4 ps setup and +7.6 ps hold (r60).
+       sign-off (r56, r60, r72, r76). Flat timing of both levels, reset
+       stages included, gives +16.0 ps setup and +9.7 ps hold (r76).
    * - R3
      - ``s_axis_tready`` is loaded with 1 in the cycle before the intake's
        reset takes effect, so a beat completes in reset and is lost, and
@@ -66,7 +66,7 @@ The findings are as follows.
        (specification, section 11).
      - ``+test=reset`` with a reset in mid-burst and a beat in the first
        cycle after reset
-     - pass (r71, r72)
+     - pass (r76)
    * - R4
      - Registers behind a closed clock gate see no edge during a synchronous
        reset, so a lock entry can stay valid from power-up and hang its
@@ -74,8 +74,8 @@ The findings are as follows.
      - serious
      - Every clock gate is open while its unit is in reset.
      - ``+test=reset``, four-state reset simulation of the top and the
-       slice RTL (r35)
-     - pass (r71, r72). Four-state simulation passes, and both of its
+       slice RTL (r35, r76)
+     - pass (r76). Four-state simulation passes (r76), and both of its
        mutants are caught (r35).
    * - R5
      - A registered ``scan_en`` is itself a scan cell, so one edge into shift
@@ -83,8 +83,9 @@ The findings are as follows.
      - serious
      - ``scan_en`` is unregistered at both levels and buffered to every scan
        enable, clock-gate test enable and SRAM wrapper.
-     - scan shift simulation of the routed netlists (r38)
-     - pass, 16 chains and 55,449 flip-flops with no mismatch (r38)
+     - scan shift simulation of the routed netlists (r38, r76)
+     - pass, 16 chains and 56,033 flip-flops at the top and 4 chains and
+       12,256 in the slice, with no mismatch (r76)
    * - O1
      - With signed coordinates a key and its mirror through the origin share
        a hash, so a room centred on the origin (12,784 blocks, 8,389
@@ -93,7 +94,7 @@ The findings are as follows.
      - Coordinates are offset by 2048 before hashing, in the RTL and the
        model alike (specification, section 6).
      - ``+test=origin``, which allows no full record
-     - pass (r71, r72)
+     - pass (r76)
    * - O2
      - Slots, and insert against full, depend on arrival order, so correct
        records differ from an untimed model's when two slices send new keys
@@ -105,7 +106,7 @@ The findings are as follows.
        (type, key) sets per frame, merges insert and full where a pool ran
        out, and checks slots by invariants.
      - ``+test=collide``, ``+test=pool``, ``+test=bucket``
-     - pass (r71, r72)
+     - pass (r76)
    * - O3
      - A lane that waits for a new beat after finishing one loses the credit
        round trip and its front-end fill, 8 cycles or more per 21-cycle
@@ -115,7 +116,7 @@ The findings are as follows.
        pixels across beats.
      - ``+test=workload``
      - pass, 1,535 pixels per lane per 1,000 cycles at L = 1 against
-       1,500 (r71, r72)
+       1,500 (r76)
    * - B1
      - Fourteen upright macros in one row need 234 um, more than the 225 um
        slice, before any pin channel.
@@ -123,12 +124,11 @@ The findings are as follows.
      - The six 256x64 macros stack two high, so eleven columns take 184 um
        with six shared pin channels, and the macros are flipped so that
        their control pins face the logic (specification, section 13).
-     - slice layout runs r10 to r14, whole sign-off run of the slice
-       (r71)
+     - slice layout runs r10 to r14, whole sign-off runs of the slice
+       (r71, r76)
      - pass. Placement, macros, grid, routing, DRC, LVS and power pass,
-       and the static drop is 0.54% against 1.0% (r71). The slice's
-       supply pins have moved since (section 4), and the slice has not
-       been signed off again.
+       and the static drop is 0.40% against 1.0% with the moved supply
+       pins (r76).
    * - B2
      - The first stage budget of 610 ps left out the flip-flop's clock to
        output and set-up, the skew between levels and SRAM hold buffers, so
@@ -139,13 +139,12 @@ The findings are as follows.
        SRAM input has one mux at most, all landing registers sit in the
        band beside the arbiter, and the tree aims at 60 ps between levels
        (specification, section 15.3).
-     - sign-off runs of the slice (r71) and the top (r60, r72), flat
-       timing and skew across both levels (r60)
-     - pass. Sign-off gives +15.8 ps setup and +13.2 ps hold in the slice
-       (r71) and +30.6 ps and +7.6 ps at the top (r72). Flat timing gives
-       +5.4 ps and +7.6 ps, and the skew across the levels is 33.4 ps at
-       the slow corner and 35.7 ps at the fast corner against 120 ps
-       (r60).
+     - whole sign-off runs of the slice and the top, flat timing and skew
+       across both levels (r76)
+     - pass. Sign-off gives +22.3 ps setup and +13.2 ps hold in the slice
+       and +57.0 ps and +9.6 ps at the top. Flat timing gives +16.0 ps and
+       +9.7 ps, and the skew across the levels is 48.6 ps at the slow
+       corner and 37.9 ps at the fast corner against 120 ps (r76).
    * - B3
      - The throughput check counted only crossbar conflicts, but a listed
        key takes two cycles of its filter and bucket SRAMs, so uniform keys
@@ -158,7 +157,7 @@ The findings are as follows.
        sections 1 and 15.5).
      - ``+test=workload``
      - pass, 44 listed records per 1,000 walked keys (model), within the
-       one in three that the record port carries at L = 1 (r71, r72)
+       one in three that the record port carries at L = 1 (r76)
 
 The review also checked the following and found them sound: the stamp
 scrub, the lock that makes a second copy of a key wait and then hit, the
@@ -192,7 +191,7 @@ bench run of its own.
        only in records. The scrub assumes steps of one, which then hold
        (specification, sections 7.2 and 9.5).
      - ``+test=repeat``, ``+test=filter``
-     - pass (r71, r72)
+     - pass (r76)
    * - F2
      - Pixels without a depth measurement (d = 0) give bands at the camera
        centre and allocate blocks around it.
@@ -200,7 +199,7 @@ bench run of its own.
      - Settled. A pixel with d = 0 produces no key but still advances the
        column and the ray direction (specification, section 5).
      - ``+test=holes``
-     - pass (r71, r72)
+     - pass (r76)
    * - F3
      - The ``idle`` outputs can report a drained frame while its last key is
        between slices, so the key's record follows the end-of-frame record.
@@ -212,7 +211,7 @@ bench run of its own.
        exceed the path from there to the fall of ``idle`` (specification,
        section 9.2).
      - ``+test=collide``, ``+test=backpressure``
-     - pass (r71, r72)
+     - pass (r76)
 
 3 Sub-bank protocol review
 ==========================
@@ -248,7 +247,7 @@ specification (section 7.4). Both models pass, the message model with
      - pipeline model, whose fault 7 keeps the lock and fails the liveness
        check. ``+test=filter`` repeats keys that live in the pool behind
        full buckets many times within a frame.
-     - model pass. Bench pass (r71, r72), but the exact sequence (K, K,
+     - model pass. Bench pass (r76), but the exact sequence (K, K,
        then a new key J of the same bucket) is not a case of its own.
 
 The other cases that the models show to be visible in the records are as
@@ -270,19 +269,19 @@ listing per key and of full counts apply in every run.
      - one insert and no hit for K
      - ``+test=workload``, ``+test=origin``, in which several lanes walk
        the same keys. Arrival in one cycle is not forced.
-     - pass (r71, r72)
+     - pass (r76)
    * - M3
      - Slice pool exhausted, a new key K of a full bucket sent twice
      - two full records for K and a full count of 2
      - ``+test=pool``, with the refused key in each of 16 beats and its
        full records counted exactly
-     - pass (r71, r72)
+     - pass (r76)
    * - M4
      - Filter row holds K from an older frame, K sent
      - one hit for K
      - ``+test=filter``, with one image listed under stamps 1, 5, 13 and
        15, and ``+test=repeat``
-     - pass (r71, r72)
+     - pass (r76)
    * - M5
      - Two sub-banks of one slice reach a chain end in one cycle with one
        pool entry left
@@ -290,19 +289,19 @@ listing per key and of full counts apply in every run.
        order
      - ``+test=pool``, with all four sub-banks at the last entries, and
        ``+test=collide``. Arrival in one cycle is not forced.
-     - pass (r71, r72)
+     - pass (r76)
    * - M6
      - Empty bucket, two new keys of one bucket sent back to back
      - ways 0 and 1 in arrival order
      - ``+test=bucket`` and ``+test=collide``. The bench checks unique,
        stable slots in the home bucket, not the arrival order of the ways.
-     - pass (r71, r72)
+     - pass (r76)
    * - M7
      - Full bucket with a chain of one pool entry, two new keys of the
        bucket sent
      - a pool entry linked behind a pool entry, both slots stable
      - ``+test=bucket``, with forty new keys in each of three buckets
-     - pass (r71, r72)
+     - pass (r76)
 
 4 Power grid review
 ===================
@@ -356,8 +355,9 @@ The cases are as follows.
      - medium
      - A whole sign-off run of the rebuilt slice, with its figures
        recorded again.
-     - whole sign-off run of the slice after the change
-     - open
+     - whole sign-off run of the slice after the change (r76)
+     - pass. The slice's run is open only on the mutant bar, and its
+       figures are recorded (r76).
    * - G3
      - M8 and M9 carry only the supply, and the top's M8 straps lie over
        the slices' pins. Each M8 strap is 1.6 um wide and centred on an M6
@@ -369,8 +369,8 @@ The cases are as follows.
      - none
      - None needed.
      - the kit's M8 rules, floorplan check (signal layers). DRC of the
-       rebuilt top.
-     - pass by the rules. DRC open.
+       rebuilt top (r74, r76).
+     - pass (DRC of the top, r74 and r76)
    * - G4
      - The SoC reserves every third M7 track from the die's west edge for
        its NoC, and the top places no M7 straps over a slice. Every stack
@@ -398,9 +398,9 @@ The cases are as follows.
      - none
      - None needed if the rebuilt top routes without violation and meets
        timing.
-     - grid rebuild (r74): routing, overflow, setup and hold
-     - pass (r74: no router violation, flat setup +16.0 ps and hold
-       +9.3 ps)
+     - grid rebuild (r74, r75, r76): routing, overflow, setup and hold
+     - pass (r76: no router violation, flat setup +16.0 ps and hold
+       +9.7 ps)
    * - G6
      - Power enters at bumps, modelled as feed points on the M9 straps
        under 16 um pads on a 40 um pitch for each rail. Each rail has a
@@ -460,9 +460,10 @@ The cases are as follows.
      - Judge the rebuilt top's drop at the bump feed points against 2.0%
        on each rail (r74), and the rebuilt slice's against 1.0%.
      - sign-off ir of both levels after the rebuild
-     - slice pass (r74: 0.40% and 0.40%). Top fail at r74 (2.21% VDD,
+     - slice pass (r76: 0.40% and 0.40%). Top fail at r74 (2.21% VDD,
        2.44% VSS, each slice's current drawn from the middle of its pins),
-       then stacks every 6 tracks over the slices (run r75)
+       then stacks every 6 tracks over the slices (r75), and pass at
+       1.61% VDD and 1.89% VSS (r76)
    * - G10
      - The specification, the integration notes and the README must agree
        with the layout. The slice's abstract carries the moved pins, and

@@ -8,18 +8,18 @@ vba_slice,bench_model_sent_keys_per_lane_kcycle,246
 vba_slice,bench_model_walked_keys_per_lane_kcycle,856
 vba_slice,bench_pixels_per_kcycle,1535
 vba_slice,bench_reset_release_cycles,23
-vba_slice,cell_area_um2,10708.3
+vba_slice,cell_area_um2,10656.6
 vba_slice,core_area_um2,38565
 vba_slice,die_area_um2,39455
 vba_slice,excepted_endpoints,0
 vba_slice,exceptions,2
-vba_slice,hold_slack_ns,0.013192
+vba_slice,hold_slack_ns,0.013244
 vba_slice,period_ns,0.7407
-vba_slice,power_mw,129.323
-vba_slice,setup_slack_ns,0.015815
+vba_slice,power_mw,129.223
+vba_slice,setup_slack_ns,0.022311
 vba_slice,synth_cells,62496
 vba_slice,timed_endpoints,52352
-vba_slice,wire_length_um,565106
+vba_slice,wire_length_um,550325
 vba_top,bench_blocks_per_kband,2229
 vba_top,bench_cycles,16001
 vba_top,bench_first_record_latency,38
@@ -29,17 +29,17 @@ vba_top,bench_model_sent_keys_per_lane_kcycle,246
 vba_top,bench_model_walked_keys_per_lane_kcycle,856
 vba_top,bench_pixels_per_kcycle,1535
 vba_top,bench_reset_release_cycles,23
-vba_top,cell_area_um2,5279.59
+vba_top,cell_area_um2,5299.29
 vba_top,core_area_um2,69223.2
 vba_top,die_area_um2,200396
 vba_top,excepted_endpoints,2
 vba_top,exceptions,5
-vba_top,hold_slack_ns,0.007599
+vba_top,hold_slack_ns,0.00964
 vba_top,max_delays_ns,0.7407
 vba_top,period_ns,0.7407
 vba_top,pixels_per_lane_kcycle,1535
-vba_top,power_mw,569.225
-vba_top,setup_slack_ns,0.030574
+vba_top,power_mw,568.638
+vba_top,setup_slack_ns,0.057012
 vba_top,synth_cells,23367
 vba_top,timed_endpoints,31816
-vba_top,wire_length_um,543345
+vba_top,wire_length_um,531255
