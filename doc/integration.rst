@@ -13,9 +13,10 @@ block records and 16 scan chains. It holds four instances of the hardened
 in the Hendaye-VBA Interface, and the floorplan, clock and grid in the
 Hendaye-VBA Specification, sections 13 and 14.
 
-Unless a figure names a run, it was read from the views and the layout
-that ``make handoff`` and ``make check-handoff`` built from commit
-``6907edc``, whose layout scripts are those of run r74. The layout changes with each rebuild, so the views and this
+Unless a figure names another run, it was read from the views, the layout
+and the checks of run r76, the build of ``make signoff`` from commit
+``e56d68d``. That layout has the top's via stacks every 6 M7 tracks over
+the slices. The layout changes with each rebuild, so the views and this
 document must be taken from the same build.
 
 2 Hand-off views
@@ -85,10 +86,10 @@ GDS                one top cell within the outline, the slice's cell not
                    empty, no empty cell but the SRAMs
 =================  ===========================================================
 
-On the layout of commit ``6907edc`` every item passed at both levels. The
-largest gap between a timing view and the layout was 1.2 ps at the top and
-0.5 ps in the slice, over 926 and 1,840 arcs. The check fails on each
-kind of bad view in its tests (``tests/test_check_handoff.py``).
+In run r76 every item passed at both levels, 34 at the top and 33 in the
+slice. The largest gap between a timing view and the layout was 1.3 ps at
+the top and 0.5 ps in the slice, over 926 and 1,840 arcs. The check fails
+on each kind of bad view in its tests (``tests/test_check_handoff.py``).
 
 The SRAM macros have typical timing views only, which the constraints
 derate by 10%, and no layout. Every port of both levels is registered
@@ -130,7 +131,7 @@ edge on M5, and its supply pins are its M6 straps.
 =======
 
 ``clk`` enters on M5 at x = 254.988 um on the south edge. Its input
-capacitance is 8.54 fF at the slow corner and 9.00 fF at the fast corner.
+capacitance is 7.86 fF at the slow corner and 8.32 fF at the fast corner.
 The constraints drive it with BUFx4_ASAP7_75t_R. One tree drives the top's
 registers and SRAMs and the four slices' clock pins, and it is balanced
 against the slices' insertion, so the block's registers at both levels see
@@ -143,16 +144,19 @@ pin, is as follows.
 ========  ========  ========  ========
 Corner    Earliest  Mean      Latest
 ========  ========  ========  ========
-slow      395.0 ps  450.5 ps  508.4 ps
-typical   302.0 ps  343.7 ps  385.5 ps
-fast      246.2 ps  283.2 ps  317.7 ps
+slow      427.8 ps  475.9 ps  542.3 ps
+typical   329.4 ps  366.8 ps  422.1 ps
+fast      271.7 ps  304.4 ps  352.3 ps
 ========  ========  ========  ========
 
-The skew across both levels is 51.6 ps at most (run r74), against the
-specification's 120 ps. The port budgets count from the mean arrival at the
-top's own registers, with the BUFx4 driver at the pin. That arrival is
-462.6 ps at the slow corner, 346.4 ps at the typical corner and 281.5 ps at
-the fast corner.
+The skew across both levels is 48.6 ps at the slow corner and 37.9 ps at
+the fast corner, against the specification's 120 ps. The skew compares
+every clock pin at one derate. The table takes the earliest pin with the
+early derate and the latest with the late one, so its spread is wider.
+
+The port budgets count from the mean arrival at the top's own registers,
+with the BUFx4 driver at the pin. That arrival is 496.4 ps at the slow
+corner, 383.8 ps at the typical corner and 319.5 ps at the fast corner.
 
 The SoC must clock the registers that drive or capture the block's stream
 ports at the arrival of ``clk`` at the pin plus that mean. Any offset of
@@ -183,7 +187,7 @@ During scan shift                  held high
 =================================  ==========================================
 
 The timing views carry no set_max_delay. They give ``rst_n`` an ordinary
-set-up against ``clk`` (at most -354 ps at the slow corner), which the SoC
+set-up against ``clk`` (at most -389 ps at the slow corner), which the SoC
 does not need to meet.
 
 6 Port budgets
@@ -205,8 +209,9 @@ Ports                         Maximum    Minimum    Environment
 every port in ``shift``       3,000 ps   0 ps       ``rst_n`` held at 1
 ============================  =========  =========  ==============================
 
-``scan_en`` has no budget. It is held at 0 in ``func`` and at 1 in
-``shift`` by case analysis.
+``scan_en`` needs no budget. The files give it the scan budget, but case
+analysis holds it at 0 in ``func`` and at 1 in ``shift``, so no path from it
+is timed.
 
 Every stream input enters a flip-flop before any logic, and every stream
 output comes from flip-flops through at most a gate and a 2:1 multiplexer
@@ -221,14 +226,14 @@ that ``make check-handoff`` writes, which the timing views match.
 =========================  ===========================  ===========================
 Ports                      Slow corner                  Fast corner
 =========================  ===========================  ===========================
-``s_axis_t*`` inputs       set-up -124.3 ps,            set-up -125.6 ps,
-                           hold 297.4 ps                hold 214.8 ps
-``m_axis_tready``          set-up -218.3 ps,            set-up -154.3 ps,
-                           hold 324.5 ps                hold 218.9 ps
-``s_axis_tready``          clock-to-output 624.3 to     clock-to-output 362.4 to
-                           764.7 ps                     449.5 ps
-``m_axis_t*`` outputs      clock-to-output 555.7 to     clock-to-output 341.4 to
-                           773.6 ps                     459.2 ps
+``s_axis_t*`` inputs       set-up -178.0 ps,            set-up -167.9 ps,
+                           hold 334.7 ps                hold 253.6 ps
+``m_axis_tready``          set-up -201.9 ps,            set-up -174.1 ps,
+                           hold 313.0 ps                hold 242.4 ps
+``s_axis_tready``          clock-to-output 658.9 to     clock-to-output 396.7 to
+                           782.4 ps                     481.7 ps
+``m_axis_t*`` outputs      clock-to-output 573.6 to     clock-to-output 364.8 to
+                           785.4 ps                     499.4 ps
 =========================  ===========================  ===========================
 
 7 Power
@@ -238,8 +243,8 @@ The block's supply pins are its M9 straps, 64 for each rail. Each strap is
 1.6 um wide and runs the height of the die. The straps of each rail stand
 8 um apart, VDD centred 2 um and VSS 6 um past each multiple of 8 um from
 the die's west edge. Below them, M8 straps of 1.6 um lie over the slices'
-M6 supply pins and join them through M7 via stacks (Hendaye-VBA
-Specification, section 14.3).
+M6 supply pins and join them through via stacks on M7, one every 6 tracks
+over the slices (Hendaye-VBA Specification, section 14.3).
 
 The static drop was judged with the SoC's bumps modelled as 16 um pads on
 a 40 um pitch for each rail. The SoC's bump map must keep these lattices,
@@ -261,14 +266,15 @@ generated from the final DEF by ``scripts/feed_points.py`` and read by the
 sign-off configuration.
 
 The drop at each level is as follows. The two levels add, against the
-specification's 3% per rail.
+specification's 3% per rail. The top's figure includes the current of the
+four slices, 129 mW each.
 
 =========  =====  ======  ======  =====
 Level      Share  VDD     VSS     Run
 =========  =====  ======  ======  =====
-vba_top    2.0%   2.21%   2.44%   r74
-vba_slice  1.0%   0.40%   0.40%   r74
-Sum        3.0%   2.61%   2.84%
+vba_top    2.0%   1.61%   1.89%   r76
+vba_slice  1.0%   0.40%   0.40%   r76
+Sum        3.0%   2.01%   2.29%
 =========  =====  ======  ======  =====
 
 The SRAM power is taken as 5 mW per 256x128 and 3 mW per 256x64 macro,
@@ -284,11 +290,11 @@ top's M7 track grid holds only the other two in three, and the block's via
 stacks from M6 to M8 stand on tracks 1 mod 3 only. The SoC may route its
 NoC on the reserved tracks over the whole die.
 
-On the other 5,332 tracks the block's own wires and stacks take 8.7% of the
-length, and 2,921 of those tracks carry no shape of the block. The LEF keeps
-every M7 shape as drawn, so the SoC's router sees what is free, and no M7
-shape of the LEF touches a reserved track. The LEF blocks M1 to M6 and M8
-to M9 over the whole die. M8 and M9 carry only the block's supply.
+On the other 5,332 tracks the block's own wires and stacks take 10.3% of
+the length, and 2,238 of those tracks carry no shape of the block. The LEF
+keeps every M7 shape as drawn, so the SoC's router sees what is free, and
+no M7 shape of the LEF touches a reserved track. The LEF blocks M1 to M6
+and M8 to M9 over the whole die. M8 and M9 carry only the block's supply.
 
 9 Scan hook-up
 ==============
