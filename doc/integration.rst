@@ -341,26 +341,30 @@ The SoC provides the following:
 11 Status
 =========
 
-The block is not signed off. The slice's last whole sign-off run (r71)
-was open only on the mutant bar, and the top's (r72) failed on its static
-drop and the netlist comparisons and was open on the mutant bar. Both
-levels were rebuilt since with the present grid and record SRAM row (r74).
-On that layout sign-off judged placement, grid, macros, routing and drop at
-the top and grid, routing and drop in the slice, and nothing else.
-The items are as follows.
+The block is not signed off. ``make signoff`` from a fresh clone of commit
+``e56d68d`` (run r76) passed all 11 of its steps, and the whole sign-off
+runs gave SIGNOFF OPEN at both levels. The slice is open on its mutant bar
+alone, and the top, which passed every other check, stays open on levels
+while the slice is open. The release runs on the same build (run r77) fail
+on the same items, since the release allows nothing open. The items are as
+follows.
 
 ========================  ===========================================  ===========
 Item                      State                                        Run
 ========================  ===========================================  ===========
-Static drop               met at both levels at the bump feed points   r74
-Routing                   no router violation at either level          r74
-Flat timing               setup +16.0 ps, hold +9.3 ps                 r74
-Skew across both levels   51.6 ps against 120 ps                       r74
-Hand-off views            every check passed at both levels            ``6907edc``
-Whole sign-off            not run on the rebuilt layout of either      r71, r72
-                          level
-Mutants                   24 of 30 in the slice and 25 of 30 at the    r71, r72
-                          top against 26 (listed as pending)
-SRAM views                typical timing only and no layout (section
-                          2)
+Static drop               met at both levels at the bump feed points,  r76
+                          top 1.61% and 1.89%, slice 0.40% and 0.40%
+Routing, DRC, LVS         no router violation, DRC and LVS clean at    r76
+                          both levels
+Sign-off timing           slice +22.3 ps setup and +13.2 ps hold, top  r76
+                          +57.0 ps and +9.6 ps
+Flat timing               setup +16.0 ps (slow), hold +9.7 ps (fast)   r76
+Skew across both levels   48.6 ps slow and 37.9 ps fast against 120    r76
+                          ps
+Hand-off views            every check passed at both levels            r76
+Equivalence with the RTL  passed at both levels inside the whole runs  r76
+Mutants                   24 of 30 in the slice against 26 (listed as  r76
+                          pending), 27 of 30 at the top
+SRAM views                typical timing only, no power and no layout
+                          (section 2)
 ========================  ===========================================  ===========

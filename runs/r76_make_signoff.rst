@@ -70,3 +70,16 @@ The SRAMs have typical-only timing views, no power and no layout, so
 timing through them, power and drop are estimates, and DRC and LVS take
 them as their LEF pins. The DRC deck ran on the windows that the sign-off
 command draws, 82 of the slice's 408 and 416 of the top's 2,080.
+
+4 Release runs (r77)
+====================
+
+``signoff run --release`` then ran on the same build for the slice and the
+top. The release bars let nothing stay open, so both fail on the item that
+each level left open in run r76, and on nothing else. Both records matched
+the figures that run r76 wrote.
+
+::
+
+    SIGNOFF FAIL vba_slice (not signed off): 28 passed; failed: mutants
+    SIGNOFF FAIL vba_top (not signed off): 29 passed; failed: levels

@@ -41,5 +41,7 @@ r73,top,estimate,,,,,,,"drop of a changed grid estimated with sign-off's own scr
 r74,slice,final,16.0,0.0,13.8,,0,10657,"grid rebuilt (pins 43 and 42 M6 tracks apart, stacks every 24 M7 tracks, M9 every 8 um per rail); whole sign-off run: ir 0.40% VDD and 0.40% VSS; open on mutants (24 of 30), record failed on wire length"
 r74,top,final,30.1,0.0,11.6,808,0,4984,"record SRAMs in one row with pins west; global route 808 tracks over adjusted capacity, 0 edges short of tracks; whole sign-off run: ir at the bump feed points 2.21% VDD and 2.44% VSS (fail), all else passed but mutants open before the row change; flat setup +16.0 ps, hold +9.3 ps; skew 51.6 ps"
 r75,top,final,31.2,0.0,9.7,799,0,,"stacks every 6 M7 tracks over the slices (149,946); sign-off power and ir with the slice run beside it: 1.61% VDD and 1.89% VSS; flat setup +16.0 ps, hold +9.7 ps; skew 48.6 ps"
-r76,slice,signoff,22.3,0.0,13.2,,0,10657,"make signoff from a fresh clone of e56d68d, whole run with --record: OPEN on mutants alone (24 of 30); drop 0.40% and 0.40%; DRC, LVS, gatesim 24 of 24, equiv and rtl pass"
+r76,slice,signoff,22.3,0.0,13.2,6,0,10657,"make signoff from a fresh clone of e56d68d, whole run with --record: OPEN on mutants alone (24 of 30); drop 0.40% and 0.40%; DRC, LVS, gatesim 24 of 24, equiv and rtl pass"
 r76,top,signoff,57.0,0.0,9.6,799,0,5299,"make signoff from a fresh clone of e56d68d, whole run with --record: OPEN on levels alone; drop 1.61% VDD and 1.89% VSS at the bump feed points; mutants 27 of 30; DRC, LVS, equiv and rtl pass; flat setup +16.0 ps, hold +9.7 ps; skew 48.6 ps; 11 of 11 make signoff steps passed"
+r77,slice,release,22.3,0.0,13.2,6,0,10657,"signoff run --release on the build of r76: FAIL on mutants alone (24 of 30, open items fail at release); record matches r76"
+r77,top,release,57.0,0.0,9.6,799,0,5299,"signoff run --release on the build of r76: FAIL on levels alone (the slice's run is open); every other check passes; record matches r76"

@@ -8,91 +8,122 @@ per block and frame on a 64-bit AXI4-Stream. It is built in ASAP7 at 1.35 GHz
 (740.7 ps) as a top level, `vba_top`, holding four instances of one hardened
 slice, `vba_slice`, with 61 SRAMs in all.
 
-![vba_top routed: the four slices, the south band with the crossbar and record
-FIFOs, the west strip with the intake SRAM, and the top's M7 wires over the
-lower slices](doc/figures/vba_top_routing.png)
+![vba_top routed: the four slices with their SRAMs, the south band's units
+coloured by module, the intake SRAM in the west strip, the record SRAMs at the
+band's east end, and the top's M7 wires crossing the lower slices](doc/figures/vba_top_routing.png)
 
-The design is **not signed off**. Both levels route with no router violation
-and meet setup and hold at sign-off's corners, and flat timing across both
-levels meets every clock target; the open items are listed below and in
-`signoff/pending`.
+The design is **not signed off**. One `make signoff` from a fresh clone
+(run r76) passed all 11 of its steps and gave SIGNOFF OPEN at both levels.
+The slice is open on its mutant bar alone (24 of 30 caught against 26), and
+the top, which passes every other check, stays open on levels while the
+slice is open. The release runs of the sign-off command on the same build
+(run r77) fail on those same items, since the release allows nothing open:
+the slice on mutants and the top on levels, with every other check passed.
 
 ## Targets and results
 
-The figures come from the layout of commit `6ae5aa9` and later (the slice core
-233.4 um wide, runs r60, r71 and r72), at the slow corner (SS, 0.63 V, 100 C)
-for setup and the fast corner for hold, with 5% derates and the
-specification's uncertainties. Figures on paths through the SRAMs rest on
-their typical-only timing views and are estimates.
+Release 1.0 is commit `e56d68d`, with the documents of the commit tagged
+`release-1.0`; the commits between them change only documents, run records
+and the CI driver. Its figures come from one `make
+signoff` from a fresh clone of commit `e56d68d` (run r76: the slice's and
+the top's whole sign-off runs and the project's own checks) and from the
+release runs of the sign-off command on the same build (run r77). Setup is
+taken at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with
+5% derates and the specification's uncertainties. Figures on paths through the
+SRAMs rest on their typical-only timing views and are estimates, and so are
+power and drop, since the SRAM models carry no power.
 
 | Target | Limit | Slice | Top | Source |
 |---|---|---|---|---|
-| Setup slack, func 740.7 ps | >= 0 | +15.8 ps | +30.6 ps | sign-off, r71 / r60 |
-| Hold slack, fast corner | >= 0 | +13.2 ps | +7.6 ps | sign-off, r71 / r60 |
-| Flat setup / hold across both levels | >= 0 | | +5.4 ps / +7.6 ps | flat timing, r60 |
-| Clock skew across both levels | <= 120 ps | | 33.4 ps (SS), 35.7 ps (FF) | skew report, r60 |
-| Scan shift mode, 100 MHz | >= 0 | +6,696.7 ps | met | sign-off, r71 / r60 |
-| Intake / record port budgets | 300 / 330 ps | | met | sign-off sdc and slack |
-| SLVT share of cells | <= 35% | 11.5% | 6.3% | final stage reports, r60 |
-| Static IR drop | 1.0% / 2.0% | 0.54% | 3.93% VDD, 3.32% VSS (open) | sign-off, r71 / r72 |
-| Outline | about 1.3:1 | 235.56 x 167.50 um | 511.87 x 391.50 um (1.31:1) | floorplan check, r60 |
-| Channels between slices | <= 12 um | | 11.55 and 6.59 um | floorplan check, r60 |
-| Slice start utilization | 63% | 63% (66.8% placed, 68.1% routed) | | floorplan check, r60 |
-| Layers | M1-M6 / M1-M7, M8-M9 power | signals M2-M6 | signals to M7 with 1 track in 3 free, grid on M8-M9 | floorplan check |
-| DRC, LVS | clean | clean | clean | sign-off, r71 / r72 |
-| Throughput | >= 1,500 pixels per lane per 1,000 cycles | | 1,535 | bench, workload run |
-| Blocks walked per band | >= 2,000 per 1,000 bands | | 2,229 | bench, workload run |
-| Bench on netlists | all runs, all starts | 24 of 24 | 24 of 24 | sign-off gatesim, r71 / r72 |
-| Coverage | 90% of lines and branches | | 99.48% / 99.39% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 24 of 30, 18 of 20 | 25 of 30, 18 of 20 | sign-off mutants (open) |
-| Cells (taps and fill aside) | 58,000 / 35,000 planned | 72,984 | 33,877 | final stage reports, r60 |
+| Setup slack, func 740.7 ps | >= 0 | +22.3 ps | +57.0 ps | sign-off, r76 |
+| Hold slack, fast corner | >= 0 | +13.2 ps | +9.6 ps | sign-off, r76 |
+| Flat setup / hold across both levels | >= 0 | | +16.0 ps / +9.7 ps | flat timing, r76 |
+| Clock skew across both levels | <= 120 ps | | 48.6 ps (SS), 37.9 ps (FF) | skew script, r76 |
+| Scan shift mode, 100 MHz | >= 0 | +6,697 ps | +6,615 ps | sign-off, r76 |
+| Port skew at port registers | within the budget | 6.6 ps | 9.7 ps | sign-off clocks, r76 |
+| SLVT share of cells | <= 35% | 10.0% | 5.1% | SLVT script, r76 |
+| Static IR drop, at the bumps | 1.0% / 2.0% (3% in all) | 0.40% VDD, 0.40% VSS | 1.61% VDD, 1.89% VSS | sign-off ir, r76 |
+| Outline | about 1.3:1 | 235.56 x 167.50 um | 511.87 x 391.50 um (1.31:1) | sign-off size, r76 |
+| Channels between slices | <= 12 um | | 11.55 and 6.58 um | floorplan check, r76 |
+| Slice utilization | 63% at the start | 67.9% routed | | sign-off, r76 |
+| Layers | M1-M6 / M1-M7, M8-M9 power | signals M2-M6 | signals to M7 with 1 track in 3 free, grid on M8-M9 | floorplan check, r76 |
+| DRC, LVS | clean | clean | clean | sign-off, r76 |
+| Throughput | >= 1,500 pixels per lane per 1,000 cycles | | 1,535 | bench workload run, r76 |
+| Blocks walked per band | >= 2,000 per 1,000 bands | | 2,229 | bench workload run, r76 |
+| Bench on netlists | all runs, all starts | 24 of 24 | 24 of 24 | sign-off gatesim, r76 |
+| Coverage | 90% of lines and branches | 99.32% / 99.23% | 99.49% / 99.40% | sign-off coverage, r76 |
+| Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (open), 18 of 20 | 27 of 30, 18 of 20 | sign-off mutants, r76 |
+| Equivalence with the RTL | proved | pass | pass | sign-off equiv and rtl, r76 |
+| Logic cells | 62,496 / 23,367 planned | 62,305 (72,704 placed) | 23,350 (33,621 placed) | sign-off size, r76 |
+| Global route overflow | none, or its reason written | 6 tracks, no edge short of tracks | 799 tracks, no edge short of tracks | flow, r76 |
 
 `LANES` is 1, which brings the slice nearest its planned size (run r01). The
-cell counts exclude taps and fill. The whole block holds 325,813 cells against
-the specification's estimate of 267,000 (sign-off counts 272,570 logic cells over
-all levels), because one walker lane is about 24,000
-cells rather than 19,000 and repair and hold buffers add about a fifth.
+planned cell counts are those of the specification's size derivation, taken
+from the frozen RTL's synthesis. Global routing ends with 6 tracks over the
+adjusted capacity in the slice and 799 at the top, all within the 25% margin
+that the layer adjustment holds back (at the top over the first record
+SRAM), and detailed routing ends with no violation at either level (runs
+r74 to r76).
 
 ## Status
 
+Both levels route with no router violation, meet setup and hold at every
+corner in both modes, and meet their shares of the static drop at the
+SoC's bump feed points. Flat timing across both levels meets the clock
+with +16.0 ps of setup and +9.7 ps of hold, and DRC, LVS, equivalence and
+the bench on the final netlists pass at both levels (run r76).
+
 Closed:
 
-- Specification, interface, design review and integration notes in `doc/`.
+- Specification, interface, design review and integration notes in `doc/`,
+  agreeing with the layout as built.
 - Python reference model (`model/`) and the Murphi models of the sub-bank's
-  protocol and pipeline (`make model`, `make model-faults`).
+  protocol and pipeline. `make model` passes both (4.1 million and 0.42
+  million states); the specification says what they leave out (frame
+  changes and the scrub).
 - RTL of every unit at full size, with the plan review's fixes designed in.
-- Self-checking top-level testbench, twelve runs, passing on RTL and on the
-  synthesized netlists from random and all-ones starts.
+- Self-checking top-level testbench, twelve runs in about 4 s, passing on
+  the RTL and on the synthesized and final netlists from random and all-ones
+  starts. Its collide run checks the interface's bound on one lane's lead at
+  a sub-bank.
 - Constraints for both levels and both modes, and both levels through
   synthesis, floorplan, scan, clock tree, routing, post-route repair and GDS.
-- Flat timing across both levels with extracted parasitics, and skew across
-  the levels.
-- Equivalence of the synthesized and final netlists with the RTL at both levels.
-- A whole sign-off run of the slice gives SIGNOFF OPEN, with only the mutant
-  bar open (run r71); the top's whole run (r72) fails only on its static drop
-  and the mutant bar once the slices' scan inputs are held for the netlist
-  comparisons.
+- The top's grid and its drop at the SoC's bump feed points, within both
+  levels' shares (runs r74 and r75).
+- Flat timing across both levels with extracted parasitics, skew across the
+  levels, scan shift through all 16 chains and the four-state reset check.
+- Hand-off views of both levels (`make handoff`), checked against the layout
+  they came from (`make check-handoff`).
 
-Open (each with its figure in `signoff/pending` or in `runs/`):
+Open, each in `signoff/pending` or in the documents named:
 
-- Mutants at both levels are one and two catches short of the bar; the
-  survivors change only grant order or power, or need 32,768 frames to show.
-- The top's static drop is judged with its grid fed over all its M9 straps;
-  feed points under the SoC's bumps, as the plan models them, are not yet
-  given to the sign-off command.
-- The SRAMs have typical-only timing views and no layout, so paths through
-  them are estimates and DRC and LVS treat them as black boxes.
+- The slice's mutant bar: 24 of 30 caught against 26. Survivors 6 and 104
+  change only the pool's grant order, which no rule at the ports can
+  separate; 26 shows only after 32,768 frames, a run of about 11.7 million
+  cycles against the bench's 40 s; the others are listed with their reasons
+  in `tb/README.rst`.
+- The top's levels check, which is open while the slice's run is open.
+- The SRAMs have typical-only timing views, no power and no layout, so paths
+  through them, power and drop are estimates, and DRC and LVS treat them as
+  black boxes.
+- In four-state simulation the bench stalls in frame 0 of every run: the
+  crossbar shifts a one by the landing head's home field, which is unknown
+  while its landing data (which has no reset) is unknown, so its grants and
+  credits go unknown. This is a simulation artefact, and sign-off's bench in
+  two-state simulation passes; the RTL is frozen, and the fix of the same
+  function is given in `tb/README.rst`, section 8. The four-state reset check
+  sends no traffic and does not see it.
+- The drop is judged at one phase of the bump lattices, which the
+  integration notes require the SoC to keep.
 - The throughput margin is small: 1,535 against 1,500 pixels per lane per
   1,000 cycles.
-- Repeaters in the central channel were dropped (they overflowed the global
-  router); the upper slices' wires cross the lower slices on M7 unbuffered,
-  with the slices' outputs sized for 36 fF.
+- The upper slices' wires cross the lower slices on M7 unbuffered, with the
+  slices' outputs sized for 36 fF; repeaters in the central channel
+  overflowed global routing and were dropped.
 - The six-cycle key path is asserted inside the RTL, not by the top-level
   bench, which cannot see inside the design.
-- The top's static drop is 3.93% on VDD and 3.32% on VSS against its 2.0%
-  share (run r72). The drop builds under the slices, whose current reaches
-  their M6 pins through 0.48 um M8 straps and via stacks on every 96th M7
-  track; the grid needs more of both there.
+- The own floorplan check's windows (aspect 1.2 to 1.4, placed utilization
+  62% to 75%) are project choices, not the specification's.
 
 ## RTL freeze
 
@@ -107,11 +138,11 @@ and the 1.3:1 shape (run r60):
 |---|---|---|---|
 | Die (`vba_top`) | 511.87 um | 391.50 um | 200,396 um² |
 | Slice (`vba_slice`, each of four) | 235.56 um | 167.50 um | 39,455 um² |
-| Slice core | 233.4 um | 165.2 um | 38,558 um² |
+| Slice core | 233.4 um | 165.2 um | 38,565 um² |
 
 The slices stand R0 on the west and MY on the east, on a 48.6 um band along
 the south edge and right of a 28.08 um strip on the west edge, with channels
-of 11.55 um between the columns and 6.59 um between the rows.
+of 11.55 um between the columns and 6.58 um between the rows.
 
 ## Use
 
@@ -121,18 +152,30 @@ The test command, which CI runs, is:
 
 It runs the sign-off command's function checks and mutants at both levels, the
 project's own tests, both levels through routing with early and layout
-sign-off runs, the floorplan check, equivalence, the SLVT share and the scan
-shift simulation, and ends with a line `N passed, N failed`.
+sign-off runs, the floorplan checks, the feed points, the hand-off views and
+their check, equivalence, the SLVT share and the scan shift simulation, and
+ends with a line `N passed, N failed`. Steps run side by side within 15 cores;
+`CI_DRY=1 make ci` checks the schedule without the tools, and
+`CI_STEPS="..."` runs a subset.
 
-Other targets: `make gds-slice abstract-slice gds-top` builds the layout and
-the hand-off views of both levels, `make signoff` runs a whole sign-off of each
-level and the project's own checks (flat timing, skew, SLVT share, scan shift,
-four-state reset, floorplan), and `make model` runs the protocol models.
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make gds-slice abstract-slice gds-top` | both levels' layouts, GDS and the slice's views |
+| `make handoff` | hand-off views of both levels into `build/handoff/vba_slice` and `build/handoff/vba_top` |
+| `make check-handoff` | times the layout afresh and holds the views against it |
+| `make signoff` | rebuilds both levels, the hand-off views, a whole sign-off run of each level with `--record`, and the project's own checks (flat timing, skew, SLVT share, scan shift, four-state reset, floorplan, feed points) |
+| `make model` | the protocol models (installs rumur) |
+| `make picture` | the routed top's picture in `doc/figures` |
+
+The release runs are `signoff run signoff/vba_slice.toml --release` and then
+the same for `signoff/vba_top.toml`, on the build that `make signoff` made.
 
 The project needs the installed sign-off command, `signoff`, which judges
-every level; the synthesis, layout, simulation and equivalence tools and their
-versions are listed in `tools/README.rst`. Everything else is the ASAP7 kit and
-OpenROAD-flow-scripts as installed.
+every level; the synthesis, layout, simulation and equivalence tools, their
+versions and the step each runs are listed in `tools/README.rst`. Everything
+else is the ASAP7 kit and OpenROAD-flow-scripts as installed.
 
 ## Layout of the repository
 
@@ -145,7 +188,7 @@ OpenROAD-flow-scripts as installed.
 | `constraints/` | SDC per level and mode |
 | `flow/` | layout scripts per level |
 | `tools/` | synthesis script, make rules and tool notes |
-| `signoff/` | sign-off configurations, locked limits, pending list |
+| `signoff/` | sign-off configurations, locked limits, pending list, feed points |
 | `scripts/` | own checks, CI and sign-off drivers |
-| `runs/` | table of runs and a record of each run that decided something |
+| `runs/` | table of runs, sign-off figures, excerpts and a record of each run that decided something |
 | `doc/` | specification, interface, design review, integration notes, figures |
