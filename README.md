@@ -24,8 +24,8 @@ the slice on mutants and the top on levels, with every other check passed.
 
 Release 1.0 is commit `e56d68d`, with the documents of the commit tagged
 `release-1.0`; the commits between them change only documents, run records
-and the CI driver. Its figures come from one `make
-signoff` from a fresh clone of commit `e56d68d` (run r76: the slice's and
+and the CI driver. Its figures come from one `make signoff` from a fresh
+clone of commit `e56d68d` (run r76: the slice's and
 the top's whole sign-off runs and the project's own checks) and from the
 release runs of the sign-off command on the same build (run r77). Setup is
 taken at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with
@@ -114,7 +114,11 @@ Open, each in `signoff/pending` or in the documents named:
   function is given in `tb/README.rst`, section 8. The four-state reset check
   sends no traffic and does not see it.
 - The drop is judged at one phase of the bump lattices, which the
-  integration notes require the SoC to keep.
+  integration notes require the SoC to keep. The analysis draws each
+  slice's current from the middle of its M6 pins, and the top's grid was
+  sized against that model; VSS keeps 0.11% of margin at the top (run r75).
+  A drop run of the top without a sign-off run of the slice beside it takes
+  the slices at 0 W and reads far too low (run r74).
 - The throughput margin is small: 1,535 against 1,500 pixels per lane per
   1,000 cycles.
 - The upper slices' wires cross the lower slices on M7 unbuffered, with the
