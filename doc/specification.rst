@@ -857,12 +857,12 @@ registers. At the top, each slice clock pin is driven from a tap and driver
 in the band right below it, the top's SRAM clock pins are hung on twins of
 the nearest leaf buffers after the tree, and the post-route repair adds
 25 ps delay stages ahead of a slice whose registers would otherwise arrive
-early against the mean of the top's registers. A slice adds about 226 ps
+early against the mean of the top's registers. A slice adds about 229 ps
 inside (from its timing views, an estimate), so its clock pin is reached
 well before the top registers' mean arrival, from which the port budgets at
-both levels count. Flat timing of both levels measures 33.4 ps of skew
-across all register and SRAM clock pins at the slow corner and 35.7 ps at
-the fast corner (run r60). Clock gates are ICG cells in a wrapper
+both levels count. Flat timing of both levels measures 48.6 ps of skew
+across all register and SRAM clock pins at the slow corner and 37.9 ps at
+the fast corner (run r76). Clock gates are ICG cells in a wrapper
 (``vba_clock_gate``), with the test enable tied to ``scan_en``, on each
 lane, each sub-bank and the record path.
 
@@ -980,11 +980,11 @@ aside.
 =====================  ======  ==========  ==========
 Level                  Run     Cells       Cell area
 =====================  ======  ==========  ==========
-``vba_slice``          r71     72,984      10,708 um²
-``vba_top`` own logic  r72     33,877      5,280 um²
+``vba_slice``          r76     72,704      10,657 um²
+``vba_top`` own logic  r76     33,621      5,299 um²
 =====================  ======  ==========  ==========
 
-The whole block then holds 325,813 cells.
+The whole block then holds 324,437 cells.
 
 15.2 Slice and die outline
 --------------------------
