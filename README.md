@@ -78,10 +78,9 @@ Closed:
 - Specification, interface, design review and integration notes in `doc/`,
   agreeing with the layout as built.
 - Python reference model (`model/`) and the Murphi models of the sub-bank's
-  protocol and pipeline. `make model` passes both on the release's model
-  files (4.1 million and 0.42 million states, run in this release's
-  session); the specification says what they leave out (frame changes and
-  the scrub).
+  protocol and pipeline. `make model` passes both (4.1 million and 0.42
+  million states) on the Murphi files of commit `e56d68d`; the
+  specification says what they leave out (frame changes and the scrub).
 - RTL of every unit at full size, with the plan review's fixes designed in.
 - Self-checking top-level testbench, twelve runs in about 4 s, passing on
   the RTL and on the synthesized and final netlists from random and all-ones
