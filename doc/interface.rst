@@ -506,3 +506,165 @@ Each scan flip-flop passes its inverted output (QN) to the next, so a bit
 shifted in is inverted once for every flip-flop that it passes.
 
 After shift the design must be reset before functional use.
+
+12 The slice at its own ports
+=============================
+
+This section states what a testbench that stands in for the top can rely on
+and must check at the ports of one ``vba_slice``. Widths, formats and
+budgets are those of section 5, the registers those of section 6 and the
+credit depths those of section 7. Cycle numbers count rising edges of
+``clk``. An input is taken at the edge that samples it, and the slice's
+response is seen at its outputs after later edges.
+
+12.1 Configuration writes
+-------------------------
+
+A configuration write is a cycle with ``cfg_valid`` high. Registers 0 to 12
+keep their values until they are written again and are reset to 0. The
+slice does not use register 13, whose image size serves the top. The top
+writes registers 0 to 14 in address order to all slices at once, but the
+slice needs only the following:
+
+- registers 0 to 13 are written between frames, while the slice holds no
+  job, key or record and every credit is home
+- register 14 is written under the same condition, or while a clear runs,
+  and not again until ``idle`` has been high since the previous write
+- the stamp in bits [15:0] of register 14 is the previous write's stamp
+  plus one, modulo 65,536, and the first write after reset has stamp 1
+
+The stamp rule is what the scrub's argument needs (Hendaye-VBA
+Specification, section 9.5). A second write of register 14 before the scrub
+of the first has ended would skip a scrub row. A write to address 15 has no
+effect.
+
+A write of register 14 in cycle u starts the frame. The lanes empty their
+recent-key filters, every sub-bank and the pool scrub one row (or clear
+every row first when bit 16 is set), and ``idle`` is low from cycle u + 2
+until the scrub has ended. A scrub takes a few cycles and a clear 256. Keys
+offered meanwhile wait in the sub-banks' queues, and their credits return
+when the sub-bank takes them after the scrub or clear.
+
+12.2 Credits
+------------
+
+Each sender starts with the receiver's full depth when reset ends, and a
+credit is a one-cycle pulse for one freed entry. The links are as follows.
+
+=============  ==============  ========  =====  ===========================
+Link           Sender          Credit    Depth  Pulse when
+=============  ==============  ========  =====  ===========================
+jobs           top             slice     2      the lane takes the beat
+keys out       slice           top       4      the top's landing buffer
+                                                frees the key
+keys in        top             slice     8      sub-bank j takes the key
+                                                from its queue
+records        slice           top       256    the top's record FIFO
+                                                frees the record
+=============  ==============  ========  =====  ===========================
+
+A sender never transfers without a credit, and a receiver never returns
+more credits than entries it was sent. With the top's credits withheld the
+slice waits, and no entry is lost or repeated.
+
+12.3 What ``idle`` promises
+---------------------------
+
+``idle`` is a register. It is low in reset, during a clear or a scrub, and
+from the second cycle after any cycle with ``job_valid``, ``kin_valid`` or
+``cfg_valid`` high until the slice has finished the work. It does not wait
+for record credits, because the top's drain holds its own record FIFOs
+empty. If ``idle`` is high in cycle t, the following hold:
+
+- ``job_valid`` was low in cycles t - 3 and t - 2, and every earlier job
+  had its ``job_credit`` pulse by cycle t - 1
+- ``kin_valid`` was low in cycle t - 2, and every earlier key on
+  ``kin_valid[j]`` had its ``kin_credit[j]`` pulse by cycle t - 1
+- every key that the slice sent on ``kout_valid`` up to cycle t had its
+  credit returned on ``kout_credit`` by cycle t - 4, so the lane holds its
+  full count of key credits
+- ``rec_valid`` is low in cycles t - 1 and t
+- ``kout_valid``, ``rec_valid``, ``job_credit``, ``kin_credit`` and
+  ``band_drop`` stay low from cycle t up to and including cycle u + 1,
+  where u is the first cycle at or after t - 1 with ``job_valid``,
+  ``kin_valid`` or ``cfg_valid`` high
+
+The last rule is what the top's drain relies on (Hendaye-VBA
+Specification, section 9.2). Once every ``idle`` has been high for 16
+cycles with every credit home, no key or record can follow until the top
+sends something, so the frame's records are complete.
+
+12.4 Where sub-banks meet on the pool
+-------------------------------------
+
+The pool serves one request of one sub-bank per cycle, for a chain read, an
+allocation or a chain write. Among the sub-banks that request in the same
+cycle it grants the first in the cyclic order that follows the sub-bank it
+granted last. After reset that is sub-bank 3, so sub-bank 0 comes first.
+Allocations take consecutive pool indices in the order of their grants.
+
+The order shows at the ports under the following conditions. Keys offered
+on ``kin_valid`` in the same cycle to sub-banks that are idle (the slice's
+``idle`` high in that cycle) reach their pool allocation requests in the
+same cycle when each key is new since the last clear and its home bucket
+holds four valid ways with no chain. Their insert records then carry
+consecutive pool indices in the cyclic order after the last sub-bank
+granted. A single such key, alone in the slice, leaves its own sub-bank as
+the last granted, since its allocation and its chain write are both
+granted to it. For example, after a lone allocation in sub-bank 1, keys
+offered together to sub-banks 0 and 2 give sub-bank 2 index n and
+sub-bank 0 index n + 1.
+
+At the top the cycle in which a key reaches a sub-bank is not under the
+stream's control, so the Hendaye-VBA Specification, section 10, leaves
+the pool index of each key free. The rule here holds at the slice's ports
+only.
+
+12.5 Scrub and stamp wrap
+-------------------------
+
+Each write of register 14 scrubs one bucket row and its filter row in every
+sub-bank and the same row of both pool SRAMs. The rows are visited in turn
+from row 0 after reset, so the n-th write since reset scrubs row
+(n - 1) mod 256, which is (S - 1) mod 256 for the stamp S that the rule of
+section 12.1 gives. A clear does not move this sequence.
+
+At the ports the scrub shows only as a few cycles of ``idle`` low and as
+the following rule. A key listed in an earlier frame since the last clear
+gives exactly one hit record in any later frame in which it is offered,
+however many frames have passed and whatever stamps lie between, including
+the wrap from 65,535 to 0. The first frame that tests the aged stamps of
+the scrub is stamp 32,769, where a key of bucket row 0 that was listed at
+stamp 1 has an age of 32,768 when its row is scrubbed.
+
+12.6 Reset
+----------
+
+``rst_n`` is registered at the slice's boundary. Let edge a be the first
+rising edge that samples ``rst_n`` low and edge b the first later edge that
+samples it high. Every unit of the slice is reset at each edge from a + 1
+to b. The following hold:
+
+- inputs sampled at edges a to b are lost. An input taken at edge a
+  belongs to the abandoned work and is cleared with it at edge a + 1
+- ``job_credit``, ``kout_valid``, ``kin_credit``, ``rec_valid``, ``idle``
+  and ``band_drop`` are low from edge a + 1. One may still be high
+  between edges a and a + 1, and the top's register that receives it is
+  reset at the same edge
+- reset ends at edge b. Every credit of both directions is then home,
+  registers 0 to 12 and the stamp are 0, the scrub sequence restarts at
+  row 0 and the slice clears its tables for 256 cycles, with ``idle`` low
+- an input offered in the first cycle after edge b is taken at edge b + 1.
+  A configuration write there is applied, a job is held by its lane and
+  returns its credit as usual, and a key waits in its sub-bank's queue
+  until the clear ends
+
+The top holds every input at its reset value of section 5 from edge a + 1
+to edge b and sends a job only after the frame's registers are written.
+
+12.7 Scan at the slice's ports
+------------------------------
+
+In the RTL, ``scan_in`` is unused and ``scan_out`` is 0. The four chains are
+stitched during layout (section 11), so only the final netlist shifts. A
+functional testbench holds ``scan_en`` and ``scan_in`` at 0.
