@@ -610,8 +610,8 @@ same cycle when each key is new since the last clear and its home bucket
 holds four valid ways with no chain. Their insert records then carry
 consecutive pool indices in the cyclic order after the last sub-bank
 granted. A single such key, alone in the slice, leaves its own sub-bank as
-the last granted, since its allocation and its chain write are both
-granted to it. For example, after a lone allocation in sub-bank 1, keys
+the last granted, since every pool request in the slice is then its own.
+For example, after a lone allocation in sub-bank 1, keys
 offered together to sub-banks 0 and 2 give sub-bank 2 index n and
 sub-bank 0 index n + 1.
 
