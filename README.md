@@ -22,9 +22,11 @@ the slice on mutants and the top on levels, with every other check passed.
 
 ## Targets and results
 
-Release 1.0 is commit `e56d68d`, with the documents of the commit tagged
-`release-1.0`; the commits between them change only documents, run records
-and the CI driver. Its figures come from one `make signoff` from a fresh
+Release 1.0 is commit `e56d68d`. The twelve commits that follow it, from
+`5c476e6` to `e2911e9`, change only documents, run records, the routed
+picture and one line of the CI driver (`scripts/ci.sh`), as
+`git diff --stat e56d68d e2911e9` shows. Releases are named by commit,
+since only the branch is kept. Its figures come from one `make signoff` from a fresh
 clone of commit `e56d68d` (run r76: the slice's and
 the top's whole sign-off runs and the project's own checks) and from the
 release runs of the sign-off command on the same build (run r77). Setup is
