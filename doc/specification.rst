@@ -511,9 +511,10 @@ follows it.
 
 A slice's ``idle`` is registered. It is high when no lane holds a beat or
 walks a band, every lane holds its full count of key credits, no input
-queue, sub-bank or pool stage holds a key, no record waits in the slice and
-the slice's record credit counter is full. It is low in reset and while a
-clear or a scrub runs.
+queue, sub-bank or pool stage holds a key and no record waits in the
+slice. It does not wait for the slice's record credits to return, because
+the top's drain holds its own record FIFOs empty. It is low in reset and
+while a clear or a scrub runs.
 
 The top takes a frame as drained when all of the following hold in each of
 16 consecutive cycles:
