@@ -367,7 +367,7 @@ Cycles are counted from the event named in the first column.
 ==============================================  =======  ===============================
 From                                            Cycles   To
 ==============================================  =======  ===============================
-``job_valid`` at an idle lane, band at pixel 0  17       first key on ``kout_valid``
+``job_valid`` at an idle lane, band at pixel 0  18       first key on ``kout_valid``
 key on ``kout_valid`` at the source slice       2        the key on ``kin_valid`` at its
                                                          home slice
 key on ``kout_valid`` at the source slice       4        filter SRAM enabled for the key
@@ -513,9 +513,10 @@ After shift the design must be reset before functional use.
 This section states what a testbench that stands in for the top can rely on
 and must check at the ports of one ``vba_slice``. Widths, formats and
 budgets are those of section 5, the registers those of section 6 and the
-credit depths those of section 7. Cycle numbers count rising edges of
-``clk``. An input is taken at the edge that samples it, and the slice's
-response is seen at its outputs after later edges.
+credit depths those of section 7. Cycle c is the clock period that begins
+at rising edge c of ``clk``. A signal that is high in cycle c is sampled at
+edge c + 1, and the slice's response shows at its outputs in later cycles.
+Sections 8 and 12 count cycles in the same way.
 
 12.1 Configuration writes
 -------------------------

@@ -247,15 +247,20 @@ removes repeats, which leaves the set of records of a frame unchanged.
 
 A lane holds up to two beats, one walked and one waiting. For an idle lane
 and a beat whose pixel 0 has a band, the cycles are as follows, counted from
-the cycle in which ``job_valid`` is high at the slice.
+the cycle in which ``job_valid`` is high at the slice's pin.
 
 ===============================================  ======
 Event                                            Cycle
 ===============================================  ======
-``job_valid`` high                               0
-first key out of the DDA                         15
-first key on ``kout_valid``                      17
+``job_valid`` high at the slice's pin            0
+``job_valid`` in the slice's job register        1
+first key out of the DDA                         16
+first key on ``kout_valid``                      18
 ===============================================  ======
+
+The slice's input register adds the first cycle, so the lane itself takes
+17 cycles from its job input to its key output, which drives the slice's
+``kout_valid`` pin directly.
 
 The lane takes one pixel per cycle, so a first band at pixel i starts i
 cycles later.

@@ -850,8 +850,10 @@ module vba_subbank
   // register and has the row data in the next, cycles 4, 5 and 6 of the key path.
   a_key_read: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (in_valid && idle && !start) |=> (is_go && filter_ce && !filter_we && (filter_addr == $past(in_hash[19:12]))));
+  // A key taken just before a reset is lost with it, so the reset must have
+  // been off in both cycles behind the check.
   a_key_data: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    $past(in_valid && idle && !start, 2) |-> (fd_valid && (fd_key == $past(in_key, 2))));
+    ($past(in_valid && idle && !start && rst_n, 2) && $past(rst_n)) |-> (fd_valid && (fd_key == $past(in_key, 2))));
 `endif
 
 endmodule
