@@ -30,38 +30,28 @@
     "sync": true
   },
   "bench": {
-    "top": "vba_tb",
+    "top": "vba_slice_tb",
     "files": [
-      "rtl/vba_sync2.sv",
-      "rtl/vba_reset_sync.sv",
-      "rtl/vba_intake.sv",
-      "rtl/vba_config.sv",
-      "rtl/vba_dispatch.sv",
-      "rtl/vba_xbar.sv",
-      "rtl/vba_records.sv",
-      "rtl/vba_top.sv",
-      "tb/vba_tb_stream_check.sv",
-      "tb/vba_tb.sv"
+      "tb/slice/vba_slice_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/slice"
     ],
     "seconds": 40,
-    "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=reset +seed=1",
-      "+test=backpressure +seed=2",
-      "+test=packets +seed=3",
+      "+test=reset +seed=2",
+      "+test=backpressure +seed=3",
       "+test=pool +seed=4",
       "+test=bucket +seed=5",
-      "+test=origin +seed=6",
-      "+test=clear +seed=7",
-      "+test=holes +seed=8",
-      "+test=repeat +seed=9",
-      "+test=collide +seed=10",
-      "+test=filter +seed=11"
+      "+test=clear +seed=6",
+      "+test=poolorder +seed=7",
+      "+test=stamps +seed=8",
+      "+test=holes +seed=9",
+      "+test=packets +seed=10",
+      "+test=latency +seed=11",
+      "+test=filter +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

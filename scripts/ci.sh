@@ -55,7 +55,7 @@ plan() {
 plan slice_flow         5      ""                     'make THREADS=$cores place-slice final-slice gds-slice abstract-slice'
 plan top_synth          2      ""                     'make THREADS=$cores synth-top'
 plan top_function       4      ""                     'signoff run signoff/vba_top.toml --only lock,design,bench,coverage,mutants -j $cores --out $OUT/$name'
-plan slice_function     4      ""                     'signoff run signoff/vba_slice.toml --only lock,design,bench,mutants -j $cores --out $OUT/$name'
+plan slice_function     4      ""                     'signoff run signoff/vba_slice.toml --only lock,design,bench,coverage,mutants -j $cores --out $OUT/$name'
 plan top_flow           5      "slice_flow top_synth" 'make THREADS=$cores place-top final-top'
 plan top_layout         5      "top_flow"             'signoff run signoff/vba_top.toml --only $LAYOUT_GROUPS -j $cores --out $OUT/$name'
 plan slice_layout       4      "slice_flow"           'signoff run signoff/vba_slice.toml --only $LAYOUT_GROUPS -j $cores --out $OUT/$name'

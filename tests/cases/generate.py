@@ -8,7 +8,8 @@ Usage: python3 tests/cases/generate.py [--out DIR] [CASE ...]
 
 Each case NAME gives NAME_stim.hex (one intake beat or bench command per
 line) and NAME_expect.hex (frames with their keys, from the reference model).
-The measuring case stamps is written only when named.
+A slice case, named slice/NAME, gives the same two files in slice/ for the
+bench of vba_slice. The measuring case stamps is written only when named.
 """
 
 import argparse
@@ -1037,6 +1038,598 @@ MEASURES = {
 }
 
 
+# ----------------------------------------------------------------------------
+# Slice cases
+# ----------------------------------------------------------------------------
+
+SLICE_INDEX = 0
+SLICE_LANES = vm.SLICES * LANES
+LATENCY_FLAG = 1 << 150
+
+SL_JOB = 0x0
+SL_CFG = 0x1
+SL_KEY = 0x2
+SL_WAIT = 0x3
+SL_CLOSE = 0x4
+SL_RESET = 0x5
+SL_STAMPS = 0x6
+SL_ROUND = 0x7
+SL_QUIET = 0x8
+SL_HOLD = 0x9
+SL_END = 0xF
+
+SX_FRAME = 0x1
+SX_OWN = 0x2
+SX_KEY = 0x3
+SX_END = 0xF
+
+HOLD_KOUT = 1
+HOLD_REC = 2
+
+# Cycles that the top takes to apply a configuration, less the 15 writes
+CONFIG_GAP = 305
+
+
+def slice_line(kind, value=0):
+    return f"{(kind << 156) | value:040x}"
+
+
+def home_field(key):
+    return vm.key_hash(key) >> 28
+
+
+def in_slice(key):
+    return vm.home(key).slice == SLICE_INDEX
+
+
+def slice_registers(cfg, stamp, clear):
+    values = [m & 0xFFFFFFFF for row in cfg.matrix for m in row]
+    values += [o & 0xFFFFFFFF for o in cfg.origin]
+    values += [cfg.mu, cfg.width | (cfg.height << 16), stamp | (int(clear) << 16)]
+    return values
+
+
+def lane_walk(cfg, beats, strict):
+    """Sent keys and dropped bands of each lane, beat k dealt to lane k mod 4L."""
+    sent = [[] for _ in range(SLICE_LANES)]
+    drops = [0] * SLICE_LANES
+    first = []
+    recent = [[] for _ in range(SLICE_LANES)]
+    per_row = cfg.width // 8
+    for k, data in enumerate(beats):
+        lane = k % SLICE_LANES
+        v = k // per_row
+        u0 = 8 * (k % per_row)
+        count = len(sent[lane])
+        lead = None
+        for i in range(8):
+            band = vm.band_of_pixel(cfg, u0 + i, v, (data >> (16 * i)) & 0xFFFF, strict)
+            if band is None:
+                continue
+            if band.dropped:
+                drops[lane] += 1
+                continue
+            for key in band.keys:
+                if key in recent[lane]:
+                    if lead is None:
+                        lead = False
+                    continue
+                if lead is None:
+                    lead = i == 0
+                sent[lane].append(key)
+                recent[lane].append(key)
+                if len(recent[lane]) > vm.FILTER_DEPTH:
+                    recent[lane].pop(0)
+        first.append(bool(lead) and len(sent[lane]) > count)
+    return sent, drops, first
+
+
+def slice_budget(walked, percent):
+    """Cycles allowed from the write of register 14 to the close, like the
+    top's walk_budget with 100 cycles for the drain instead of 400."""
+    return 100 + (percent * walked + 100 * SLICE_LANES - 1) // (100 * SLICE_LANES)
+
+
+class SliceRun:
+    """Commands of one slice run and the expected outcome of each frame."""
+
+    def __init__(self, gap=CONFIG_GAP, strict=True):
+        self.gap = gap
+        self.strict = strict
+        self.tables = vm.Tables()
+        self.counter = 0
+        self.config = None
+        self.early_at = None
+        self.stim = []
+        self.frames = []
+        self.open = None
+
+    # Frames
+    def _start(self):
+        self.open = {"outcome": {}, "own": [], "drops": 0, "slots": {}, "cut": False, "inserts": 0}
+
+    def _end(self, cut=False):
+        frame = self.open
+        frame["cut"] = cut
+        frame["exhausted"] = self.tables.refused[SLICE_INDEX]
+        frame["pool"] = self.tables.pool[SLICE_INDEX]
+        self.frames.append(frame)
+        self.open = None
+
+    def close(self, budget=0):
+        self._end()
+        self.stim.append(slice_line(SL_CLOSE, (budget << 32) | (len(self.frames) - 1)))
+
+    def _probe(self, key):
+        frame = self.open
+        if key in frame["outcome"]:
+            return None
+        kind, slot = self.tables.probe(key)
+        frame["outcome"][key] = kind
+        if kind == vm.INSERT:
+            frame["inserts"] += 1
+        return slot
+
+    def configure(self, words, gap=None, first=0, early_key=None):
+        """Registers of a configuration from the first given, after the open
+        frame closes. An early key and the frame's first job go out with
+        register 0, before the frame starts."""
+        if self.open is not None:
+            self.close()
+        cfg = vm.decode_config(words)
+        self.counter = (self.counter + 1) & 0xFFFF
+        if cfg.clear:
+            self.tables.clear()
+        self.config = cfg
+        self.stim.append(slice_line(SL_WAIT, self.gap if gap is None else gap))
+        if early_key is not None:
+            self.early_at = len(self.stim)
+            self.stim.append(slice_line(SL_KEY, (vm.home(early_key).subbank << 36) | early_key))
+        for address, value in enumerate(slice_registers(cfg, self.counter, cfg.clear)):
+            if address >= first:
+                early = int(early_key is not None) << 40
+                self.stim.append(slice_line(SL_CFG, early | (address << 32) | value))
+        self._start()
+        if early_key is not None:
+            self._probe(early_key)
+
+    def depth(self, image=None, beats=None, holds=(), jobs=None, close=True, settle=0, percent=0):
+        """The slice's share of a depth packet, with the keys of the other lanes."""
+        cfg = self.config
+        if beats is None:
+            beats = depth_beats(image)
+        per_row = cfg.width // 8
+        beats = beats[:per_row * cfg.height]
+        for k, data in enumerate(beats):
+            for i in range(8):
+                band = vm.band_of_pixel(cfg, 8 * (k % per_row) + i, k // per_row,
+                                        (data >> (16 * i)) & 0xFFFF, self.strict)
+                if band is None or band.dropped:
+                    continue
+                for key in band.keys:
+                    if in_slice(key):
+                        self._probe(key)
+        walked = 0
+        for k, data in enumerate(beats):
+            for i in range(8):
+                band = vm.band_of_pixel(cfg, 8 * (k % per_row) + i, k // per_row,
+                                        (data >> (16 * i)) & 0xFFFF, self.strict)
+                if band is not None and not band.dropped:
+                    walked += len(band.keys)
+        sent, drops, first = lane_walk(cfg, beats, self.strict)
+        own = SLICE_INDEX * LANES
+        self.open["own"].extend(sent[own])
+        self.open["drops"] += drops[own]
+        for lane in range(SLICE_LANES):
+            if lane == own:
+                continue
+            for index, key in enumerate(sent[lane]):
+                if in_slice(key):
+                    self.stim.append(slice_line(SL_KEY, ((index + 1) << 48) | (lane << 40)
+                                                | (vm.home(key).subbank << 36) | key))
+        for mask, cycles in holds:
+            self.stim.append(slice_line(SL_HOLD, (cycles << 16) | mask))
+        if settle:
+            self.quiet(settle)
+        for k in list(range(own, len(beats), SLICE_LANES))[:jobs]:
+            job = ((k // per_row) << 139) | ((8 * (k % per_row)) << 128) | beats[k]
+            if first[k]:
+                job |= LATENCY_FLAG
+            if self.early_at is not None:
+                self.stim.insert(self.early_at, slice_line(SL_JOB, job))
+                self.early_at = None
+            else:
+                self.stim.append(slice_line(SL_JOB, job))
+        if close:
+            self.close(slice_budget(walked, percent) if percent else 0)
+
+    def keys(self, keys, release=0):
+        """Keys of other lanes offered on kin within the open frame."""
+        for key in keys:
+            if not in_slice(key):
+                raise SystemExit(f"key {key:#x} is not homed in slice {SLICE_INDEX}")
+            self._probe(key)
+            self.stim.append(slice_line(SL_KEY, (release << 48) | (vm.home(key).subbank << 36) | key))
+
+    def round(self, keys, last):
+        """Keys offered in one cycle to their sub-banks. The pool grants them
+        in cyclic order after the sub-bank granted last."""
+        by_subbank = {vm.home(key).subbank: key for key in keys}
+        value = 0
+        for subbank, key in by_subbank.items():
+            value |= (1 << subbank) | (key << (8 + 36 * subbank))
+        self.stim.append(slice_line(SL_ROUND, value))
+        order = [(last + step) % vm.SUBBANKS for step in range(1, vm.SUBBANKS + 1)]
+        for subbank in order:
+            if subbank in by_subbank:
+                key = by_subbank[subbank]
+                self.open["slots"][key] = self._probe(key)
+                last = subbank
+        return last
+
+    def quiet(self, cycles=4):
+        self.stim.append(slice_line(SL_QUIET, cycles))
+
+    def stamps(self, count):
+        """Writes of register 14 alone, each after the scrub of the one before."""
+        if self.open is not None:
+            self.close()
+        first = (self.counter + 1) & 0xFFFF
+        self.counter = (self.counter + count) & 0xFFFF
+        self.stim.append(slice_line(SL_STAMPS, (count << 16) | first))
+
+    def reset(self, cycles):
+        """rst_n low for the given cycles. The open frame is abandoned."""
+        if self.open is not None:
+            self._end(cut=True)
+        self.tables.clear()
+        self.counter = 0
+        self.stim.append(slice_line(SL_RESET, (len(self.frames) << 32) | cycles))
+
+    def raw(self, kind, value=0):
+        self.stim.append(slice_line(kind, value))
+
+    def lines(self):
+        stim = self.stim + [slice_line(SL_END)]
+        expect = []
+        for index, frame in enumerate(self.frames):
+            records = sorted(frame["outcome"])
+            header = ((SX_FRAME << 124) | (int(frame["cut"]) << 122)
+                      | (int(frame["exhausted"]) << 120) | (len(records) << 96)
+                      | (len(frame["own"]) << 80) | (frame["drops"] << 64)
+                      | (frame["inserts"] << 48) | (frame["pool"] << 32) | index)
+            expect.append(expect_line(header))
+            for key in frame["own"]:
+                expect.append(expect_line((SX_OWN << 124) | (home_field(key) << 36) | key))
+            for key in records:
+                slot = frame["slots"].get(key)
+                checked = (1 << 38) | (slot << 40) if slot is not None else 0
+                expect.append(expect_line((SX_KEY << 124) | checked | (frame["outcome"][key] << 36)
+                                          | key))
+        expect.append(expect_line((SX_END << 124) | len(self.frames)))
+        return stim, expect
+
+
+def slice_of_stream(stream, gap=CONFIG_GAP, holds=()):
+    """The slice's view of a top-level case: configurations, its beats and keys."""
+    run = SliceRun(gap, stream.strict)
+    packet = []
+    for event in stream.events:
+        kind = event[0]
+        if kind == "ghost":
+            raise SystemExit("slice cases take no model-only beats")
+        if kind == "wait":
+            run.raw(SL_WAIT, event[1])
+        if kind != "beat":
+            continue
+        _, tuser, tlast, data = event
+        packet.append((tuser, data))
+        if not tlast:
+            continue
+        beats = [d for _, d in packet]
+        is_config = packet[0][0]
+        packet = []
+        if is_config and len(beats) == vm.CONFIG_BEATS:
+            words = vm.words_of_beats(beats)
+            percent = stream.budgeted.get(words[0] & 0xFFFF, 0)
+            run.configure(words)
+        elif run.open is not None:
+            if is_config:
+                run.close()
+            else:
+                run.depth(beats=beats, holds=holds, percent=percent)
+    if run.open is not None:
+        run.close()
+    return run
+
+
+def joined(*streams):
+    stream = Stream(strict=all(s.strict for s in streams))
+    for part in streams:
+        stream.events.extend(part.events)
+        stream.budgeted.update(part.budgeted)
+    return stream
+
+
+def slice_workload(rng):
+    return slice_of_stream(case_workload(rng))
+
+
+def slice_backpressure(rng):
+    """Key and record credits held back in every frame. The pool image gives
+    more records than the record credits while they are held."""
+    stream = case_backpressure(rng)
+    wide, image, _ = slice_pool_image(rng)
+    stream.configuration(wide, 210)
+    stream.depth(image)
+    stream.configuration(wide, 211)
+    stream.depth(image)
+    return slice_of_stream(stream, gap=40, holds=((HOLD_KOUT, 900), (HOLD_REC, 3000)))
+
+
+def slice_bucket(rng):
+    return slice_of_stream(joined(case_bucket(rng), case_filter(rng)), gap=40)
+
+
+def slice_clear(rng):
+    return slice_of_stream(case_clear(rng), gap=40)
+
+
+def slice_holes(rng):
+    return slice_of_stream(joined(case_holes(rng), case_repeat(rng), case_origin(rng)), gap=40)
+
+
+def slice_packets(rng):
+    return slice_of_stream(joined(case_packets(rng), case_collide(rng)), gap=40)
+
+
+def slice_pool_image(rng):
+    """An image whose keys fill sixteen buckets of the slice and run out its pool."""
+    wide = Camera(64, 16, focal=40, yaw=30.0, pitch=8.0, centre_blocks=[0.0, 0.0, 0.0],
+                  du_per_block=40, mu=2)
+    targets = {bucket_target(SLICE_INDEX, subbank, 0x61 + 0x2B * subbank + 0x13 * row)
+               for subbank in range(4) for row in range(4)}
+    taken = set()
+    wanted = vm.POOL_ENTRIES + len(targets) * vm.WAYS + 40
+    image, found = search_image(wide, wide.config(), targets, rng, taken, per_beat=8, budget=wanted)
+    if len(found) < wanted:
+        raise SystemExit(f"slice pool image has only {len(found)} keys")
+    refused = refused_key({t for t in targets if (t >> 8) & 3 == 1}, taken)
+    return wide, image, refused
+
+
+def slice_pool(rng):
+    """Slice 0's pool runs out, the same keys hit through their chains, a
+    refused key in every beat, then a clear and exhaustion again."""
+    stream = Stream()
+    wide, image, refused = slice_pool_image(rng)
+    stream.configuration(wide, 70)
+    stream.depth(image)
+    stream.configuration(wide, 71)
+    stream.depth(image)
+    counted_frame(stream, refused, 72)
+    stream.configuration(wide, 73, clear=True)
+    stream.depth(image)
+    stream.configuration(wide, 74)
+    stream.depth(image)
+    return slice_of_stream(stream, gap=40)
+
+
+SLICE_KEY_INDEX = {}
+
+
+def slice_keys(subbank, bucket, count=1):
+    """New keys homed in one bucket of a sub-bank of the slice."""
+    if not SLICE_KEY_INDEX:
+        for y in range(-20, 20):
+            for x in range(-2048, 2048):
+                key = vm.pack_key(x, y, 9)
+                h = vm.home(key)
+                if h.slice == SLICE_INDEX:
+                    SLICE_KEY_INDEX.setdefault((h.subbank, h.bucket), []).append(key)
+    keys = SLICE_KEY_INDEX.get((subbank, bucket), [])
+    if len(keys) < count:
+        raise SystemExit(f"only {len(keys)} keys in sub-bank {subbank} bucket {bucket}")
+    return keys[:count]
+
+
+def quiet_words(clear=False):
+    camera = Camera(8, 1, focal=8, yaw=0.0, pitch=0.0, centre_blocks=[0.5, 0.5, 0.5],
+                    du_per_block=80, mu=10)
+    return camera.words(0, clear)
+
+
+def slice_poolorder(rng):
+    """Rounds of keys offered in one cycle to idle sub-banks whose home
+    buckets are full with no chain. Each round's pool indices follow the
+    cyclic order after the sub-bank granted last."""
+    rounds = [[1], [0, 2], [2], [0, 1, 3], [3], [0, 1, 2, 3], [0], [0, 1, 2, 3], [2], [1, 3],
+              [1], [0, 3], [0, 2, 3]]
+    run = SliceRun(gap=20)
+    run.configure(quiet_words())
+    used = {subbank: set() for subbank in range(4)}
+    plan = []
+    for members in rounds:
+        keys = []
+        for subbank in members:
+            bucket = 0x10 + 0x1D * len(plan) + 0x07 * subbank
+            while bucket % 256 in used[subbank]:
+                bucket += 1
+            bucket %= 256
+            used[subbank].add(bucket)
+            fill = slice_keys(subbank, bucket=bucket, count=vm.WAYS + 1)
+            run.keys(fill[:vm.WAYS])
+            keys.append(fill[vm.WAYS])
+        plan.append(keys)
+    last = vm.SUBBANKS - 1
+    for keys in plan:
+        run.quiet(8)
+        last = run.round(keys, last)
+    run.close()
+    return run
+
+
+def slice_stamps(rng):
+    """Keys in every way of bucket row 0 and in pool entries 0 to 3, in
+    every sub-bank, listed at stamp 1 must hit once at stamp 32,769, the
+    first frame in which the scrub's aged stamp has bit 15 set. The stamps then
+    wrap from 65,535 to 0 before the keys are offered again."""
+    run = SliceRun(gap=20)
+    row_zero = [key for subbank in range(vm.SUBBANKS)
+                for key in slice_keys(subbank, bucket=0, count=vm.WAYS)]
+    other = slice_keys(1, bucket=0x9C)
+    late = slice_keys(0, bucket=0x37)
+    chained = [slice_keys(subbank, bucket=0x21 + subbank, count=vm.WAYS + 1)
+               for subbank in range(vm.SUBBANKS)]
+    pooled = [keys[vm.WAYS] for keys in chained]
+    run.configure(quiet_words())
+    run.keys(row_zero + other + [key for keys in chained for key in keys])
+    run.close()
+    run.stamps(32767)
+    run.configure(quiet_words())
+    run.keys(row_zero + other + pooled)
+    run.close()
+    run.stamps(65534 - run.counter)
+    run.configure(quiet_words())
+    run.keys(late)
+    run.close()
+    run.stamps(2)
+    run.configure(quiet_words())
+    if run.counter != 2:
+        raise SystemExit(f"stamps case: the last frame has stamp {run.counter}")
+    run.keys(row_zero + other + late + pooled)
+    run.close()
+    return run
+
+
+def slice_reset(rng):
+    """Resets in mid-traffic, each followed by accesses in the first cycle
+    after it ends."""
+    run = SliceRun(gap=40)
+    camera = small_plane(0)
+    image = render_box(camera, *PLANE_BOX)
+    other = small_plane(2)
+    other_image = render_box(other, *PLANE_BOX)
+
+    # three cycles low after 20 jobs of the second frame
+    run.configure(camera.words(1))
+    run.depth(image)
+    run.configure(other.words(2))
+    run.depth(other_image, jobs=20, close=False)
+    run.reset(3)
+
+    # register 0 written in the first cycle after reset, the rest in turn
+    run.configure(camera.words(3), gap=0)
+    run.depth(image)
+
+    # one cycle low while records drain
+    run.configure(other.words(4))
+    run.depth(other_image, close=False)
+    run.raw(SL_WAIT, 150)
+    run.reset(1)
+
+    # A job, a key and register 0 in the first cycle. The lane holds the job
+    # until the frame starts, and the key waits for the table clear.
+    run.configure(other.words(5), gap=0, early_key=slice_keys(3, bucket=0x44)[0])
+    run.depth(other_image)
+    return run
+
+
+def slice_latency(rng):
+    """Lone jobs at an idle lane, each with a band at pixel 0."""
+    run = SliceRun(gap=20)
+    for number in range(48):
+        camera = Camera(8, 1, focal=8 + number, yaw=15.0 * number, pitch=-40.0 + 2 * number,
+                        centre_blocks=[0.5 + number, 0.5, 0.5 - number], du_per_block=80,
+                        mu=10 + 5 * number)
+        run.configure(camera.words(number))
+        pixels = [0] * 8
+        pixels[0] = 150 + 97 * number
+        pixels[number % 8] = pixels[0]
+        run.depth(pixels, settle=24)
+    return run
+
+
+def slice_filter(rng):
+    """Repeated bands that load each sub-bank of the slice, then repeats of
+    keys that live in the pool, with a cycle budget on every such frame."""
+    stream = Stream()
+    for subbank in range(vm.SUBBANKS):
+        camera, _ = parallel_camera(rng, SLICE_INDEX, subbank)
+        stream.configuration(camera, 700 + subbank)
+        stream.depth([2000] * (64 * 8))
+        stream.budgeted[700 + subbank] = 120
+
+    # Pool pairs. The buckets of the loaded sub-bank are filled first, so the
+    # band's keys are inserted through the chain and then hit through it.
+    # Before the hits of sub-bank 2 the slice's pool runs out, so that its
+    # last allocation is refused.
+    taken = set()
+    for number, subbank in enumerate((0, 2)):
+        camera, homed = parallel_camera(rng, SLICE_INDEX, subbank, homed_min=5)
+        band = vm.band_of_pixel(camera.config(), 32, 4, 2000, strict=True)
+        taken.update(band.keys)
+        wide = Camera(64, 16, focal=40, yaw=-30.0 + 40 * number, pitch=10.0,
+                      centre_blocks=[-40.0, 25.0, 0.0], du_per_block=40, mu=2)
+        targets = {bucket_id(k) for k in homed}
+        fill, found = search_image(wide, wide.config(), targets, rng, taken, per_beat=8,
+                                   budget=4 * len(targets))
+        if len(found) < 4 * len(targets):
+            raise SystemExit(f"slice filter case found only {len(found)} keys to fill")
+        base = 710 + 4 * number
+        stream.configuration(wide, base)
+        stream.depth(fill)
+        stream.configuration(camera, base + 1)
+        stream.depth([2000] * (64 * 8))
+        stream.budgeted[base + 1] = 125
+        if subbank == 2:
+            exhaust = Camera(64, 16, focal=40, yaw=140.0, pitch=8.0,
+                             centre_blocks=[30.0, -20.0, 5.0], du_per_block=40, mu=2)
+            sinks = {bucket_target(SLICE_INDEX, j, 0x19 + 0x3B * j + 0x17 * row)
+                     for j in range(4) for row in range(4)}
+            wanted = vm.POOL_ENTRIES + len(sinks) * vm.WAYS + 40
+            image, found = search_image(exhaust, exhaust.config(), sinks, rng, taken, per_beat=8,
+                                        budget=wanted)
+            if len(found) < wanted:
+                raise SystemExit(f"slice filter case found only {len(found)} keys to exhaust")
+            stream.configuration(exhaust, base + 2)
+            stream.depth(image)
+        stream.configuration(camera, base + 3)
+        stream.depth([2000] * (64 * 8))
+        stream.budgeted[base + 3] = 125
+    return slice_of_stream(stream, gap=40)
+
+
+SLICE_CASES = {
+    "filter": slice_filter,
+    "latency": slice_latency,
+    "workload": slice_workload,
+    "reset": slice_reset,
+    "backpressure": slice_backpressure,
+    "pool": slice_pool,
+    "bucket": slice_bucket,
+    "clear": slice_clear,
+    "poolorder": slice_poolorder,
+    "stamps": slice_stamps,
+    "holes": slice_holes,
+    "packets": slice_packets,
+}
+
+
+def write_slice_case(name, out, seed):
+    rng = random.Random(f"slice-{name}-{seed}")
+    run = SLICE_CASES[name](rng)
+    stim, expect = run.lines()
+    header = f"// generated by {GENERATOR} from the reference model; do not edit"
+    out.mkdir(parents=True, exist_ok=True)
+    (out / f"{name}_stim.hex").write_text("\n".join([header] + stim) + "\n")
+    (out / f"{name}_expect.hex").write_text("\n".join([header] + expect) + "\n")
+    keys = sum(len(f["outcome"]) for f in run.frames)
+    own = sum(len(f["own"]) for f in run.frames)
+    print(f"slice/{name}: {len(stim)} stimulus lines, {len(run.frames)} frames, {keys} keys, "
+          f"{own} lane keys")
+
+
 def write_case(name, out, seed):
     rng = random.Random(f"{name}-{seed}")
     stream = {**CASES, **MEASURES}[name](rng)
@@ -1051,11 +1644,15 @@ def write_case(name, out, seed):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("cases", nargs="*",
+                        default=list(CASES) + [f"slice/{name}" for name in SLICE_CASES])
     parser.add_argument("--out", type=pathlib.Path, default=HERE)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args(argv)
     for name in args.cases:
+        if name.startswith("slice/") and name[6:] in SLICE_CASES:
+            write_slice_case(name[6:], args.out / "slice", args.seed)
+            continue
         if name not in CASES and name not in MEASURES:
             parser.error(f"unknown case {name}")
         write_case(name, args.out, args.seed)
