@@ -36,6 +36,11 @@ r70     Whole sign-off run of the slice (before r60)
 r71     Whole sign-off run of the reshaped slice, figures recorded
 r72     Whole sign-off run of the top
 r73     Top power grid over the slices
+r74     Grid rebuilt with the record SRAMs in one row; whole runs of both levels
+r75     Via stacks every 6 M7 tracks over the slices
+r76     make signoff from a fresh clone (release 1.0), with the release runs r77
+r78     The slice's own bench at its ports
+r79     make signoff from a fresh clone (release 1.1), with the release runs r80
 ======  =====================================================================
 
 Pictures of the layouts are in ``doc/figures`` and short excerpts of the

@@ -1,13 +1,6 @@
 name,figure,value
-vba_slice,bench_blocks_per_kband,2229
-vba_slice,bench_cycles,16001
-vba_slice,bench_first_record_latency,38
-vba_slice,bench_lanes_per_slice,1
-vba_slice,bench_model_listed_per_kkey,44
-vba_slice,bench_model_sent_keys_per_lane_kcycle,246
-vba_slice,bench_model_walked_keys_per_lane_kcycle,856
-vba_slice,bench_pixels_per_kcycle,1535
-vba_slice,bench_reset_release_cycles,23
+vba_slice,bench_cycles,15647
+vba_slice,bench_latency_checks,0
 vba_slice,cell_area_um2,10656.6
 vba_slice,core_area_um2,38565
 vba_slice,die_area_um2,39455
@@ -15,7 +8,7 @@ vba_slice,excepted_endpoints,0
 vba_slice,exceptions,2
 vba_slice,hold_slack_ns,0.013244
 vba_slice,period_ns,0.7407
-vba_slice,power_mw,129.223
+vba_slice,power_mw,129.049
 vba_slice,setup_slack_ns,0.022311
 vba_slice,synth_cells,62496
 vba_slice,timed_endpoints,52352
@@ -38,7 +31,7 @@ vba_top,hold_slack_ns,0.00964
 vba_top,max_delays_ns,0.7407
 vba_top,period_ns,0.7407
 vba_top,pixels_per_lane_kcycle,1535
-vba_top,power_mw,568.638
+vba_top,power_mw,567.943
 vba_top,setup_slack_ns,0.057012
 vba_top,synth_cells,23367
 vba_top,timed_endpoints,31816
