@@ -79,3 +79,19 @@ them as their LEF pins. The DRC deck ran on the windows that the sign-off
 command draws, 82 of the slice's 408 and 416 of the top's 2,080. The rtl
 check of the slice rests 1,461 of its 38,443 compare points on 20,000
 random cycles rather than a proof, as the report notes.
+
+4 Release runs (r80)
+====================
+
+``signoff run --release`` then ran on the same build for the slice and the
+top, side by side with the end of r79's top run for the slice (three
+threads) and then alone for the top (ten threads). The release bars let
+nothing stay open, and both levels passed. Both records matched the figures
+that run r79 wrote (16 of 16 for the slice, 25 of 25 for the top).
+
+::
+
+    SIGNOFF PASS vba_slice: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+    SIGNOFF PASS vba_top: 30 passed; not applicable: frozen, antenna,
+    rebuilt, faults

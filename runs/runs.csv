@@ -48,3 +48,5 @@ r77,top,release,57.0,0.0,9.6,799,0,5299,"signoff run --release on the build of r
 r78,slice,function,,,,,,,"the slice's own bench: sign-off lock, design, bench, coverage and mutants on commit 66e8835; bench 12 of 12, coverage 99.32% and 99.23%, mutants 27 of 30 and 19 of 20 (24 and 18 with the top's bench in r76)"
 r79,slice,signoff,22.3,0.0,13.2,6,0,10657,"make signoff from a fresh clone of 66e8835, whole run with --record: SIGNOFF PASS; mutants 27 of 30 with the slice's own bench; power 129.05 mW from its workload run; drop 0.40% and 0.40%; DRC, LVS, gatesim 24 of 24, equiv and rtl pass"
 r79,top,signoff,57.0,0.0,9.6,799,0,5299,"make signoff from a fresh clone of 66e8835, whole run with --record: SIGNOFF PASS; levels pass; drop 1.61% VDD and 1.89% VSS with the slice's power from its own bench; mutants 27 of 30; flat setup +16.0 ps, hold +9.7 ps; skew 48.6 ps; 11 of 11 make signoff steps passed"
+r80,slice,release,22.3,0.0,13.2,6,0,10657,"signoff run --release on the build of r79: SIGNOFF PASS; record matches r79 (16 of 16)"
+r80,top,release,57.0,0.0,9.6,799,0,5299,"signoff run --release on the build of r79: SIGNOFF PASS; levels pass; record matches r79 (25 of 25)"
