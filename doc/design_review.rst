@@ -482,3 +482,89 @@ The cases are as follows.
      - reading of the documents
      - integration notes pass (commit ``8638e5a``), README with the
        release run
+
+5 Slice bench review
+====================
+
+The slice's own testbench (``tb/slice``) stands in for the top at the
+slice's ports and was written from the Hendaye-VBA Interface, sections 5
+to 8 and 12, and the Hendaye-VBA Specification. Its first runs and the
+writing of section 12 raised the cases below. Bench results are those of
+the bench alone at the slice (run r78) and of the whole sign-off runs of
+run r79.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 17 11
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - S1
+     - The specification (section 5.2) and the interface (section 8) gave
+       17 cycles from ``job_valid`` at the slice to the first key on
+       ``kout_valid``. Every lone job of the bench gives 18. The 17 cycles
+       are the lane's own, from the slice's job register, and the slice's
+       input register adds one.
+     - low
+     - Both documents give 18 at the slice's pin and name the lane's 17.
+       The top's first-record latency of 38 cycles is unchanged.
+     - ``+test=latency`` (48 jobs), ``+test=packets``
+     - pass (r78, r79)
+   * - S2
+     - The sub-bank's assertion ``a_key_data`` expects the filter data of a
+       key two edges after it arrives. A key taken at the edge that first
+       samples the reset low is cleared by the reset, as the interface
+       allows (section 12.6), and the assertion, disabled only while the
+       reset is asserted, failed at the next edge. The top can send a key
+       in that cycle too.
+     - low
+     - The assertion also requires the reset to have been off in the two
+       cycles behind it. Synthesis does not read the assertion, so the
+       netlists do not change.
+     - ``+test=reset`` (a key on every sub-bank at edge a), equivalence of
+       both netlists with the RTL
+     - pass (r78, r79)
+   * - S3
+     - The specification (section 9.2) listed a full record credit count
+       among the conditions of the slice's ``idle``. The RTL's ``idle``
+       does not wait for record credits.
+     - low
+     - The specification follows the RTL and says why the drain is safe:
+       the top holds its own record FIFOs empty before it takes a frame
+       as drained.
+     - reading of the RTL and the drain rule
+     - pass
+   * - S4
+     - The pool's grant order between sub-banks was free at the top's
+       ports, so two mutants that change it (6 and 104 of the slice's
+       draw) survived every bench.
+     - low
+     - The interface states the order at the slice's ports, with the
+       conditions under which allocations meet in one cycle (section
+       12.4).
+     - ``+test=poolorder`` (13 rounds after lone allocations by each
+       sub-bank)
+     - pass; mutants 6 and 104 caught (r78, r79)
+   * - S5
+     - What ``idle`` promises was stated only as the list of its
+       conditions. A lane that reads idle for one cycle while its last
+       key waits for the output register (mutant 5) passed every bench.
+     - low
+     - The interface states the promise at the ports in cycles, including
+       that every key credit is home four cycles before ``idle`` rises
+       (section 12.3).
+     - every run checks the rule in every cycle
+     - pass; mutant 5 caught by ``+test=latency`` (r78, r79)
+   * - S6
+     - The scrub's aged stamps show only after 32,768 frames, and the
+       top's bench cannot reach that in its time.
+     - low
+     - The slice's bench writes register 14 32,769 times and past the
+       wrap, with keys in every way of bucket row 0 and in the pool of
+       every sub-bank (section 12.5 of the interface).
+     - ``+test=stamps``
+     - pass; mutant 26 caught (r78, r79)

@@ -14,10 +14,11 @@ in the Hendaye-VBA Interface, and the floorplan, clock and grid in the
 Hendaye-VBA Specification, sections 13 and 14.
 
 Unless a figure names another run, it was read from the views, the layout
-and the checks of run r76, the build of ``make signoff`` from commit
-``e56d68d``. That layout has the top's via stacks every 6 M7 tracks over
-the slices. The layout changes with each rebuild, so the views and this
-document must be taken from the same build.
+and the checks of run r79, the build of ``make signoff`` from commit
+``66e8835`` (release 1.1). That layout has the top's via stacks every 6 M7
+tracks over the slices, and it is the same as that of run r76. The layout
+changes with each rebuild, so the views and this document must be taken
+from the same build.
 
 2 Hand-off views
 ================
@@ -86,7 +87,7 @@ GDS                one top cell within the outline, the slice's cell not
                    empty, no empty cell but the SRAMs
 =================  ===========================================================
 
-In run r76 every item passed at both levels, 34 at the top and 33 in the
+In run r79 every item passed at both levels, 34 at the top and 33 in the
 slice. The largest gap between a timing view and the layout was 1.3 ps at
 the top and 0.5 ps in the slice, over 926 and 1,840 arcs. The check fails
 on each kind of bad view in its tests (``tests/test_check_handoff.py``).
@@ -267,13 +268,14 @@ sign-off configuration.
 
 The drop at each level is as follows. The two levels add, against the
 specification's 3% per rail. The top's figure includes the current of the
-four slices, 129 mW each.
+four slices, 129 mW each, from the workload run of the slice's own bench,
+which presents slice 0's share of the top's workload at the top's pace.
 
 =========  =====  ======  ======  =====
 Level      Share  VDD     VSS     Run
 =========  =====  ======  ======  =====
-vba_top    2.0%   1.61%   1.89%   r76
-vba_slice  1.0%   0.40%   0.40%   r76
+vba_top    2.0%   1.61%   1.89%   r79
+vba_slice  1.0%   0.40%   0.40%   r79
 Sum        3.0%   2.01%   2.29%
 =========  =====  ======  ======  =====
 
@@ -341,30 +343,28 @@ The SoC provides the following:
 11 Status
 =========
 
-The block is not signed off. ``make signoff`` from a fresh clone of commit
-``e56d68d`` (run r76) passed all 11 of its steps, and the whole sign-off
-runs gave SIGNOFF OPEN at both levels. The slice is open on its mutant bar
-alone, and the top, which passed every other check, stays open on levels
-while the slice is open. The release runs on the same build (run r77) fail
-on the same items, since the release allows nothing open. The items are as
-follows.
+The block is signed off at release 1.1, commit ``66e8835``. ``make
+signoff`` from a fresh clone of that commit (run r79) passed all 11 of its
+steps, and the whole sign-off runs gave SIGNOFF PASS at both levels. The
+release runs on the same build (run r80) gave SIGNOFF PASS at both levels.
+The items are as follows.
 
 ========================  ===========================================  ===========
 Item                      State                                        Run
 ========================  ===========================================  ===========
-Static drop               met at both levels at the bump feed points,  r76
+Static drop               met at both levels at the bump feed points,  r79
                           top 1.61% and 1.89%, slice 0.40% and 0.40%
-Routing, DRC, LVS         no router violation, DRC and LVS clean at    r76
+Routing, DRC, LVS         no router violation, DRC and LVS clean at    r79
                           both levels
-Sign-off timing           slice +22.3 ps setup and +13.2 ps hold, top  r76
+Sign-off timing           slice +22.3 ps setup and +13.2 ps hold, top  r79
                           +57.0 ps and +9.6 ps
-Flat timing               setup +16.0 ps (slow), hold +9.7 ps (fast)   r76
-Skew across both levels   48.6 ps slow and 37.9 ps fast against 120    r76
+Flat timing               setup +16.0 ps (slow), hold +9.7 ps (fast)   r79
+Skew across both levels   48.6 ps slow and 37.9 ps fast against 120    r79
                           ps
-Hand-off views            every check passed at both levels            r76
-Equivalence with the RTL  passed at both levels inside the whole runs  r76
-Mutants                   24 of 30 in the slice against 26 (listed as  r76
-                          pending), 27 of 30 at the top
+Hand-off views            every check passed at both levels            r79
+Equivalence with the RTL  passed at both levels inside the whole runs  r79
+Mutants                   27 of 30 in the slice with its own bench,    r79
+                          27 of 30 at the top
 SRAM views                typical timing only, no power and no layout
                           (section 2)
 ========================  ===========================================  ===========

@@ -12,52 +12,58 @@ slice, `vba_slice`, with 61 SRAMs in all.
 coloured by module, the intake SRAM in the west strip, the record SRAMs at the
 band's east end, and the top's M7 wires crossing the lower slices](doc/figures/vba_top_routing.png)
 
-The design is **not signed off**. One `make signoff` from a fresh clone
-(run r76) passed all 11 of its steps and gave SIGNOFF OPEN at both levels.
-The slice is open on its mutant bar alone (24 of 30 caught against 26), and
-the top, which passes every other check, stays open on levels while the
-slice is open. The release runs of the sign-off command on the same build
-(run r77) fail on those same items, since the release allows nothing open:
-the slice on mutants and the top on levels, with every other check passed.
+Both levels are **signed off** at release 1.1, commit `66e8835`. One
+`make signoff` from a fresh clone of that commit (run r79) passed all 11 of
+its steps and gave SIGNOFF PASS for the slice and for the top, and the
+release runs of the sign-off command on the same build (run r80) gave
+SIGNOFF PASS at both levels. The slice's mutant bar, the one item that
+release 1.0 left open, is met by the slice's own testbench at its own ports
+(27 of 30 caught, 19 of 20 in control logic).
 
 ## Targets and results
 
-Release 1.0 is commit `e56d68d`. The twelve commits that follow it, from
-`5c476e6` to `e2911e9`, change only documents, run records, the routed
-picture and one line of the CI driver (`scripts/ci.sh`), as
+Release 1.1 is commit `66e8835`, whose figures come from one `make signoff`
+from a fresh clone of that commit (run r79: the slice's and the top's whole
+sign-off runs and the project's own checks) and from the release runs of
+the sign-off command on the same build (run r80). The commits after it
+change only documents, run records and the recorded sign-off figures.
+Release 1.0 is commit `e56d68d` (runs r76 and r77), and the twelve commits
+after it, from `5c476e6` to `e2911e9`, change only documents, run records,
+the routed picture and one line of the CI driver, as
 `git diff --stat e56d68d e2911e9` shows. Releases are named by commit,
-since only the branch is kept. Its figures come from one `make signoff` from a fresh
-clone of commit `e56d68d` (run r76: the slice's and
-the top's whole sign-off runs and the project's own checks) and from the
-release runs of the sign-off command on the same build (run r77). Setup is
-taken at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with
-5% derates and the specification's uncertainties. Figures on paths through the
-SRAMs rest on their typical-only timing views and are estimates, and so are
-power and drop, since the SRAM models carry no power.
+since only the branch is kept.
+
+Setup is taken at the slow corner (SS, 0.63 V, 100 C) and hold at the fast
+corner, with 5% derates and the specification's uncertainties. Figures on
+paths through the SRAMs rest on their typical-only timing views and are
+estimates, and so are power and drop, since the SRAM models carry no power.
+The layout of r79 is the same as that of r76: the netlists and every layout
+figure below came out equal.
 
 | Target | Limit | Slice | Top | Source |
 |---|---|---|---|---|
-| Setup slack, func 740.7 ps | >= 0 | +22.3 ps | +57.0 ps | sign-off, r76 |
-| Hold slack, fast corner | >= 0 | +13.2 ps | +9.6 ps | sign-off, r76 |
-| Flat setup / hold across both levels | >= 0 | | +16.0 ps / +9.7 ps | flat timing, r76 |
-| Clock skew across both levels | <= 120 ps | | 48.6 ps (SS), 37.9 ps (FF) | skew script, r76 |
-| Scan shift mode, 100 MHz | >= 0 | +6,697 ps | +6,615 ps | sign-off, r76 |
-| Port skew at port registers | within the budget | 6.6 ps | 9.7 ps | sign-off clocks, r76 |
-| SLVT share of cells | <= 35% | 10.0% | 5.1% | SLVT script, r76 |
-| Static IR drop, at the bumps | 1.0% / 2.0% (3% in all) | 0.40% VDD, 0.40% VSS | 1.61% VDD, 1.89% VSS | sign-off ir, r76 |
-| Outline | about 1.3:1 | 235.56 x 167.50 um | 511.87 x 391.50 um (1.31:1) | sign-off size, r76 |
-| Channels between slices | <= 12 um | | 11.55 and 6.58 um | floorplan check, r76 |
-| Slice utilization | 63% at the start | 67.9% routed | | sign-off, r76 |
-| Layers | M1-M6 / M1-M7, M8-M9 power | signals M2-M6 | signals to M7 with 1 track in 3 free, grid on M8-M9 | floorplan check, r76 |
-| DRC, LVS | clean | clean | clean | sign-off, r76 |
-| Throughput | >= 1,500 pixels per lane per 1,000 cycles | | 1,535 | bench workload run, r76 |
-| Blocks walked per band | >= 2,000 per 1,000 bands | | 2,229 | bench workload run, r76 |
-| Bench on netlists | all runs, all starts | 24 of 24 | 24 of 24 | sign-off gatesim, r76 |
-| Coverage | 90% of lines and branches | 99.32% / 99.23% | 99.49% / 99.40% | sign-off coverage, r76 |
-| Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (open), 18 of 20 | 27 of 30, 18 of 20 | sign-off mutants, r76 |
-| Equivalence with the RTL | proved | pass | pass | sign-off equiv and rtl, r76 |
-| Logic cells | 62,496 / 23,367 planned | 62,305 (72,704 placed) | 23,350 (33,621 placed) | sign-off size, r76 |
-| Global route overflow | none, or its reason written | 6 tracks, no edge short of tracks | 799 tracks, no edge short of tracks | flow, r76 |
+| Setup slack, func 740.7 ps | >= 0 | +22.3 ps | +57.0 ps | sign-off, r79 |
+| Hold slack, fast corner | >= 0 | +13.2 ps | +9.6 ps | sign-off, r79 |
+| Flat setup / hold across both levels | >= 0 | | +16.0 ps / +9.7 ps | flat timing, r79 |
+| Clock skew across both levels | <= 120 ps | | 48.6 ps (SS), 37.9 ps (FF) | skew script, r79 |
+| Scan shift mode, 100 MHz | >= 0 | +6,697 ps | +6,615 ps | sign-off, r79 |
+| Port skew at port registers | within the budget | 6.6 ps | 9.7 ps | sign-off clocks, r79 |
+| SLVT share of cells | <= 35% | 10.0% | 5.1% | SLVT script, r79 |
+| Static IR drop, at the bumps | 1.0% / 2.0% (3% in all) | 0.40% VDD, 0.40% VSS | 1.61% VDD, 1.89% VSS | sign-off ir, r79 |
+| Power, workload run | estimate | 129.05 mW (slice bench) | 567.9 mW (all levels) | sign-off power, r79 |
+| Outline | about 1.3:1 | 235.56 x 167.50 um | 511.87 x 391.50 um (1.31:1) | sign-off size, r79 |
+| Channels between slices | <= 12 um | | 11.55 and 6.58 um | floorplan check, r79 |
+| Slice utilization | 63% at the start | 67.9% routed | | sign-off, r79 |
+| Layers | M1-M6 / M1-M7, M8-M9 power | signals M2-M6 | signals to M7 with 1 track in 3 free, grid on M8-M9 | floorplan check, r79 |
+| DRC, LVS | clean | clean | clean | sign-off, r79 |
+| Throughput | >= 1,500 pixels per lane per 1,000 cycles | | 1,535 | top bench workload run, r79 |
+| Blocks walked per band | >= 2,000 per 1,000 bands | | 2,229 | top bench workload run, r79 |
+| Bench on netlists | all runs, all starts | 24 of 24 | 24 of 24 | sign-off gatesim, r79 |
+| Coverage | 90% of lines and branches | 99.32% / 99.23% | 99.49% / 99.40% | sign-off coverage, r79 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (slice bench) | 27 of 30, 18 of 20 | sign-off mutants, r79 |
+| Equivalence with the RTL | proved | pass | pass | sign-off equiv and rtl, r79 |
+| Logic cells | 62,496 / 23,367 planned | 62,305 (72,704 placed) | 23,350 (33,621 placed) | sign-off size, r79 |
+| Global route overflow | none, or its reason written | 6 tracks, no edge short of tracks | 799 tracks, no edge short of tracks | flow, r79 |
 
 `LANES` is 1, which brings the slice nearest its planned size (run r01). The
 planned cell counts are those of the specification's size derivation, taken
@@ -65,20 +71,22 @@ from the frozen RTL's synthesis. Global routing ends with 6 tracks over the
 adjusted capacity in the slice and 799 at the top, all within the 25% margin
 that the layer adjustment holds back (at the top over the first record
 SRAM), and detailed routing ends with no violation at either level (runs
-r74 to r76).
+r74 to r79).
 
 ## Status
 
 Both levels route with no router violation, meet setup and hold at every
 corner in both modes, and meet their shares of the static drop at the
 SoC's bump feed points. Flat timing across both levels meets the clock
-with +16.0 ps of setup and +9.7 ps of hold, and DRC, LVS, equivalence and
-the bench on the final netlists pass at both levels (run r76).
+with +16.0 ps of setup and +9.7 ps of hold, and DRC, LVS, equivalence, the
+benches on the final netlists and the mutant bars pass at both levels (run
+r79). The pending list (`signoff/pending`) is empty.
 
 Closed:
 
 - Specification, interface, design review and integration notes in `doc/`,
-  agreeing with the layout as built.
+  agreeing with the layout as built. The interface states the slice's own
+  ports fully enough to verify the slice from them (section 12).
 - Python reference model (`model/`) and the Murphi models of the sub-bank's
   protocol and pipeline. `make model` passes both (4.1 million and 0.42
   million states) on the Murphi files of commit `e56d68d`; the
@@ -88,37 +96,41 @@ Closed:
   the RTL and on the synthesized and final netlists from random and all-ones
   starts. Its collide run checks the interface's bound on one lane's lead at
   a sub-bank.
+- The slice's own testbench (`tb/slice`), which stands in for the top at
+  the slice's ports: twelve runs in 2.3 s of simulation, from the reference
+  model's slice cases, including 32,769 writes of the stamp register and
+  rounds of the pool's grant order. It is the slice's bench at sign-off and
+  in CI (`tb/README.rst`, section 9).
 - Constraints for both levels and both modes, and both levels through
   synthesis, floorplan, scan, clock tree, routing, post-route repair and GDS.
 - The top's grid and its drop at the SoC's bump feed points, within both
-  levels' shares (runs r74 and r75).
+  levels' shares (runs r74 and r75), judged again with the slice's power
+  from its own bench (run r79).
 - Flat timing across both levels with extracted parasitics, skew across the
   levels, scan shift through all 16 chains and the four-state reset check.
 - Hand-off views of both levels (`make handoff`), checked against the layout
   they came from (`make check-handoff`).
 
-Open, each in `signoff/pending` or in the documents named:
+Open or not checked, each in the documents named:
 
-- The slice's mutant bar: 24 of 30 caught against 26. Survivors 6 and 104
-  change only the pool's grant order, which no rule at the ports can
-  separate; 26 shows only after 32,768 frames, a run of about 11.7 million
-  cycles against the bench's 40 s; the others are listed with their reasons
-  in `tb/README.rst`.
-- The top's levels check, which is open while the slice's run is open.
+- Four survivors of the slice's draw (9, 12, 23 and 99) and three of the
+  top's (5, 8 and 13, with 98 and 101 in control logic) change nothing that
+  the ports show; their reasons are in `tb/README.rst`, sections 7 and 9.6.
+  Both levels meet their bars with them.
 - The SRAMs have typical-only timing views, no power and no layout, so paths
   through them, power and drop are estimates, and DRC and LVS treat them as
   black boxes.
-- In four-state simulation the bench stalls in frame 0 of every run: the
-  crossbar shifts a one by the landing head's home field, which is unknown
-  while its landing data (which has no reset) is unknown, so its grants and
-  credits go unknown. This is a simulation artefact, and sign-off's bench in
-  two-state simulation passes; the RTL is frozen, and the fix of the same
-  function is given in `tb/README.rst`, section 8. The four-state reset check
-  sends no traffic and does not see it.
+- In four-state simulation the top's bench stalls in frame 0 of every run:
+  the crossbar shifts a one by the landing head's home field, which is
+  unknown while its landing data (which has no reset) is unknown, so its
+  grants and credits go unknown. This is a simulation artefact, and
+  sign-off's benches in two-state simulation pass; the RTL is frozen, and
+  the fix of the same function is given in `tb/README.rst`, section 8. The
+  four-state reset check sends no traffic and does not see it.
 - The drop is judged at one phase of the bump lattices, which the
   integration notes require the SoC to keep. The analysis draws each
   slice's current from the middle of its M6 pins, and the top's grid was
-  sized against that model; VSS keeps 0.11% of margin at the top (run r75).
+  sized against that model; VSS keeps 0.11% of margin at the top (run r79).
   A drop run of the top without a sign-off run of the slice beside it takes
   the slices at 0 W and reads far too low (run r74).
 - The throughput margin is small: 1,535 against 1,500 pixels per lane per
@@ -127,15 +139,25 @@ Open, each in `signoff/pending` or in the documents named:
   slices' outputs sized for 36 fF; repeaters in the central channel
   overflowed global routing and were dropped.
 - The six-cycle key path is asserted inside the RTL, not by the top-level
-  bench, which cannot see inside the design.
+  bench, which cannot see inside the design. The slice's bench checks the
+  lane's latency at the slice's pins (18 cycles) but not the end of a scrub
+  or a clear, and it holds the scan ports at 0.
+- The slice's rtl comparison in sign-off rests 1,461 of its 38,443 compare
+  points on 20,000 random cycles rather than a proof, as its report notes.
+- The DRC deck runs on the windows that the sign-off command draws (82 of
+  the slice's 408, 416 of the top's 2,080).
 - The own floorplan check's windows (aspect 1.2 to 1.4, placed utilization
   62% to 75%) are project choices, not the specification's.
 
 ## RTL freeze
 
-The RTL is frozen at commit `cf583ba`, the last change to `rtl/`. From here
-an RTL change needs a reason from a report, a review finding or a failing
-test, recorded in `runs/`.
+The RTL is frozen at commit `cf583ba`. From there an RTL change needs a
+reason from a report, a review finding or a failing test, recorded in
+`runs/`. One change has been made since: commit `3b9a3ef` corrects the
+sub-bank's assertion `a_key_data`, which failed when a key was lost to a
+reset, as the slice's bench found (run r78, design review S2). The
+assertion is not synthesized, and the netlists and layout of run r79 equal
+those of run r76.
 
 The outline frozen with it follows from the slices' 63% starting utilization
 and the 1.3:1 shape (run r60):
@@ -190,9 +212,9 @@ else is the ASAP7 kit and OpenROAD-flow-scripts as installed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench and simulation models of the macros |
+| `tb/` | top-level testbench, the slice's testbench (`tb/slice`) and simulation models of the macros |
 | `model/` | reference model and Murphi models |
-| `tests/` | generated test cases, unit benches, tests of the own checks |
+| `tests/` | generated test cases of both benches, unit benches, tests of the own checks |
 | `constraints/` | SDC per level and mode |
 | `flow/` | layout scripts per level |
 | `tools/` | synthesis script, make rules and tool notes |
