@@ -12,6 +12,9 @@ slice, `vba_slice`, with 61 SRAMs in all.
 coloured by module, the intake SRAM in the west strip, the record SRAMs at the
 band's east end, and the top's M7 wires crossing the lower slices](doc/figures/vba_top_routing.png)
 
+The picture was drawn by `make picture` from the build of run r76, whose
+layout run r79 repeats.
+
 Both levels are **signed off** at release 1.1, commit `66e8835`. One
 `make signoff` from a fresh clone of that commit (run r79) passed all 11 of
 its steps and gave SIGNOFF PASS for the slice and for the top, and the
@@ -185,8 +188,9 @@ their check, equivalence, the SLVT share and the scan shift simulation, and
 ends with a line `N passed, N failed`. Steps run side by side within 15 cores;
 `CI_DRY=1 make ci` checks the schedule without the tools, and
 `CI_STEPS="..."` runs a subset. A run of `.ci/run` from a fresh clone of
-commit `389ae14` with an empty HOME passed all 23 steps in 22 minutes on 15
-cores, with at most 23 GiB in use.
+commit `678bb41` with an empty HOME passed all 23 steps in 17 minutes on 15
+cores, with at most 24 GiB in use. Its slice step runs the slice's own
+bench with coverage and mutants.
 
 Other targets:
 
