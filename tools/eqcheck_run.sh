@@ -3,7 +3,9 @@
 # eqcheck_run.sh : one netlist proved against the RTL
 # ============================================================================
 # Usage, from the repository root: tools/eqcheck_run.sh TOP NETLIST WORK_DIR
-# tools/eqcheck.mk sets the EQ_* and *_OPTIONS variables of the environment.
+# tools/equivalence.mk and tools/eco.mk set the EQ_* and *_OPTIONS variables of
+# the environment. EQ_DESIGN names the design description of the reference,
+# designs/TOP.json unless set.
 
 set -euo pipefail
 
@@ -28,7 +30,7 @@ mkdir -p "$work/in"
 # ----------------------------------------------------------------------------
 # The scan outputs are constant in the RTL and carry the chains in the layout,
 # so they are taken off both sides. scan_en is held at 0 by the job.
-sources=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" designs/$top.json)
+sources=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "${EQ_DESIGN:-designs/$top.json}")
 library_options=""
 liberty_list=""
 for file in $EQ_LIBERTY; do
