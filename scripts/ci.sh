@@ -70,9 +70,12 @@ plan unit_top           2      ""                     'make -C tests/unit/top al
 plan unit_walker        2      ""                     'make -C tests/unit/walker run'
 plan top_floorplan      1      "top_flow"             'make check-place-top test-floorplan-check'
 plan slice_floorplan    1      "slice_flow"           'python3 scripts/check_floorplan.py --level slice --def build/vba_slice/place/vba_slice.def --config flow/vba_slice/config.mk'
-plan handoff            3      "slice_flow top_flow"  'make THREADS=$cores check-handoff'
+plan handoff            3      "slice_flow top_flow equivalence_eco" 'make THREADS=$cores check-handoff'
 plan feed_points        1      "top_flow"             'python3 scripts/feed_points.py --def build/vba_top/final/vba_top.def --out signoff/vba_top.power.toml --check'
 plan vt_share           1      "slice_flow top_flow"  'make vt-share'
+plan eco_rtl            1      ""                     'make eco-rtl'
+plan fourstate_traffic  2      "eco_rtl"              'make fourstate-traffic CHECK_THREADS=$cores'
+plan equivalence_eco    3      "slice_flow top_flow eco_rtl" 'make equivalence-eco EQ_THREADS=$cores THREADS=$cores'
 plan model_tests        1      ""                     'python3 -m unittest discover -s model'
 plan script_tests       1      ""                     'python3 -m unittest discover -s tests -p "test_*.py"'
 
