@@ -63,12 +63,13 @@ ECO_PROOF = EQ_DESIGN=$(ECO_DESIGNS)/$(1)_eco.json EQ_LIBERTY='$(strip $(EQ_LIBE
     EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S) EQ_RSS_GB=$(EQ_RSS_GB) \
     tools/eqcheck_run.sh $(1) $(5) $(ECO_BUILD)/eqcheck/$(1) && touch $@
 
+# The routed netlists are written with the final DEFs, which have the rules.
 $(ECO_BUILD)/eqcheck/vba_slice.proved: $(EQ_STAGES)/vba_slice/stages/hints.lec $(ECO_SLICE)/synth/vba_slice.v \
-                                       $(EQ_SLICE_FINAL_NETLIST)
+                                       $(SLICE_BUILD)/final/vba_slice.def
 	$(call ECO_PROOF,vba_slice,$(ECO_SLICE)/synth/vba_slice.v,,$(EQ_PHYSICAL),$(EQ_SLICE_FINAL_NETLIST))
 
 $(ECO_BUILD)/eqcheck/vba_top.proved: $(EQ_STAGES)/vba_top/stages/hints.lec $(ECO_TOP)/synth/vba_top.v \
-                                     $(EQ_TOP_FINAL_NETLIST)
+                                     $(TOP_BUILD)/final/vba_top.def
 	$(call ECO_PROOF,vba_top,$(ECO_TOP)/synth/vba_top.v,--blackbox vba_slice,$(EQ_PHYSICAL) --tie-input vba_slice/scan_in=4,$(EQ_TOP_FINAL_NETLIST))
 
 equivalence-eco: $(ECO_BUILD)/eqcheck/vba_slice.proved $(ECO_BUILD)/eqcheck/vba_top.proved
@@ -82,13 +83,13 @@ ECO_SLICE_FILES = vba_slice.def vba_slice.v vba_slice.gds vba_slice_slow.spef vb
 ECO_TOP_FILES   = vba_top.def vba_top.v vba_top.gds vba_top_slow.spef vba_top_fast.spef
 
 $(ECO_SLICE)/final/vba_slice.def: $(ECO_BUILD)/eqcheck/vba_slice.proved \
-                                  $(addprefix $(SLICE_BUILD)/final/,$(ECO_SLICE_FILES))
+                                  $(SLICE_BUILD)/final/vba_slice.def $(SLICE_BUILD)/final/vba_slice.gds
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp $(addprefix $(SLICE_BUILD)/final/,$(ECO_SLICE_FILES)) $(@D)/
 
 $(ECO_TOP)/final/vba_top.def: $(ECO_BUILD)/eqcheck/vba_top.proved \
-                              $(addprefix $(TOP_BUILD)/final/,$(ECO_TOP_FILES))
+                              $(TOP_BUILD)/final/vba_top.def $(TOP_BUILD)/final/vba_top.gds
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp $(addprefix $(TOP_BUILD)/final/,$(ECO_TOP_FILES)) $(@D)/
