@@ -75,7 +75,7 @@ plan feed_points        1      "top_flow"             'python3 scripts/feed_poin
 plan vt_share           1      "slice_flow top_flow"  'make vt-share'
 plan eco_rtl            1      ""                     'make eco-rtl'
 plan fourstate_traffic  2      "eco_rtl"              'make fourstate-traffic CHECK_THREADS=$cores'
-plan equivalence_eco    3      "slice_flow top_flow eco_rtl" 'make equivalence-eco EQ_THREADS=$cores THREADS=$cores'
+plan equivalence_eco    3      "equivalence_top equivalence_slice eco_rtl" 'make equivalence-eco EQ_THREADS=$cores THREADS=$cores'
 plan model_tests        1      ""                     'python3 -m unittest discover -s model'
 plan script_tests       1      ""                     'python3 -m unittest discover -s tests -p "test_*.py"'
 
