@@ -107,6 +107,9 @@ eco-same-layout: eco-layout
 # ----------------------------------------------------------------------------
 # The views of release 1.1's layout, which is the ECO's, with the patched RTL
 # that integration takes. same_as_release.txt says which file equals which.
+# The check's own make call points the hand-off rules at these views, so it
+# leaves this rule out.
+ifndef ECO_HANDOFF_CHECK
 $(ECO_HANDOFF)/vba_top/vba_top.lef: $(ECO_BUILD)/patched.txt $(ECO_SLICE)/final/vba_slice.def \
                                     $(ECO_TOP)/final/vba_top.def $(SLICE_HANDOFF)/vba_slice.lef \
                                     $(TOP_HANDOFF)/vba_top.lef
@@ -120,12 +123,13 @@ $(ECO_HANDOFF)/vba_top/vba_top.lef: $(ECO_BUILD)/patched.txt $(ECO_SLICE)/final/
 	  if cmp -s $$file $(CURDIR)/rtl/$$file; then echo "rtl/$$file  equal"; else echo "rtl/$$file  patched"; fi; \
 	done >> $(ECO_HANDOFF)/same_as_release.txt
 	cat $(ECO_HANDOFF)/same_as_release.txt
+endif
 
 eco-handoff: $(ECO_HANDOFF)/vba_top/vba_top.lef
 
 check-handoff-eco: eco-handoff
 	$(MAKE) --no-print-directory check-handoff-slice check-handoff-top \
-	    HANDOFF=$(ECO_HANDOFF) HANDOFF_WORK=$(ECO_HANDOFF_WORK)
+	    HANDOFF=$(ECO_HANDOFF) HANDOFF_WORK=$(ECO_HANDOFF_WORK) ECO_HANDOFF_CHECK=1
 
 check-handoff: check-handoff-eco
 
