@@ -568,3 +568,48 @@ run r79.
        every sub-bank (section 12.5 of the interface).
      - ``+test=stamps``
      - pass; mutant 26 caught (r78, r79)
+
+6 ECO 1 review
+==============
+
+Release 1.1 was run in four-state simulation with every register starting
+unknown, by both testbenches (run r81). ECO 1 answers the two cases below
+with patches to a copy of the frozen RTL. Results are those of runs r81 and
+r83.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 17 11
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - Every run of the top's bench stalls in frame 0 in four states. The
+       crossbar shifted a landing head's valid bit by its home field, and
+       the landing data has no reset, so every request, grant and credit
+       was unknown from the first cycle after reset. Hardware is not
+       affected, but an integrator's four-state simulation hangs.
+     - medium
+     - An invalid head has no home: the home is selected by the valid bit.
+       The routed netlists are proved equal to the patched RTL, so the
+       layout does not change.
+     - ``make fourstate-traffic`` (all twelve runs of the top's bench on
+       the frozen RTL, which must stall, and on the patched RTL),
+       ``make fourstate-gates``, sign-off's ``rtl`` and ``equiv`` checks
+     - pass (r81, r83)
+   * - E2
+     - In the slice's run ``reset``, a key offered at the edge that first
+       samples a one-cycle reset reaches the sub-banks while they are
+       still reset and is lost, as interface section 12.6 specifies, and
+       the assertion ``a_key_read`` fails one edge later, in two states as
+       well. Verilator, which runs sign-off's bench, does not report it.
+     - low
+     - The assertion requires the reset to be off in its first cycle, as
+       ``a_key_data`` does (S2). Synthesis does not read it.
+     - ``make fourstate-traffic`` (the frozen RTL's run ``reset`` must fail
+       ``a_key_read``, and every run of the patched RTL must pass)
+     - pass (r81, r83)

@@ -41,6 +41,9 @@ r75     Via stacks every 6 M7 tracks over the slices
 r76     make signoff from a fresh clone (release 1.0), with the release runs r77
 r78     The slice's own bench at its ports
 r79     make signoff from a fresh clone (release 1.1), with the release runs r80
+r81     Both benches in four states; ECO 1's patches and proofs
+r82     First whole sign-off runs of ECO 1; the frozen check's refusal
+r83     make signoff from a fresh clone (release 1.2), with the release runs r84
 ======  =====================================================================
 
 Pictures of the layouts are in ``doc/figures`` and short excerpts of the

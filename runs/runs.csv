@@ -50,3 +50,10 @@ r79,slice,signoff,22.3,0.0,13.2,6,0,10657,"make signoff from a fresh clone of 66
 r79,top,signoff,57.0,0.0,9.6,799,0,5299,"make signoff from a fresh clone of 66e8835, whole run with --record: SIGNOFF PASS; levels pass; drop 1.61% VDD and 1.89% VSS with the slice's power from its own bench; mutants 27 of 30; flat setup +16.0 ps, hold +9.7 ps; skew 48.6 ps; 11 of 11 make signoff steps passed"
 r80,slice,release,22.3,0.0,13.2,6,0,10657,"signoff run --release on the build of r79: SIGNOFF PASS; record matches r79 (16 of 16)"
 r80,top,release,57.0,0.0,9.6,799,0,5299,"signoff run --release on the build of r79: SIGNOFF PASS; levels pass; record matches r79 (25 of 25)"
+r81,both,eco,,,,,,,"four-state benches from an unknown start: release 1.1's RTL stalls at the top (12 of 12) and fails a_key_read in the slice's reset run; the patched RTL and the routed netlists pass 12 of 12 at both levels; routed netlists proved equal to the patched RTL, so ECO 1 changes no cell or wire"
+r82,slice,eco-signoff,22.3,0.0,13.2,6,0,10657,"whole run of vba_slice_eco on the working build: SIGNOFF OPEN, 27 passed; frozen refuses a start equal to the final layout, change-size goals without figures; both listed as tool rows"
+r82,top,eco-signoff,57.0,0.0,9.6,799,0,5299,"whole run of vba_top_eco on the working build: SIGNOFF OPEN, 27 passed; open frozen, goals (tool rows) and levels (slice ECO open); equiv against the resynthesized patched RTL and rtl against the patched RTL pass"
+r83,slice,signoff,22.3,0.0,13.2,6,0,10657,"make signoff from a fresh clone of b950b66 (release 1.2), 22 of 22 steps: vba_slice SIGNOFF PASS as r79; vba_slice_eco SIGNOFF OPEN, 27 passed, open frozen and goals (tool rows); final files equal to release 1.1's"
+r83,top,signoff,57.0,0.0,9.6,799,0,5299,"make signoff from a fresh clone of b950b66: vba_top SIGNOFF PASS as r79; vba_top_eco SIGNOFF OPEN, 27 passed, open frozen, goals (tool rows) and levels; four-state benches 12 of 12 on the patched RTL and the netlists; flat +16.0 / +9.7 ps on the ECO's layout"
+r84,slice,release,22.3,0.0,13.2,6,0,10657,"signoff run --release of vba_slice_eco on an equal build: SIGNOFF FAIL on frozen and goals only; record 16 of 16"
+r84,top,release,57.0,0.0,9.6,799,0,5299,"signoff run --release of vba_top_eco on an equal build: SIGNOFF FAIL on frozen, goals and levels only; record 25 of 25"

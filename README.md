@@ -13,60 +13,78 @@ coloured by module, the intake SRAM in the west strip, the record SRAMs at the
 band's east end, and the top's M7 wires crossing the lower slices](doc/figures/vba_top_routing.png)
 
 The picture was drawn by `make picture` from the build of run r76, whose
-layout run r79 repeats.
+layout runs r79 and r83 repeat.
 
 Both levels are **signed off** at release 1.1, commit `66e8835`. One
 `make signoff` from a fresh clone of that commit (run r79) passed all 11 of
 its steps and gave SIGNOFF PASS for the slice and for the top, and the
 release runs of the sign-off command on the same build (run r80) gave
-SIGNOFF PASS at both levels. The slice's mutant bar, the one item that
-release 1.0 left open, is met by the slice's own testbench at its own ports
-(27 of 30 caught, 19 of 20 in control logic).
+SIGNOFF PASS at both levels.
+
+Release 1.2, commit `b950b66`, adds functional ECO 1 (`eco/`), which makes
+the delivered RTL run both testbenches in four-state simulation from an
+unknown start. It patches two RTL files in a copy and changes no cell or
+wire, because release 1.1's routed netlists are proved equal to the patched
+RTL, so its layout and every hand-off view but the RTL are release 1.1's,
+byte for byte. Release 1.2 is **not signed off** by the sign-off command.
+Its whole runs (run r83) give SIGNOFF OPEN at both levels, and every check
+passes but one: the frozen check refuses a final layout that equals its
+start ("frozen.start is the final layout itself"), which is what an ECO
+without a layout change gives, and the change-size goals take their figures
+from it. Both stand in `signoff/pending` as rows of the command
+(`tool:`), with a byte comparison of every final file in their place, and
+the top's levels check stays open with the slice. The release runs fail on
+those items alone (run r84).
 
 ## Targets and results
 
-Release 1.1 is commit `66e8835`, whose figures come from one `make signoff`
-from a fresh clone of that commit (run r79: the slice's and the top's whole
-sign-off runs and the project's own checks) and from the release runs of
-the sign-off command on the same build (run r80). The commits after it
-change only documents, run records and the recorded sign-off figures.
-Release 1.0 is commit `e56d68d` (runs r76 and r77), and the twelve commits
-after it, from `5c476e6` to `e2911e9`, change only documents, run records,
-the routed picture and one line of the CI driver, as
-`git diff --stat e56d68d e2911e9` shows. Releases are named by commit,
-since only the branch is kept.
+Release 1.2 is commit `b950b66`. Its figures come from one `make signoff`
+from a fresh clone of that commit (run r83), which rebuilds release 1.1,
+signs off both of its levels, and then builds and signs off the ECO. The
+layout is the same as that of runs r76 and r79, so every layout figure below
+holds for releases 1.1 and 1.2 alike. The commits after `b950b66` change
+documents, run records, the recorded figures, the order of two CI steps and
+the make rule of the ECO's hand-off check. Release 1.1 is commit `66e8835`
+(runs r79 and r80), whose later commits up to `06b10b7` change only
+documents, run records and recorded figures. Release 1.0 is commit
+`e56d68d` (runs r76 and r77), and the twelve commits after it, from
+`5c476e6` to `e2911e9`, change only documents, run records, the routed
+picture and one line of the CI driver, as `git diff --stat e56d68d e2911e9`
+shows. Releases are named by commit, since only the branch is kept.
 
 Setup is taken at the slow corner (SS, 0.63 V, 100 C) and hold at the fast
 corner, with 5% derates and the specification's uncertainties. Figures on
 paths through the SRAMs rest on their typical-only timing views and are
 estimates, and so are power and drop, since the SRAM models carry no power.
-The layout of r79 is the same as that of r76: the netlists and every layout
-figure below came out equal.
+The figures of run r83 equal those of run r79 at both levels, for release
+1.1's configurations and the ECO's alike.
 
 | Target | Limit | Slice | Top | Source |
 |---|---|---|---|---|
-| Setup slack, func 740.7 ps | >= 0 | +22.3 ps | +57.0 ps | sign-off, r79 |
-| Hold slack, fast corner | >= 0 | +13.2 ps | +9.6 ps | sign-off, r79 |
-| Flat setup / hold across both levels | >= 0 | | +16.0 ps / +9.7 ps | flat timing, r79 |
-| Clock skew across both levels | <= 120 ps | | 48.6 ps (SS), 37.9 ps (FF) | skew script, r79 |
-| Scan shift mode, 100 MHz | >= 0 | +6,697 ps | +6,615 ps | sign-off, r79 |
-| Port skew at port registers | within the budget | 6.6 ps | 9.7 ps | sign-off clocks, r79 |
-| SLVT share of cells | <= 35% | 10.0% | 5.1% | SLVT script, r79 |
-| Static IR drop, at the bumps | 1.0% / 2.0% (3% in all) | 0.40% VDD, 0.40% VSS | 1.61% VDD, 1.89% VSS | sign-off ir, r79 |
-| Power, workload run | estimate | 129.05 mW (slice bench) | 567.9 mW (all levels) | sign-off power, r79 |
-| Outline | about 1.3:1 | 235.56 x 167.50 um | 511.87 x 391.50 um (1.31:1) | sign-off size, r79 |
-| Channels between slices | <= 12 um | | 11.55 and 6.58 um | floorplan check, r79 |
-| Slice utilization | 63% at the start | 67.9% routed | | sign-off, r79 |
-| Layers | M1-M6 / M1-M7, M8-M9 power | signals M2-M6 | signals to M7 with 1 track in 3 free, grid on M8-M9 | floorplan check, r79 |
-| DRC, LVS | clean | clean | clean | sign-off, r79 |
-| Throughput | >= 1,500 pixels per lane per 1,000 cycles | | 1,535 | top bench workload run, r79 |
-| Blocks walked per band | >= 2,000 per 1,000 bands | | 2,229 | top bench workload run, r79 |
-| Bench on netlists | all runs, all starts | 24 of 24 | 24 of 24 | sign-off gatesim, r79 |
-| Coverage | 90% of lines and branches | 99.32% / 99.23% | 99.49% / 99.40% | sign-off coverage, r79 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (slice bench) | 27 of 30, 18 of 20 | sign-off mutants, r79 |
-| Equivalence with the RTL | proved | pass | pass | sign-off equiv and rtl, r79 |
-| Logic cells | 62,496 / 23,367 planned | 62,305 (72,704 placed) | 23,350 (33,621 placed) | sign-off size, r79 |
-| Global route overflow | none, or its reason written | 6 tracks, no edge short of tracks | 799 tracks, no edge short of tracks | flow, r79 |
+| Setup slack, func 740.7 ps | >= 0 | +22.3 ps | +57.0 ps | sign-off, r83 |
+| Hold slack, fast corner | >= 0 | +13.2 ps | +9.6 ps | sign-off, r83 |
+| Flat setup / hold across both levels | >= 0 | | +16.0 ps / +9.7 ps | flat timing, r83 |
+| Clock skew across both levels | <= 120 ps | | 48.6 ps (SS), 37.9 ps (FF) | skew script, r83 |
+| Scan shift mode, 100 MHz | >= 0 | +6,697 ps | +6,615 ps | sign-off, r83 |
+| Port skew at port registers | within the budget | 6.6 ps | 9.7 ps | sign-off clocks, r83 |
+| SLVT share of cells | <= 35% | 10.0% | 5.1% | SLVT script, r83 |
+| Static IR drop, at the bumps | 1.0% / 2.0% (3% in all) | 0.40% VDD, 0.40% VSS | 1.61% VDD, 1.89% VSS | sign-off ir, r83 |
+| Power, workload run | estimate | 129.05 mW (slice bench) | 567.9 mW (all levels) | sign-off power, r83 |
+| Outline | about 1.3:1 | 235.56 x 167.50 um | 511.87 x 391.50 um (1.31:1) | sign-off size, r83 |
+| Channels between slices | <= 12 um | | 11.55 and 6.58 um | floorplan check, r83 |
+| Slice utilization | 63% at the start | 67.9% routed | | sign-off, r83 |
+| Layers | M1-M6 / M1-M7, M8-M9 power | signals M2-M6 | signals to M7 with 1 track in 3 free, grid on M8-M9 | floorplan check, r83 |
+| DRC, LVS | clean | clean | clean | sign-off, r83 |
+| Throughput | >= 1,500 pixels per lane per 1,000 cycles | | 1,535 | top bench workload run, r83 |
+| Blocks walked per band | >= 2,000 per 1,000 bands | | 2,229 | top bench workload run, r83 |
+| Bench on netlists | all runs, all starts | 24 of 24 | 24 of 24 | sign-off gatesim, r83 |
+| Coverage | 90% of lines and branches | 99.32% / 99.23% | 99.49% / 99.40% | sign-off coverage, r83 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (slice bench) | 27 of 30, 18 of 20 | sign-off mutants, r83 |
+| Equivalence with the RTL | proved | pass | pass | sign-off equiv and rtl, r83 |
+| Benches in four states, unknown start | every run | 12 of 12 on RTL and netlist (ECO 1) | 12 of 12 on RTL and netlist (ECO 1) | four-state scripts, r83 |
+| Size of ECO 1 | no cell or wire | none: every final file equal | none: every final file equal | byte comparison, r83 |
+| Logic cells | 62,496 / 23,367 planned | 62,305 (72,704 placed) | 23,350 (33,621 placed) | sign-off size, r83 |
+| Global route overflow | none, or its reason written | 6 tracks, no edge short of tracks | 799 tracks, no edge short of tracks | flow, r83 |
 
 `LANES` is 1, which brings the slice nearest its planned size (run r01). The
 planned cell counts are those of the specification's size derivation, taken
@@ -74,7 +92,7 @@ from the frozen RTL's synthesis. Global routing ends with 6 tracks over the
 adjusted capacity in the slice and 799 at the top, all within the 25% margin
 that the layer adjustment holds back (at the top over the first record
 SRAM), and detailed routing ends with no violation at either level (runs
-r74 to r79).
+r74 to r83).
 
 ## Status
 
@@ -82,8 +100,10 @@ Both levels route with no router violation, meet setup and hold at every
 corner in both modes, and meet their shares of the static drop at the
 SoC's bump feed points. Flat timing across both levels meets the clock
 with +16.0 ps of setup and +9.7 ps of hold, and DRC, LVS, equivalence, the
-benches on the final netlists and the mutant bars pass at both levels (run
-r79). The pending list (`signoff/pending`) is empty.
+benches on the final netlists and the mutant bars pass at both levels (runs
+r79 and r83). Release 1.1's pending list was empty. Release 1.2's
+(`signoff/pending`) holds the frozen check and the change-size goals of
+both ECO configurations, each a fault of the sign-off command.
 
 Closed:
 
@@ -113,6 +133,13 @@ Closed:
   levels, scan shift through all 16 chains and the four-state reset check.
 - Hand-off views of both levels (`make handoff`), checked against the layout
   they came from (`make check-handoff`).
+- Functional ECO 1 (`eco/README.rst`). Both testbenches, all twelve runs
+  each at sign-off's seeds, run in four states from an unknown start on the
+  patched RTL and on the routed netlists, and fail on release 1.1's RTL as
+  expected: the top stalls in frame 0 and the slice's reset run fails the
+  assertion `a_key_read` (runs r81 and r83, design review E1 and E2). The
+  routed netlists are proved equal to the patched RTL, so no cell or wire
+  changes, and the ECO's own sign-off runs pass every other check.
 
 Open or not checked, each in the documents named:
 
@@ -123,13 +150,18 @@ Open or not checked, each in the documents named:
 - The SRAMs have typical-only timing views, no power and no layout, so paths
   through them, power and drop are estimates, and DRC and LVS treat them as
   black boxes.
-- In four-state simulation the top's bench stalls in frame 0 of every run:
-  the crossbar shifts a one by the landing head's home field, which is
-  unknown while its landing data (which has no reset) is unknown, so its
-  grants and credits go unknown. This is a simulation artefact, and
-  sign-off's benches in two-state simulation pass; the RTL is frozen, and
-  the fix of the same function is given in `tb/README.rst`, section 8. The
-  four-state reset check sends no traffic and does not see it.
+- The sign-off command's frozen check refuses a final layout equal to its
+  start, which is what ECO 1 gives, so it gives no change-size figures and
+  release 1.2 is SIGNOFF OPEN at both levels rather than PASS, and its
+  release runs fail on those items (runs r82 to r84). `make eco-same-layout`
+  stands in: it compares the ECO's DEF, netlist, GDS and SPEF with release
+  1.1's at both levels, byte for byte. A copy of each final DEF with one
+  comment line added passed the frozen check with no change in a scratch
+  run, which is not used as the ECO's layout.
+- The four-state runs read the benches' verdicts and the design's
+  assertions, not unknown values inside the design that no output shows.
+  The gate-level runs use RVT cell models for every threshold voltage, with
+  no timing.
 - The drop is judged at one phase of the bump lattices, which the
   integration notes require the SoC to keep. The analysis draws each
   slice's current from the middle of its M6 pins, and the top's grid was
@@ -160,7 +192,10 @@ reason from a report, a review finding or a failing test, recorded in
 sub-bank's assertion `a_key_data`, which failed when a key was lost to a
 reset, as the slice's bench found (run r78, design review S2). The
 assertion is not synthesized, and the netlists and layout of run r79 equal
-those of run r76.
+those of run r76. Since release 1.1 the files in `rtl/` stay as they are,
+so that `make` rebuilds that release: changes after sign-off are ECOs,
+patches in `eco/` that make applies to a copy in `build/eco/rtl`, each with
+its own sign-off configuration.
 
 The outline frozen with it follows from the slices' 63% starting utilization
 and the 1.3:1 shape (run r60):
@@ -199,12 +234,16 @@ Other targets:
 | `make gds-slice abstract-slice gds-top` | both levels' layouts, GDS and the slice's views |
 | `make handoff` | hand-off views of both levels into `build/handoff/vba_slice` and `build/handoff/vba_top` |
 | `make check-handoff` | times the layout afresh and holds the views against it |
-| `make signoff` | rebuilds both levels, the hand-off views, a whole sign-off run of each level with `--record`, and the project's own checks (flat timing, skew, SLVT share, scan shift, four-state reset, floorplan, feed points) |
+| `make signoff` | rebuilds both levels, the hand-off views, a whole sign-off run of each level with `--record`, and the project's own checks (flat timing, skew, SLVT share, scan shift, four-state reset, floorplan, feed points); then ECO 1 with its whole sign-off runs, the byte comparison, the four-state benches on RTL and netlists, and the same own checks on the ECO's layout |
+| `make eco` | ECO 1: the patched RTL copy, its synthesis, the proofs of the routed netlists against it, the ECO's layout and hand-off views in `build/eco` |
+| `make fourstate-traffic`, `make fourstate-gates` | both benches in four states from an unknown start, on release 1.1's and the patched RTL, and on the ECO's netlists |
 | `make model` | the protocol models (installs rumur) |
 | `make picture` | the routed top's picture in `doc/figures` |
 
 The release runs are `signoff run signoff/vba_slice.toml --release` and then
-the same for `signoff/vba_top.toml`, on the build that `make signoff` made.
+the same for `signoff/vba_top.toml`, on the build that `make signoff` made,
+and the same again for `signoff/vba_slice_eco.toml` and
+`signoff/vba_top_eco.toml`.
 
 The project needs the installed sign-off command, `signoff`, which judges
 every level; the synthesis, layout, simulation and equivalence tools, their
@@ -222,6 +261,7 @@ else is the ASAP7 kit and OpenROAD-flow-scripts as installed.
 | `constraints/` | SDC per level and mode |
 | `flow/` | layout scripts per level |
 | `tools/` | synthesis script, make rules and tool notes |
+| `eco/` | patches of ECO 1 to a copy of the frozen RTL, with their reason |
 | `signoff/` | sign-off configurations, locked limits, pending list, feed points |
 | `scripts/` | own checks, CI and sign-off drivers |
 | `runs/` | table of runs, sign-off figures, excerpts and a record of each run that decided something |
