@@ -43,8 +43,9 @@ from a fresh clone of that commit (run r83), which rebuilds release 1.1,
 signs off both of its levels, and then builds and signs off the ECO. The
 layout is the same as that of runs r76 and r79, so every layout figure below
 holds for releases 1.1 and 1.2 alike. The commits after `b950b66` change
-documents, run records, the recorded figures, the order of two CI steps and
-the make rule of the ECO's hand-off check. Release 1.1 is commit `66e8835`
+documents, run records, the recorded figures, the order of two CI steps,
+the CI entry point's package list and the make rule of the ECO's hand-off
+check, whose outcome is unchanged (33 and 34 checks passed). Release 1.1 is commit `66e8835`
 (runs r79 and r80), whose later commits up to `06b10b7` change only
 documents, run records and recorded figures. Release 1.0 is commit
 `e56d68d` (runs r76 and r77), and the twelve commits after it, from
@@ -222,10 +223,11 @@ sign-off runs, the floorplan checks, the feed points, the hand-off views and
 their check, equivalence, the SLVT share and the scan shift simulation, and
 ends with a line `N passed, N failed`. Steps run side by side within 15 cores;
 `CI_DRY=1 make ci` checks the schedule without the tools, and
-`CI_STEPS="..."` runs a subset. A run of `.ci/run` from a fresh clone of
-commit `678bb41` with an empty HOME passed all 23 steps in 17 minutes on 15
-cores, with at most 24 GiB in use. Its slice step runs the slice's own
-bench with coverage and mutants.
+`CI_STEPS="..."` runs a subset. It also checks that the ECO's patches
+apply, runs the four-state benches on the frozen and the patched RTL, and
+proves the routed netlists of its own build against the patched RTL. A run
+of `.ci/run` from a fresh clone of commit `47bad63` with an empty HOME
+passed all 26 steps in 19 minutes on 15 cores, with at most 25 GiB in use.
 
 Other targets:
 
