@@ -15,6 +15,7 @@ OUT=build/ci
 CORES=${CI_CORES:-15}
 DRY=${CI_DRY:-0}
 MEMORY_FLOOR_GB=${CI_MEMORY_FLOOR_GB:-8}
+DISK_FLOOR_GB=${CI_DISK_FLOOR_GB:-30}
 mkdir -p "$OUT"
 
 # Two runs in one build folder would take each other's steps for their own.
@@ -23,7 +24,27 @@ if ! flock -n 9; then
   echo "ci: another run is using $OUT" >&2
   exit 1
 fi
-rm -f "$OUT"/*.status "$OUT"/*.log "$OUT"/memory_peak
+rm -f "$OUT"/*.status "$OUT"/*.log "$OUT"/memory_peak "$OUT"/disk_low
+
+# Free space where build/ lies, in KiB
+disk_free() {
+  df -Pk "$OUT" | awk 'NR == 2 { print $4 }'
+}
+
+# The layouts, their sign-off runs and the proofs write about 12 GB (a run
+# of commit 47bad63 left 10 GB in build/), more while they run. A run that
+# starts with less room than DISK_FLOOR_GB stops here, saying so, rather
+# than failing later in whichever step finds the disk full.
+free_kb=$(disk_free)
+if ! [[ "$free_kb" =~ ^[0-9]+$ ]]; then
+  echo "ci: cannot read the free space of $OUT" >&2
+  exit 1
+fi
+echo "free space in $OUT at the start: $((free_kb / 1048576)) GiB (floor $DISK_FLOOR_GB GiB)"
+if [ "$free_kb" -lt $((DISK_FLOOR_GB * 1048576)) ]; then
+  echo "ci: only $((free_kb / 1048576)) GiB free in $OUT; the run needs $DISK_FLOOR_GB GiB" >&2
+  exit 1
+fi
 
 # An outer make -j would lend its job slots to every step's make on top of
 # the step's share, so its flags are not passed on.
@@ -159,10 +180,16 @@ run_step() {
 }
 
 # Machine-wide memory in use, sampled every 5 s, so the summary can give its
-# peak. Other work on the machine counts too.
+# peak, and the free space where build/ lies, so that it can give the least.
+# Other work on the machine counts too.
 sample_memory() {
-  local peak=0 total available used
+  local peak=0 total available used low=-1 free
   while true; do
+    free=$(disk_free)
+    if [[ "$free" =~ ^[0-9]+$ ]] && { [ "$low" -lt 0 ] || [ "$free" -lt "$low" ]; }; then
+      low=$free
+      echo "$low" > "$OUT/disk_low"
+    fi
     total=$(sed -n 's/^MemTotal:\s*\([0-9]*\).*/\1/p' /proc/meminfo)
     available=$(sed -n 's/^MemAvailable:\s*\([0-9]*\).*/\1/p' /proc/meminfo)
     used=$((total - available))
@@ -312,6 +339,10 @@ echo "wall time: $(now) s; largest sum of running shares: $peak of $CORES cores"
 if [ -s "$OUT/memory_peak" ]; then
   read -r used total < "$OUT/memory_peak"
   echo "peak memory in use on the machine: $((used / 1048576)) of $((total / 1048576)) GiB"
+fi
+if [ -s "$OUT/disk_low" ]; then
+  read -r low < "$OUT/disk_low"
+  echo "least free space in $OUT: $((low / 1048576)) GiB, against $((free_kb / 1048576)) GiB at the start"
 fi
 
 for name in "${failures[@]}"; do
