@@ -44,6 +44,7 @@ r79     make signoff from a fresh clone (release 1.1), with the release runs r80
 r81     Both benches in four states; ECO 1's patches and proofs
 r82     First whole sign-off runs of ECO 1; the frozen check's refusal
 r83     make signoff from a fresh clone (release 1.2), with the release runs r84
+r85     Landing's CI on a full disk; CI from a fresh clone; tool rows again
 ======  =====================================================================
 
 Pictures of the layouts are in ``doc/figures`` and short excerpts of the

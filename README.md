@@ -34,7 +34,9 @@ without a layout change gives, and the change-size goals take their figures
 from it. Both stand in `signoff/pending` as rows of the command
 (`tool:`), with a byte comparison of every final file in their place, and
 the top's levels check stays open with the slice. The release runs fail on
-those items alone (run r84).
+those items alone (run r84). Tried again with the installed command
+(version 1.6d, run r85), the frozen check refused the start in the same
+words at both levels.
 
 ## Targets and results
 
@@ -44,8 +46,9 @@ signs off both of its levels, and then builds and signs off the ECO. The
 layout is the same as that of runs r76 and r79, so every layout figure below
 holds for releases 1.1 and 1.2 alike. The commits after `b950b66` change
 documents, run records, the recorded figures, the order of two CI steps,
-the CI entry point's package list and the make rule of the ECO's hand-off
-check, whose outcome is unchanged (33 and 34 checks passed). Release 1.1 is commit `66e8835`
+the CI entry point's package list, the CI driver's check of free disk
+space and the make rule of the ECO's hand-off check, whose outcome is
+unchanged (33 and 34 checks passed). Release 1.1 is commit `66e8835`
 (runs r79 and r80), whose later commits up to `06b10b7` change only
 documents, run records and recorded figures. Release 1.0 is commit
 `e56d68d` (runs r76 and r77), and the twelve commits after it, from
@@ -154,7 +157,8 @@ Open or not checked, each in the documents named:
 - The sign-off command's frozen check refuses a final layout equal to its
   start, which is what ECO 1 gives, so it gives no change-size figures and
   release 1.2 is SIGNOFF OPEN at both levels rather than PASS, and its
-  release runs fail on those items (runs r82 to r84). `make eco-same-layout`
+  release runs fail on those items (runs r82 to r84; tried again in r85 with
+  the same refusal). `make eco-same-layout`
   stands in: it compares the ECO's DEF, netlist, GDS and SPEF with release
   1.1's at both levels, byte for byte. A copy of each final DEF with one
   comment line added passed the frozen check with no change in a scratch
@@ -225,9 +229,12 @@ ends with a line `N passed, N failed`. Steps run side by side within 15 cores;
 `CI_DRY=1 make ci` checks the schedule without the tools, and
 `CI_STEPS="..."` runs a subset. It also checks that the ECO's patches
 apply, runs the four-state benches on the frozen and the patched RTL, and
-proves the routed netlists of its own build against the patched RTL. A run
-of `.ci/run` from a fresh clone of commit `47bad63` with an empty HOME
-passed all 26 steps in 19 minutes on 15 cores, with at most 25 GiB in use.
+proves the routed netlists of its own build against the patched RTL. It
+needs about 10 GiB of disk where `build/` lies, and stops at the start,
+saying so, when less than 30 GiB is free (`CI_DISK_FLOOR_GB`). A run of
+`.ci/run` from a fresh clone of commit `a773644` with an empty HOME (run
+r85) passed all 26 steps in 21 minutes on 15 cores, with at most 24 GiB of
+memory in use and free space falling from 76 to 66 GiB.
 
 Other targets:
 
