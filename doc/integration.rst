@@ -382,7 +382,7 @@ steps, and the whole sign-off runs gave SIGNOFF PASS at both levels. The
 release runs on the same build (run r80) gave SIGNOFF PASS at both levels.
 
 Release 1.2, commit ``b950b66``, is release 1.1 with ECO 1 (section 2.1).
-Its layout is release 1.1's. Its own sign-off runs (run r83) give SIGNOFF
+Its layout is release 1.1's. Its own sign-off runs (runs r83 and r86) give SIGNOFF
 OPEN at both levels, because the sign-off command's frozen check refuses a
 final layout that equals its start and then gives no change-size figures.
 Every other check passes, and a byte comparison of every final file with

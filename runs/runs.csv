@@ -57,3 +57,7 @@ r83,slice,signoff,22.3,0.0,13.2,6,0,10657,"make signoff from a fresh clone of b9
 r83,top,signoff,57.0,0.0,9.6,799,0,5299,"make signoff from a fresh clone of b950b66: vba_top SIGNOFF PASS as r79; vba_top_eco SIGNOFF OPEN, 27 passed, open frozen, goals (tool rows) and levels; four-state benches 12 of 12 on the patched RTL and the netlists; flat +16.0 / +9.7 ps on the ECO's layout"
 r84,slice,release,22.3,0.0,13.2,6,0,10657,"signoff run --release of vba_slice_eco on an equal build: SIGNOFF FAIL on frozen and goals only; record 16 of 16"
 r84,top,release,57.0,0.0,9.6,799,0,5299,"signoff run --release of vba_top_eco on an equal build: SIGNOFF FAIL on frozen, goals and levels only; record 25 of 25"
+r86,slice,signoff,22.3,0.0,13.2,6,0,10657,"make signoff from a fresh clone of 2a0a7f5, 22 of 22 steps, output equal to r83's but for times: vba_slice SIGNOFF PASS; vba_slice_eco SIGNOFF OPEN, 27 passed, open frozen and goals (tool rows); recorded figures unchanged"
+r86,top,signoff,57.0,0.0,9.6,799,0,5299,"make signoff from a fresh clone of 2a0a7f5: vba_top SIGNOFF PASS; vba_top_eco SIGNOFF OPEN, 27 passed, open frozen, goals (tool rows) and levels; flat +16.0 / +9.7 ps, skew 48.6 ps on both layouts"
+r87,slice,release,22.3,0.0,13.2,6,0,10657,"signoff run --release of vba_slice_eco on the build of r86: SIGNOFF FAIL on frozen and goals only; record 16 of 16"
+r87,top,release,57.0,0.0,9.6,799,0,5299,"signoff run --release of vba_top_eco on the build of r86: SIGNOFF FAIL on frozen, goals and levels only; record 25 of 25"

@@ -48,7 +48,11 @@ holds for releases 1.1 and 1.2 alike. The commits after `b950b66` change
 documents, run records, the recorded figures, the order of two CI steps,
 the CI entry point's package list, the CI driver's check of free disk
 space and the make rule of the ECO's hand-off check, whose outcome is
-unchanged (33 and 34 checks passed). Release 1.1 is commit `66e8835`
+unchanged (33 and 34 checks passed). A second `make signoff` from a fresh
+clone of commit `2a0a7f5` (run r86) passed all 22 steps with the same
+output but for its times and left the recorded figures unchanged, and the
+ECO's release runs on that build (run r87) failed on the same items as
+run r84. Release 1.1 is commit `66e8835`
 (runs r79 and r80), whose later commits up to `06b10b7` change only
 documents, run records and recorded figures. Release 1.0 is commit
 `e56d68d` (runs r76 and r77), and the twelve commits after it, from
@@ -105,7 +109,7 @@ corner in both modes, and meet their shares of the static drop at the
 SoC's bump feed points. Flat timing across both levels meets the clock
 with +16.0 ps of setup and +9.7 ps of hold, and DRC, LVS, equivalence, the
 benches on the final netlists and the mutant bars pass at both levels (runs
-r79 and r83). Release 1.1's pending list was empty. Release 1.2's
+r79, r83 and r86). Release 1.1's pending list was empty. Release 1.2's
 (`signoff/pending`) holds the frozen check and the change-size goals of
 both ECO configurations, each a fault of the sign-off command.
 
@@ -157,8 +161,8 @@ Open or not checked, each in the documents named:
 - The sign-off command's frozen check refuses a final layout equal to its
   start, which is what ECO 1 gives, so it gives no change-size figures and
   release 1.2 is SIGNOFF OPEN at both levels rather than PASS, and its
-  release runs fail on those items (runs r82 to r84; tried again in r85 with
-  the same refusal). `make eco-same-layout`
+  release runs fail on those items (runs r82 to r84 and r87; tried again in
+  r85 with the same refusal). `make eco-same-layout`
   stands in: it compares the ECO's DEF, netlist, GDS and SPEF with release
   1.1's at both levels, byte for byte. A copy of each final DEF with one
   comment line added passed the frozen check with no change in a scratch
