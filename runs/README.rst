@@ -46,6 +46,7 @@ r82     First whole sign-off runs of ECO 1; the frozen check's refusal
 r83     make signoff from a fresh clone (release 1.2), with the release runs r84
 r85     Landing's CI on a full disk; CI from a fresh clone; tool rows again
 r86     make signoff again at the landing's commit, with the release runs r87
+r88     Where the power and the static drop go, ahead of release 1.3's fixes
 ======  =====================================================================
 
 Pictures of the layouts are in ``doc/figures`` and short excerpts of the
