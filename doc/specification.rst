@@ -673,8 +673,10 @@ that the reset clears, and they are not gated. Such an output can still be
 high in the first cycle of reset, between edges 4 and 5, but the register
 that receives it takes its own reset at edge 5, so nothing is transferred.
 From edge 5 on these outputs are low. Each sender holds the receiver's full
-depth in credits when it leaves reset. Every clock gate is open while its
-unit is in reset, so registers behind it see the reset.
+depth in credits when it leaves reset. The gates of the lanes, the
+sub-banks and the record paths are open while their unit is in reset, so
+registers behind them see the reset. The gates of the SRAMs follow their
+chip enables in reset, because nothing behind them has a reset.
 
 After reset the map is cleared (section 9.4), no frame is open and the frame
 counter is 0. ``s_axis_tready`` rises in the second cycle after reset ends,
@@ -857,11 +859,10 @@ four slice clock pins and its own registers and SRAMs, and it is balanced
 against the slices' insertion delay, which each slice's timing views report.
 At both levels the tree is built of LVT buffers with a skew bound of 30 ps.
 The tree aims at 60 ps between the top's landing registers and the slices'
-port registers. Inside the slice, each SRAM clock pin gets a buffer of its
-own before the tree is built, so that the tree balances it with the
-registers. At the top, each slice clock pin is driven from a tap and driver
-in the band right below it, the top's SRAM clock pins are hung on twins of
-the nearest leaf buffers after the tree, and the post-route repair adds
+port registers. At both levels each SRAM's clock gate is placed beside the
+SRAM's clock pin before the tree is built, so that the tree balances the
+gate with the registers. At the top, each slice clock pin is driven from a
+tap and driver in the band right below it, and the post-route repair adds
 25 ps delay stages ahead of a slice whose registers would otherwise arrive
 early against the mean of the top's registers. A slice adds about 229 ps
 inside (from its timing views, an estimate), so its clock pin is reached
@@ -870,7 +871,17 @@ both levels count. Flat timing of both levels measures 48.6 ps of skew
 across all register and SRAM clock pins at the slow corner and 37.9 ps at
 the fast corner (run r76). Clock gates are ICG cells in a wrapper
 (``vba_clock_gate``), with the test enable tied to ``scan_en``, on each
-lane, each sub-bank and the record path.
+lane, each sub-bank, the record path and each SRAM.
+
+Each SRAM macro at both levels sits behind a gate of its own, enabled by the
+chip enable that its wrapper receives. The macro's model draws 2.69 pJ in
+every cycle of its clock pin, enabled or not, so the macro is clocked only
+in the cycles that access it. Its read data then holds the last word read
+until the next access. The gates were added for release 1.3, on the power
+record of run r88.
+
+While ``scan_en`` is high every clock gate at both levels is open, so that
+the chains shift through every register.
 
 14.3 Power and layers
 ---------------------
@@ -886,8 +897,8 @@ reserved tracks and are dropped in narrow columns over the slices' M6 pins.
 Slice origins lie on the M8 strap pitch. M8 and M9 carry the
 top's grid over the whole die. Power enters at the SoC's bumps, modelled as
 feed points on the M9 straps under 16 um pads on a 40 um pitch for each
-rail. SRAM power is taken as 5 mW per 256x128 and 3 mW per 256x64, since the
-models carry none.
+rail. The SRAM models carry only the energy of the clock pin, so SRAM power
+is taken as 5 mW per 256x128 and 3 mW per 256x64 on top of it.
 
 The grid's straps are given in the following table. Positions count from
 the die's lower-left corner, and a slice's M6 rows follow its origin.
@@ -903,17 +914,19 @@ M7     top         0.032       one-track stacks, every 6 tracks over the
                                slices and every 96 elsewhere, on tracks
                                1 mod 3 only
 M8     top         1.6         5.44 um, centred on each M6 row of its rail
-M9     top         1.6         8 um, VDD centred 2 um and VSS 6 um past a
-                               multiple of 8 um
+M9     top         0.96        4 um, VSS centred 0.52 um and VDD 2.4 um past
+                               a multiple of 4 um
 =====  ==========  ==========  ============================================
 
 The SoC's VDD bumps are centred at (20 + 40i, 20 + 40j) um and its VSS
 bumps at (40i, 40j) um, for every integer i and j whose pad reaches over
 the die. Each pad is a feed point on every M9 strap of its rail whose
 centre line lies under it, taken every 4 um along the strap within the
-pad. With the M9 phases above, every pad covers two straps of its rail,
+pad. With the M9 phases above, every pad covers four straps of its rail,
 except the VSS pads centred on the die's west edge, which reach half over
-the die and cover one. The feed points
+the die and cover one. A fed strap of each rail then lies within 6.7 um of
+each slice's middle, where the drop analysis draws the slice's current, so
+both rails are fed alike (run r89). The feed points
 of the sign-off configuration are generated from the final layout by
 ``scripts/feed_points.py``. A bump map of another phase has not been
 judged.

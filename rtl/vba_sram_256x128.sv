@@ -13,11 +13,21 @@ module vba_sram_256x128 (
 
   // The macro must not be accessed while chains shift.
   logic ce_gated;
+  logic macro_clk;
 
   assign ce_gated = ce & ~scan_en;
 
-  fakeram_256x128 u_macro (
+  // The macro draws power on every clock edge, enabled or not, so its clock
+  // runs only in cycles with a request. Scan mode opens the gate.
+  vba_clock_gate u_gate (
     .clk     (clk),
+    .enable  (ce),
+    .scan_en (scan_en),
+    .gclk    (macro_clk)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk     (macro_clk),
     .ce_in   (ce_gated),
     .we_in   (we),
     .addr_in (addr),

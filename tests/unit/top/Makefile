@@ -12,7 +12,8 @@ VFLAGS    := --binary --timing --assert -j 4 -Wno-fatal -Wno-lint
 RTL       := $(ROOT)/rtl
 MODELS    := $(ROOT)/tb/models
 
-INTAKE_SRC   := $(RTL)/vba_pkg.sv $(RTL)/vba_sram_256x128.sv $(MODELS)/fakeram_256x128.sv $(RTL)/vba_intake.sv
+INTAKE_SRC   := $(RTL)/vba_pkg.sv $(RTL)/vba_clock_gate.sv $(MODELS)/ICGx1_ASAP7_75t_R.sv \
+                $(RTL)/vba_sram_256x128.sv $(MODELS)/fakeram_256x128.sv $(RTL)/vba_intake.sv
 CONFIG_SRC   := $(RTL)/vba_pkg.sv $(RTL)/vba_config.sv
 DISPATCH_SRC := $(RTL)/vba_pkg.sv $(RTL)/vba_dispatch.sv
 XBAR_SRC     := $(RTL)/vba_pkg.sv $(RTL)/vba_xbar.sv
