@@ -56,3 +56,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Release 1.3 targets
+[[goal]]                            # power on the slice's own bench workload
+figure = "power_mw"
+max    = 122.0

@@ -6,25 +6,34 @@
 # 51 ohm/um, so it is estimated as M5.
 set_wire_rc -clock -layer M5
 
-# The SRAM clock pins leave the tree builder's view, and rejoin the register
-# tree after it is built. Left in, they would share a macro tree with the
-# slices' clock pins, balanced to the slices' insertion delay rather than to
-# the top's registers. The slices stay on the tree, which balances them by
-# the insertion delay that their timing views give.
+# Each SRAM's clock gate stands beside its clock pin, so that the tree
+# builder balances the gate's clock input with the registers. A bare SRAM
+# clock pin would share a macro tree with the slices' clock pins, balanced to
+# the slices' insertion delay rather than to the top's registers. The slices
+# stay on the tree, which balances them by the insertion delay that their
+# timing views give.
 set block [ord::get_db_block]
-set ::sram_clock_nets [dict create]
+set gates 0
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} {
     continue
   }
   set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  if {$net ne "NULL"} {
-    dict set ::sram_clock_nets [$inst getName] [$net getName]
-    $pin disconnect
+  set gate ""
+  foreach term [[$pin getNet] getITerms] {
+    if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+      set gate [$term getInst]
+    }
   }
+  if {$gate eq ""} {
+    error "[$inst getName] has no clock gate of its own"
+  }
+  lassign [$pin getAvgXY] found x y
+  $gate setLocation [expr {int($x)}] [expr {int($y)}]
+  $gate setPlacementStatus PLACED
+  incr gates
 }
-puts "Clock: [dict size $::sram_clock_nets] SRAM clock pins held out of the tree"
+puts "Clock: $gates SRAM clock gates beside their pins"
 
 # Each slice clock pin gets a driver of its own in the band, right below the
 # pin, behind a tap buffer beside it, before the tree is built. The tree

@@ -66,13 +66,16 @@ add_pdn_stripe -grid core -layer M6 -width $strap_width -pitch $strap_pitch \
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $strap_pitch \
   -offset $m8_offset -spacing $m8_spacing
 
-# Each rail has an M9 strap every 8 um, VDD at 2 um and VSS at 6 um past a
-# multiple of 8 um from the die's edge. Every bump pad of the SoC's 40 um
-# lattices then covers two straps of its rail.
+# Each rail has an M9 strap every 4 um, VSS at 0.52 um and VDD at 2.4 um past
+# a multiple of 4 um from the die's edge. Every bump pad of the SoC's 40 um
+# lattices then covers four straps of its rail, and a fed strap of either
+# rail lies within 6.7 um of each slice's middle, where the drop analysis
+# draws the slice's current. Below 1 um wide, the straps need only 0.5 um of
+# space.
 set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set m9_offset [expr {fmod(2.0 - $core_x + 80.0, 8.0)}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 8.0 -offset $m9_offset -spacing 2.4 \
-  -starts_with POWER
+set m9_offset [expr {fmod(0.52 - $core_x + 40.0, 4.0)}]
+add_pdn_stripe -grid core -layer M9 -width 0.96 -pitch 4.0 -offset $m9_offset -spacing 0.92 \
+  -starts_with GROUND
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
