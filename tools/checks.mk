@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : reset, Vt share, scan shift and skew checks
+# checks.mk : four-state, Vt share, scan shift and skew checks
 # ============================================================================
 # Included after tools/flow.mk and tools/top.mk, whose variables it uses. A
 # check whose input does not exist yet fails.
@@ -12,7 +12,7 @@ CELL_LEFS  = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram_256x64.lef
 
-.PHONY: fourstate vt-share scan-sim skew-check checks-selftest
+.PHONY: fourstate fourstate-traffic fourstate-gates vt-share scan-sim skew-check checks-selftest
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation
@@ -21,6 +21,66 @@ CELL_LEFS  = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 # removed, which must fail.
 fourstate:
 	THREADS=$(CHECK_THREADS) tools/run_fourstate.sh $(CHECKS_BUILD)/fourstate
+
+# ----------------------------------------------------------------------------
+# Benches in four states from an unknown start
+# ----------------------------------------------------------------------------
+# Both levels' benches must pass every run on rtl/. A copy of rtl/ with the
+# reverse patches of tests/fourstate holds release 1.1's crossbar and key-read
+# assertion, on which the top stalls in frame 0 and the slice's reset run
+# fails a_key_read, so the check is seen to fail. The routed netlists must
+# pass both benches too.
+TRAFFIC_BUILD    = $(CHECKS_BUILD)/fourstate_traffic
+GATES_BUILD      = $(CHECKS_BUILD)/fourstate_gates
+RELEASE_PATCHES  = $(sort $(wildcard tests/fourstate/release_1_1_*.patch))
+RELEASE_COPY     = $(TRAFFIC_BUILD)/release_1_1
+ASAP7_MODELS     = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# Writes the RTL list of design description $(1), package first, to $(2).
+RTL_LIST = python3 -c "import json, sys; files = json.load(open(sys.argv[1]))['files']; \
+    print('\n'.join(sorted(files, key=lambda path: not path.endswith('_pkg.sv'))))" $(1) > $(2) \
+    && ls tb/models/*.sv >> $(2)
+
+# --forward refuses a reverse patch that no longer fits rtl/, which stops the
+# check rather than letting release 1.1's RTL pass unpatched.
+fourstate-traffic:
+	rm -rf $(TRAFFIC_BUILD)
+	mkdir -p $(RELEASE_COPY)
+	cp -r rtl $(RELEASE_COPY)/rtl
+	for patch in $(RELEASE_PATCHES); do \
+	  patch -p1 --forward --no-backup-if-mismatch --reject-file=- -d $(RELEASE_COPY) -i $(CURDIR)/$$patch || exit 1; done
+	for level in top slice; do \
+	  $(call RTL_LIST,designs/vba_$$level.json,$(TRAFFIC_BUILD)/$${level}.f) || exit 1; \
+	  sed 's#^rtl/#$(RELEASE_COPY)/rtl/#' $(TRAFFIC_BUILD)/$${level}.f > $(TRAFFIC_BUILD)/$${level}_release_1_1.f || exit 1; done
+	@status=0; export THREADS=$(CHECK_THREADS); \
+	tools/run_fourstate_traffic.sh $(TRAFFIC_BUILD)/top top $(TRAFFIC_BUILD)/top.f pass || status=1; \
+	tools/run_fourstate_traffic.sh $(TRAFFIC_BUILD)/top_release_1_1 top $(TRAFFIC_BUILD)/top_release_1_1.f stall || status=1; \
+	tools/run_fourstate_traffic.sh $(TRAFFIC_BUILD)/slice slice $(TRAFFIC_BUILD)/slice.f pass || status=1; \
+	RUNS=test=reset tools/run_fourstate_traffic.sh $(TRAFFIC_BUILD)/slice_release_1_1 slice \
+	    $(TRAFFIC_BUILD)/slice_release_1_1.f assert:a_key_read || status=1; \
+	exit $$status
+
+# The kit has Verilog models of its RVT cells only, so the netlists are
+# simulated as RVT copies, as in the scan shift check.
+GATES_SLICE_NETLIST ?= $(SLICE_BUILD)/final/vba_slice.v
+GATES_TOP_NETLIST   ?= $(TOP_BUILD)/final/vba_top.v
+GATE_MODELS = $(foreach model,SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 SIMPLE_RVT_TT_201020 \
+    AO_RVT_TT_201020 OA_RVT_TT_201020,$(ASAP7_MODELS)/asap7sc7p5t_$(model).v) $(ASAP7_MODELS)/empty.v
+
+fourstate-gates:
+	for netlist in $(GATES_SLICE_NETLIST) $(GATES_TOP_NETLIST); do \
+	  test -s $$netlist || { echo "fourstate-gates: FAIL: $$netlist does not exist" >&2; exit 1; }; done
+	rm -rf $(GATES_BUILD)
+	mkdir -p $(GATES_BUILD)
+	for netlist in $(GATES_SLICE_NETLIST) $(GATES_TOP_NETLIST); do \
+	  sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $$netlist > $(GATES_BUILD)/rvt_$$(basename $$netlist) || exit 1; done
+	(echo rtl/vba_pkg.sv; printf '%s\n' $(GATE_MODELS); ls tb/models/fakeram_*.sv; echo -nospecify; \
+	 echo $(GATES_BUILD)/rvt_vba_slice.v) > $(GATES_BUILD)/slice.f
+	(cat $(GATES_BUILD)/slice.f; echo $(GATES_BUILD)/rvt_vba_top.v) > $(GATES_BUILD)/top.f
+	@status=0; export THREADS=$(CHECK_THREADS); \
+	tools/run_fourstate_traffic.sh $(GATES_BUILD)/top top $(GATES_BUILD)/top.f pass || status=1; \
+	tools/run_fourstate_traffic.sh $(GATES_BUILD)/slice slice $(GATES_BUILD)/slice.f pass || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # SLVT share at each level

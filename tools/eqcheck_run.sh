@@ -3,7 +3,7 @@
 # eqcheck_run.sh : one netlist proved against the RTL
 # ============================================================================
 # Usage, from the repository root: tools/eqcheck_run.sh TOP NETLIST WORK_DIR
-# tools/equivalence.mk and tools/eco.mk set the EQ_* and *_OPTIONS variables of
+# tools/equivalence.mk sets the EQ_* and *_OPTIONS variables of
 # the environment. EQ_DESIGN names the design description of the reference,
 # designs/TOP.json unless set.
 

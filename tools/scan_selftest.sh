@@ -7,7 +7,7 @@ set -u
 
 out=${1:?output folder}
 status=0
-python3 tests/scan/make_demo.py "$out" || exit 1
+python3 tests/scan/make_failing_inputs.py "$out" || exit 1
 
 # NAME EXPECT MARK: a failing run must fail at MARK, the trace or the shift
 expect() {
