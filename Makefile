@@ -13,7 +13,6 @@ include tools/flow.mk
 include tools/top.mk
 include tools/checks.mk
 include tools/equivalence.mk
-include tools/eco.mk
 
 # ----------------------------------------------------------------------------
 # Slice partition

@@ -101,39 +101,6 @@ an SRAM, the SRAM cells of the GDS, which DRC and LVS treat as black boxes,
 and every power and drop figure, since the SRAM power is assumed (section
 7).
 
-2.1 Views of ECO 1
-------------------
-
-Release 1.2 is release 1.1 with functional ECO 1. The ECO changes two RTL
-files and no cell or wire, so the delivered RTL, not the layout, is what
-changes for the integrator. ``make eco-handoff`` writes its views to
-``$(BUILD)/eco/handoff``: the folders ``vba_slice`` and ``vba_top`` as in
-the table above, and ``rtl`` with the patched RTL and the two patches. The
-following table says which files differ from release 1.1's, as
-``same_as_release.txt`` in that folder lists them.
-
-==========================================  ==================================
-Files                                       Against release 1.1
-==========================================  ==================================
-GDS, LEF, Liberty, netlist, SPEF and SDC    equal, byte for byte
-of both levels
-``rtl/vba_xbar.sv``                         patched: an invalid landing head
-                                            has no home
-``rtl/vba_subbank.sv``                      patched: the assertion
-                                            ``a_key_read`` allows a key lost
-                                            to a reset
-every other RTL file                        equal
-==========================================  ==================================
-
-The reason is four-state simulation. With the RTL of release 1.1, a
-simulation of the block in four states with registers starting unknown
-stalls in its first frame, because the crossbar's home of a landing head was
-unknown while the head's data was, even for an invalid head. With the RTL of
-release 1.2 both of the project's testbenches run every case in four states
-from an unknown start, as do the routed netlists (runs r81 and r83). The
-ports, timing, power and the interface do not change. ``make check-handoff``
-checks these views as it checks release 1.1's.
-
 3 Outline and pins
 ==================
 
@@ -381,13 +348,18 @@ signoff`` from a fresh clone of that commit (run r79) passed all 11 of its
 steps, and the whole sign-off runs gave SIGNOFF PASS at both levels. The
 release runs on the same build (run r80) gave SIGNOFF PASS at both levels.
 
-Release 1.2, commit ``b950b66``, is release 1.1 with ECO 1 (section 2.1).
-Its layout is release 1.1's. Its own sign-off runs (runs r83 and r86) give SIGNOFF
-OPEN at both levels, because the sign-off command's frozen check refuses a
-final layout that equals its start and then gives no change-size figures.
-Every other check passes, and a byte comparison of every final file with
-release 1.1's stands in for the frozen check. Release 1.2 is therefore not
-signed off by the command. The items below hold for both releases.
+Release 1.2, commit ``b950b66``, is release 1.1 with functional ECO 1,
+which changes two RTL files and no cell or wire. With release 1.1's RTL a
+simulation of the block in four states, with registers starting unknown,
+stalls in its first frame. With the changed RTL both of the project's
+testbenches run every case in four states from an unknown start, as do the
+routed netlists (runs r81 and r83). Its own sign-off runs give SIGNOFF OPEN
+at both levels, because the sign-off command's frozen check refuses a final
+layout that equals its start, so release 1.2 is not signed off by the
+command. Its views are release 1.1's with the changed RTL, and they are
+built from its own commit, since the branch no longer holds its patches.
+Release 1.3 takes both changes into the RTL and is built afresh from it.
+The items below hold for releases 1.1 and 1.2, whose layouts are the same.
 
 ========================  ===========================================  ===========
 Item                      State                                        Run
@@ -401,11 +373,11 @@ Sign-off timing           slice +22.3 ps setup and +13.2 ps hold, top  r79
 Flat timing               setup +16.0 ps (slow), hold +9.7 ps (fast)   r79
 Skew across both levels   48.6 ps slow and 37.9 ps fast against 120    r79
                           ps
-Hand-off views            every check passed at both levels, and on    r79, r83
-                          ECO 1's views
+Hand-off views            every check passed at both levels            r79
 Equivalence with the RTL  passed at both levels inside the whole runs  r79, r83
 Four-state simulation     both benches pass every run from an unknown  r83
-                          start on ECO 1's RTL and netlists
+                          start on release 1.2's RTL and the routed
+                          netlists
 Mutants                   27 of 30 in the slice with its own bench,    r79
                           27 of 30 at the top
 SRAM views                typical timing only, no power and no layout

@@ -3,8 +3,7 @@
 # signoff_all.sh : every level to GDS, then sign-off and the own checks
 # ============================================================================
 # Runs outside CI. Each level gets one whole sign-off run, the slice first,
-# since the top's levels check needs the slice's verdict. The ECO follows on
-# the same layouts.
+# since the top's levels check needs the slice's verdict.
 
 set -uo pipefail
 
@@ -51,23 +50,11 @@ step skew          make skew-check
 step vt_share      make vt-share
 step scan_shift    make scan-sim
 step fourstate     make fourstate
+step fourstate_traffic make fourstate-traffic
+step fourstate_gates   make fourstate-gates
 step floorplan     make check-place-top
 step feed_points   python3 scripts/feed_points.py --def "$BUILD/vba_top/final/vba_top.def" \
                        --out signoff/vba_top.power.toml --check
-
-# Functional ECO 1 on those layouts: patched RTL, proofs, layout and views
-step eco               make eco
-step signoff_slice_eco signoff run signoff/vba_slice_eco.toml -j "$JOBS" --record
-step signoff_top_eco   signoff run signoff/vba_top_eco.toml -j "$JOBS" --record
-step eco_same_layout   make eco-same-layout
-step fourstate_traffic make fourstate-traffic
-step fourstate_gates   make fourstate-gates
-step flat_timing_eco   make flat-timing-eco
-step vt_share_eco      make vt-share-eco
-step scan_shift_eco    make scan-sim-eco
-step floorplan_eco     make check-floorplan-eco
-step feed_points_eco   python3 scripts/feed_points.py --def "$BUILD/eco/vba_top/final/vba_top.def" \
-                           --out signoff/vba_top.power.toml --check
 
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"

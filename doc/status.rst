@@ -1,0 +1,303 @@
+===================================
+Hendaye-VBA Status
+===================================
+
+1 Design
+========
+
+Hendaye-VBA is the voxel-block hash allocator of a dense 3D mapping SoC. It
+is built in ASAP7 at 1.35 GHz (740.7 ps) as a top level, ``vba_top``,
+holding four instances of one hardened slice, ``vba_slice``, with 61 SRAMs
+in all. Release 1.1 is signed off at both levels. Release 1.3 is in
+progress. It is a new implementation from the RTL, with the two changes of
+functional ECO 1 taken into the RTL itself, and it aims at less power and
+less static drop at the top than release 1.1. Its figures are pending until
+its first sign-off run.
+
+2 Releases
+==========
+
+Releases are named by commit, since only the branch is kept. The following
+table gives each release with its state and the runs that judged it.
+
+=======  ===========  ==============================================  ==================
+Release  Commit       State                                           Runs
+=======  ===========  ==============================================  ==================
+1.0      ``e56d68d``  not signed off. The slice's mutant bar was      r76, r77
+                      open, and the top's levels check with it.
+1.1      ``66e8835``  SIGNOFF PASS at both levels, release runs       r79, r80, r83, r86
+                      passed
+1.2      ``b950b66``  functional ECO 1, not signed off. The           r81 to r87
+                      sign-off command's frozen check fails as a
+                      fault of the command.
+1.3      in progress  in progress                                     pending
+=======  ===========  ==============================================  ==================
+
+2.1 Release 1.0
+---------------
+
+``make signoff`` from a fresh clone of commit ``e56d68d`` (run r76) passed
+all 11 of its steps. The slice stayed SIGNOFF OPEN on its mutant bar, with
+24 of 30 mutants caught against a bar of 26, and the top stayed open on its
+levels check, which waits for the slice. The release runs on the same
+build (run r77) failed on those items alone. The twelve commits after it,
+from ``5c476e6`` to ``e2911e9``, change only documents, run records, the
+routed picture and one line of the CI driver.
+
+2.2 Release 1.1
+---------------
+
+Release 1.1 judges the slice with its own testbench instead of the top's,
+and corrects the sub-bank's assertion ``a_key_data``, which failed when a
+key was lost to a reset (run r78, Hendaye-VBA Design Review, section 5).
+Synthesis does not read the assertion, and the netlists and layout equal
+those of run r76. ``make signoff`` from a fresh clone of commit ``66e8835``
+(run r79) passed all 11 of its steps and gave SIGNOFF PASS at both levels,
+with an empty pending list. The release runs on the same build (run r80)
+gave SIGNOFF PASS at both levels. Runs r83 and r86 rebuilt the release
+from later commits and gave the same figures. The commits after it up to
+``06b10b7`` change only documents, run records and recorded figures.
+
+2.3 Release 1.2
+---------------
+
+Release 1.2 adds functional ECO 1, which lets the RTL run both testbenches
+in four-state simulation from an unknown start. Both benches were run in
+four states with every register starting unknown, all twelve runs of each
+at sign-off's seeds (run r81). The following table gives the two failures
+on release 1.1's RTL and the change that ECO 1 makes for each.
+
+===============  ==========================================  ======================================
+Unit             Failure on release 1.1's RTL                Change
+===============  ==========================================  ======================================
+``vba_xbar``     Every run of the top's bench stalls in      An invalid head has no home. The home
+                 frame 0. The crossbar shifts each landing   is selected by the valid bit instead of
+                 head's valid bit by its home field, and     shifting it, which is the same function
+                 the landing data has no reset, so the       in two states.
+                 shift is unknown even for an invalid head.
+``vba_subbank``  Run ``reset`` of the slice's bench fails    The assertion requires ``rst_n`` in its
+                 the assertion ``a_key_read`` when a         first cycle, as ``a_key_data`` does.
+                 one-cycle reset ends.                       Synthesis does not read it.
+===============  ==========================================  ======================================
+
+Neither failure affects silicon. Release 1.2 kept ``rtl/`` as release 1.1
+had it and applied the two changes as patches to a copy. Release 1.1's
+routed netlists were proved equal to the patched RTL, so the ECO changed no
+cell or wire, and its layout and every hand-off view but the RTL equal
+release 1.1's byte for byte (run r83).
+
+The ECO's own sign-off runs give SIGNOFF OPEN at both levels (runs r82, r83
+and r86), and its release runs fail (runs r84 and r87). Every check passes
+but the frozen check, which refuses a final layout that equals its start
+("frozen.start is the final layout itself"). An ECO without a layout change
+gives exactly that, and the change-size goals, which take their figures
+from the same check, have none. The top's levels check stays open with the
+slice. Version 1.6d of the command refused the start in the same words
+(run r85). Release 1.2 is therefore not signed off, and the fault is the
+command's. Its patches, configurations and views are built from its own
+commit and are no longer on the branch.
+
+2.4 Release 1.3
+---------------
+
+Release 1.3 builds from the RTL again, with ECO 1's two changes in
+``rtl/``. The layout, the hand-off views and every check come from that
+RTL, and the four-state benches run on it and on the release's own routed
+netlists. Release 1.1's crossbar and key-read assertion are kept as two
+reverse patches of the four-state check, which applies them to a copy of
+the RTL and must see the top's bench stall and the slice's reset run fail,
+so that the check is seen to catch both faults. No figure of release 1.3
+exists yet.
+
+3 Targets of release 1.3
+========================
+
+The targets of release 1.3 keep every bar of release 1.1 and tighten the
+power of both levels and the top's static drop. The sign-off
+configurations carry the power and drop goals. The following table gives
+each target beside release 1.1's figure.
+
+=====================================  ====================  ==============================  =========
+Target                                 Limit                 Release 1.1 (run r79)           1.3
+=====================================  ====================  ==============================  =========
+Slice power, own bench workload        <= 122.0 mW           129.05 mW                       pending
+Top power, all levels, workload run    <= 540.0 mW           567.9 mW                        pending
+Top static drop, each rail             <= 1.70%              1.61% VDD, 1.89% VSS            pending
+Slice static drop, each rail           within 1.0%           0.40% VDD, 0.40% VSS            pending
+Setup and hold slack, both levels      >= 0                  slice +22.3 / +13.2 ps, top     pending
+                                                             +57.0 / +9.6 ps
+Clock skew across both levels          <= 120 ps             48.6 ps (slow corner)           pending
+SLVT share of cells                    <= 35%                10.0% slice, 5.1% top           pending
+Throughput, pixels per lane per        >= 1,500              1,535                           pending
+1,000 cycles
+Blocks walked per 1,000 bands          >= 2,000              2,229                           pending
+Coverage, lines and branches           >= 90%                slice 99.32% / 99.23%, top      pending
+                                                             99.49% / 99.40%
+=====================================  ====================  ==============================  =========
+
+4 Figures of release 1.1
+========================
+
+Setup is taken at the slow corner (SS, 0.63 V, 100 C) and hold at the fast
+corner, with 5% derates and the specification's uncertainties. Figures on
+paths through the SRAMs rest on their typical-only timing views and are
+estimates, and so are power and drop, since the SRAM models carry no power.
+The following table gives the figures of run r79, which runs r83 and r86
+repeated.
+
+=====================================  =======================  =========================  ===========================
+Figure                                 Limit                    Slice                      Top
+=====================================  =======================  =========================  ===========================
+Setup slack, func 740.7 ps             >= 0                     +22.3 ps                   +57.0 ps
+Hold slack, fast corner                >= 0                     +13.2 ps                   +9.6 ps
+Flat setup and hold, both levels       >= 0                                                +16.0 ps, +9.7 ps
+Clock skew across both levels          <= 120 ps                                           48.6 ps (SS), 37.9 ps (FF)
+Scan shift mode, 100 MHz               >= 0                     +6,697 ps                  +6,615 ps
+Port skew at port registers            within the budget        6.6 ps                     9.7 ps
+SLVT share of cells                    <= 35%                   10.0%                      5.1%
+Static drop at the bumps               1.0% and 2.0%, 3% in     0.40% VDD, 0.40% VSS       1.61% VDD, 1.89% VSS
+                                       all
+Power, workload run                    estimate                 129.05 mW (slice bench)    567.9 mW (all levels)
+Outline                                about 1.3:1              235.56 x 167.50 um         511.87 x 391.50 um
+Slice utilization                      63% at the start         67.9% routed
+DRC, LVS                               clean                    clean                      clean
+Throughput, pixels per lane per        >= 1,500                                            1,535
+1,000 cycles
+Blocks walked per 1,000 bands          >= 2,000                                            2,229
+Bench on netlists                      every run and start      24 of 24                   24 of 24
+Coverage, lines and branches           90%                      99.32% / 99.23%            99.49% / 99.40%
+Mutants, all and in control            85% of 30, 70% of 20     27 of 30, 19 of 20         27 of 30, 18 of 20
+Equivalence with the RTL               proved                   pass                       pass
+Logic cells, placed in brackets        62,496 and 23,367        62,305 (72,704)            23,350 (33,621)
+                                       planned
+Global route overflow                  none, or its reason      6 tracks                   799 tracks
+=====================================  =======================  =========================  ===========================
+
+``LANES`` is 1, which brings the slice nearest its planned size (run r01).
+The planned cell counts are those of the specification's size derivation.
+Global routing ends with 6 tracks over the adjusted capacity in the slice
+and 799 at the top, all within the 25% margin that the layer adjustment
+holds back, with no edge short of tracks. Detailed routing ends with no
+violation at either level (runs r74 to r79). Both benches pass every run in
+four states from an unknown start on ECO 1's RTL and on the routed
+netlists, which are release 1.1's (run r83).
+
+5 Outline
+=========
+
+The outline follows from the slices' 63% starting utilization and the
+1.3:1 shape (run r60). The following table gives its sizes.
+
+===================================  ==========  ==========  ============
+Item                                 Width       Height      Area
+===================================  ==========  ==========  ============
+Die, ``vba_top``                     511.87 um   391.50 um   200,396 um²
+Slice, ``vba_slice``, each of four   235.56 um   167.50 um   39,455 um²
+Slice core                           233.4 um    165.2 um    38,565 um²
+===================================  ==========  ==========  ============
+
+The slices stand R0 on the west and MY on the east, on a 48.6 um band along
+the south edge and right of a 28.08 um strip on the west edge. The channels
+between them are 11.55 um between the columns and 6.58 um between the rows.
+
+6 Closed
+========
+
+The following items are closed for release 1.1 and stay so for release
+1.3 until its runs say otherwise.
+
+- Specification, interface, design review and integration notes, agreeing
+  with the layout as built. The interface states the slice's own ports
+  fully enough to verify the slice from them (Hendaye-VBA Interface,
+  section 12).
+- Python reference model and the Murphi models of the sub-bank's protocol
+  and pipeline. ``make model`` passes both (4.1 million and 0.42 million
+  states) on the Murphi files of commit ``e56d68d``. The specification says
+  what they leave out, which is frame changes and the scrub.
+- RTL of every unit at full size, with the plan review's fixes designed in.
+- The top-level testbench, twelve runs in about 4 s, passing on the RTL and
+  on the synthesized and final netlists from random and all-ones starts.
+  Its collide run checks the interface's bound on one lane's lead at a
+  sub-bank.
+- The slice's own testbench, which stands in for the top at the slice's
+  ports with twelve runs from the reference model's slice cases. It is the
+  slice's bench at sign-off and in CI (Hendaye-VBA testbench, section 9).
+- Constraints for both levels and both modes, and both levels through
+  synthesis, floorplan, scan, clock tree, routing, post-route repair and
+  GDS.
+- The top's grid and its drop at the SoC's bump feed points, within both
+  levels' shares (runs r74, r75 and r79).
+- Flat timing across both levels with extracted parasitics, skew across the
+  levels, scan shift through all 16 chains and the four-state reset check.
+- Hand-off views of both levels, checked against the layout they came from
+  (``make check-handoff``).
+- Four-state runs of both benches from an unknown start, which fail on
+  release 1.1's RTL as expected and pass on ECO 1's RTL and on the routed
+  netlists (runs r81 and r83, Hendaye-VBA Design Review, section 6).
+
+7 Open
+======
+
+The following items are open or not checked, each with its reason.
+
+- Release 1.3 has no run yet. Its layout, its sign-off runs and its own
+  checks on the RTL with ECO 1 are pending, and so is every figure of
+  section 3.
+- Release 1.1 misses release 1.3's power targets by 7.05 mW at the slice
+  and 27.9 mW at the top, and its top's VSS drop exceeds the new 1.70% by
+  0.19% (run r79).
+- Release 1.2 is not signed off, because the command's frozen check refuses
+  an unchanged layout (runs r82 to r87). It stays as it is.
+- Four survivors of the slice's draw (9, 12, 23 and 99) and three of the
+  top's (5, 8 and 13, with 98 and 101 in control logic) change nothing that
+  the ports show. Their reasons are in the Hendaye-VBA testbench, sections 7
+  and 9.6. Both levels meet their bars with them.
+- The SRAMs have typical-only timing views, no power and no layout, so
+  paths through them, power and drop are estimates, and DRC and LVS treat
+  them as black boxes.
+- The four-state runs read the benches' verdicts and the design's
+  assertions, not unknown values inside the design that no output shows.
+  The gate-level runs use RVT cell models for every threshold voltage, with
+  no timing.
+- The drop is judged at one phase of the bump lattices, which the SoC must
+  keep (Hendaye-VBA Integration Notes, section 7). The analysis draws each
+  slice's current from the middle of its M6 pins, and VSS keeps 0.11% of
+  margin at the top (run r79). A drop run of the top without a sign-off run
+  of the slice beside it takes the slices at 0 W and reads far too low (run
+  r74).
+- The throughput margin is small, 1,535 against 1,500 pixels per lane per
+  1,000 cycles (run r79).
+- The upper slices' wires cross the lower slices on M7 unbuffered, with the
+  slices' outputs sized for 36 fF. Repeaters in the central channel
+  overflowed global routing and were dropped.
+- The six-cycle key path is asserted inside the RTL, not by the top-level
+  bench, which cannot see inside the design. The slice's bench checks the
+  lane's latency at the slice's pins (18 cycles) but not the end of a scrub
+  or a clear, and it holds the scan ports at 0.
+- The slice's rtl comparison in sign-off rests 1,461 of its 38,443 compare
+  points on 20,000 random cycles rather than a proof, as its report notes
+  (run r79).
+- The DRC deck runs on the windows that the sign-off command draws, 82 of
+  the slice's 408 and 416 of the top's 2,080 (run r79).
+- The own floorplan check's windows, aspect 1.2 to 1.4 and placed
+  utilization 62% to 75%, are project choices, not the specification's.
+
+8 Continuous integration
+========================
+
+``make ci`` runs every check of a landing side by side within 15 cores and
+ends with a line ``N passed, N failed``. It runs the sign-off command's
+function checks and mutants at both levels, the project's own tests, both
+levels through routing with early and layout sign-off runs, the floorplan
+checks, the feed points, the hand-off views and their check, equivalence of
+the routed netlists to the RTL, the SLVT share, the scan shift simulation,
+and the four-state benches on the RTL and on the routed netlists.
+``CI_DRY=1 make ci`` checks the schedule without the tools, and
+``CI_STEPS="..."`` runs a subset. The driver stops at the start, saying so,
+when less than 30 GiB is free where ``build/`` lies (``CI_DISK_FLOOR_GB``).
+
+With ECO 1's steps, a run of ``.ci/run`` from a fresh clone of commit
+``a773644`` with an empty HOME (run r85) passed all 26 steps in 21 minutes
+on 15 cores, with at most 24 GiB of memory in use and free space falling
+from 76 to 66 GiB. The CI of release 1.3 drops ECO 1's two steps and adds
+the four-state benches on the routed netlists. It has not been timed yet.
