@@ -47,6 +47,7 @@ r83     make signoff from a fresh clone (release 1.2), with the release runs r84
 r85     Landing's CI on a full disk; CI from a fresh clone; tool rows again
 r86     make signoff again at the landing's commit, with the release runs r87
 r88     Where the power and the static drop go, ahead of release 1.3's fixes
+r89     SRAM clock gates, register-bank gates and the top's M9 phase
 ======  =====================================================================
 
 Pictures of the layouts are in ``doc/figures`` and short excerpts of the

@@ -61,3 +61,9 @@ r86,slice,signoff,22.3,0.0,13.2,6,0,10657,"make signoff from a fresh clone of 2a
 r86,top,signoff,57.0,0.0,9.6,799,0,5299,"make signoff from a fresh clone of 2a0a7f5: vba_top SIGNOFF PASS; vba_top_eco SIGNOFF OPEN, 27 passed, open frozen, goals (tool rows) and levels; flat +16.0 / +9.7 ps, skew 48.6 ps on both layouts"
 r87,slice,release,22.3,0.0,13.2,6,0,10657,"signoff run --release of vba_slice_eco on the build of r86: SIGNOFF FAIL on frozen and goals only; record 16 of 16"
 r87,top,release,57.0,0.0,9.6,799,0,5299,"signoff run --release of vba_top_eco on the build of r86: SIGNOFF FAIL on frozen, goals and levels only; record 25 of 25"
+r89,slice,route,20.2,0.0,13.7,,0,10709,"scratch build with the SRAM clock gates alone; signoff --only power,ir,timing: 80.23 mW, drop 0.43%"
+r89,top,route,,,,,,,"scratch builds of the M9 straps with the gated slices at 80.235 mW: 8 um at 1.6 um 1.01% VDD / 1.17% VSS, 4 um at 0.96 um 0.94% / 0.97%; 355.9 mW"
+r89,slice,final,1.3,0.0,14.2,,,,"scratch build with 56 more register-bank gates a slice: core 159.6 um high against the fixed outline's 165.0 um; left out"
+r89,top,final,-1.3,-2.1,7.5,,,,"same RTL with register-bank gates: flat setup -2.2 ps, skew 49.4 ps; left out"
+r89,slice,final,15.5,0.0,14.0,4,0,10709,"scratch build of release 1.3's RTL and flow before its commit: flow report"
+r89,top,final,53.7,0.0,8.1,104,0,5307,"scratch build of release 1.3's RTL and flow: flat +15.5 / +8.1 ps, skew 37.9 ps"
