@@ -27,8 +27,7 @@ export ADDITIONAL_LEFS        = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The hook keeps this utilization and sets the aspect ratio for the width of
-# the SRAM row.
+# The hook replaces both with the outline fixed at RTL freeze.
 export CORE_UTILIZATION       = 63
 export CORE_ASPECT_RATIO      = 0.7
 export CORE_MARGIN            = 1.08
