@@ -613,3 +613,8 @@ r83.
      - ``make fourstate-traffic`` (the frozen RTL's run ``reset`` must fail
        ``a_key_read``, and every run of the patched RTL must pass)
      - pass (r81, r83)
+
+Release 1.3 takes both changes into the RTL. ``make fourstate-traffic``
+then runs on ``rtl/``, which must pass, and on a copy of it with release
+1.1's crossbar and sub-bank restored, which must stall at the top and fail
+``a_key_read`` in the slice's run ``reset``.

@@ -240,10 +240,10 @@ Ports                      Slow corner                  Fast corner
 7 Power
 =======
 
-The block's supply pins are its M9 straps, 64 for each rail. Each strap is
-1.6 um wide and runs the height of the die. The straps of each rail stand
-8 um apart, VDD centred 2 um and VSS 6 um past each multiple of 8 um from
-the die's west edge. Below them, M8 straps of 1.6 um lie over the slices'
+The block's supply pins are its M9 straps, 127 for each rail. Each strap is
+0.96 um wide and runs the height of the die. The straps of each rail stand
+4 um apart, VSS centred 0.52 um and VDD 2.4 um past each multiple of 4 um
+from the die's west edge. Below them, M8 straps of 1.6 um lie over the slices'
 M6 supply pins and join them through via stacks on M7, one every 6 tracks
 over the slices (Hendaye-VBA Specification, section 14.3).
 
@@ -255,14 +255,16 @@ The lattices are as follows.
 =====  ==================================  ===========  =============
 Rail   Pad centres (um, integers i and j)  Pads         Feed points
 =====  ==================================  ===========  =============
-VDD    (20 + 40i, 20 + 40j)                130          1,300
-VSS    (40i, 40j)                          130          1,175
+VDD    (20 + 40i, 20 + 40j)                130          2,600
+VSS    (40i, 40j)                          130          2,303
 =====  ==================================  ===========  =============
 
 Each pad feeds every M9 strap of its rail whose centre line lies under it,
 at points 4 um apart along the strap within the pad and the die. Every pad
-covers two straps of its rail, except the VSS pads centred on the die's
-west edge, which reach half over it and cover one. The points are
+covers four straps of its rail, except the VSS pads centred on the die's
+west edge, which reach half over it and cover one. A fed strap of each rail
+then lies within 6.7 um of each slice's middle, so both rails are fed alike
+(run r89). The points are
 generated from the final DEF by ``scripts/feed_points.py`` and read by the
 sign-off configuration.
 
