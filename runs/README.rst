@@ -48,6 +48,7 @@ r85     Landing's CI on a full disk; CI from a fresh clone; tool rows again
 r86     make signoff again at the landing's commit, with the release runs r87
 r88     Where the power and the static drop go, ahead of release 1.3's fixes
 r89     SRAM clock gates, register-bank gates and the top's M9 phase
+r90     First make signoff of release 1.3, and the outline it lost
 ======  =====================================================================
 
 Pictures of the layouts are in ``doc/figures`` and short excerpts of the

@@ -67,3 +67,5 @@ r89,slice,final,1.3,0.0,14.2,,,,"scratch build with 56 more register-bank gates 
 r89,top,final,-1.3,-2.1,7.5,,,,"same RTL with register-bank gates: flat setup -2.2 ps, skew 49.4 ps; left out"
 r89,slice,final,15.5,0.0,14.0,4,0,10709,"scratch build of release 1.3's RTL and flow before its commit: flow report"
 r89,top,final,53.7,0.0,8.1,104,0,5307,"scratch build of release 1.3's RTL and flow: flat +15.5 / +8.1 ps, skew 37.9 ps"
+r90,slice,signoff,20.2,0.0,13.7,4,0,10709,"make signoff from a fresh clone of f109f60, 13 of 13 steps: vba_slice SIGNOFF PASS, 80.23 mW, drop 0.43%; die 235.56 x 167.29 um, 0.21 um lower than frozen"
+r90,top,signoff,60.4,0.0,8.0,104,0,5307,"make signoff from a fresh clone of f109f60: vba_top SIGNOFF PASS, 355.59 mW, drop 0.94% / 0.97%; flat +15.5 / +8.1 ps, skew 37.9 ps; die 391.23 um high, 0.27 um lower than frozen"
