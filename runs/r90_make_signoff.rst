@@ -8,8 +8,8 @@ Run r90: first make signoff of release 1.3, and the outline it lost
 ``make signoff`` ran from a fresh clone of commit ``f109f60``, at 10 jobs,
 in 54 minutes. A first start with a bare environment had stopped at once in
 synthesis, which reads the flow's ``FLOW_HOME`` from the environment, and
-the run was started again with the machine's environment and an empty
-HOME. All 13 steps passed, and the whole sign-off runs gave
+the run was started again with the machine's environment. All 13 steps
+passed, and the whole sign-off runs gave
 SIGNOFF PASS at both levels with the goals of release 1.3 in force. The
 lines below are from the driver's summary and the two reports.
 
