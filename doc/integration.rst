@@ -14,11 +14,9 @@ in the Hendaye-VBA Interface, and the floorplan, clock and grid in the
 Hendaye-VBA Specification, sections 13 and 14.
 
 Unless a figure names another run, it was read from the views, the layout
-and the checks of run r79, the build of ``make signoff`` from commit
-``66e8835`` (release 1.1). That layout has the top's via stacks every 6 M7
-tracks over the slices, and it is the same as that of run r76. The layout
-changes with each rebuild, so the views and this document must be taken
-from the same build.
+and the checks of run r91, the build of ``make signoff`` from commit
+``57b833f`` (release 1.3). The layout changes with each rebuild, so the
+views and this document must be taken from the same build.
 
 2 Hand-off views
 ================
@@ -87,9 +85,9 @@ GDS                one top cell within the outline, the slice's cell not
                    empty, no empty cell but the SRAMs
 =================  ===========================================================
 
-In run r79 every item passed at both levels, 34 at the top and 33 in the
+In run r91 every item passed at both levels, 34 at the top and 33 in the
 slice. The largest gap between a timing view and the layout was 1.3 ps at
-the top and 0.5 ps in the slice, over 926 and 1,840 arcs. The check fails
+the top and 0.6 ps in the slice, over 926 and 1,840 arcs. The check fails
 on each kind of bad view in its tests (``tests/test_check_handoff.py``).
 
 The SRAM macros have typical timing views only, which the constraints
@@ -145,19 +143,19 @@ pin, is as follows.
 ========  ========  ========  ========
 Corner    Earliest  Mean      Latest
 ========  ========  ========  ========
-slow      427.8 ps  475.9 ps  542.3 ps
-typical   329.4 ps  366.8 ps  422.1 ps
-fast      271.7 ps  304.4 ps  352.3 ps
+slow      421.8 ps  476.9 ps  529.8 ps
+typical   319.6 ps  363.5 ps  409.7 ps
+fast      259.8 ps  298.5 ps  339.6 ps
 ========  ========  ========  ========
 
-The skew across both levels is 48.6 ps at the slow corner and 37.9 ps at
+The skew across both levels is 45.0 ps at the slow corner and 37.6 ps at
 the fast corner, against the specification's 120 ps. The skew compares
 every clock pin at one derate. The table takes the earliest pin with the
 early derate and the latest with the late one, so its spread is wider.
 
 The port budgets count from the mean arrival at the top's own registers,
-with the BUFx4 driver at the pin. That arrival is 496.4 ps at the slow
-corner, 383.8 ps at the typical corner and 319.5 ps at the fast corner.
+with the BUFx4 driver at the pin. That arrival is 501.2 ps at the slow
+corner, 373.9 ps at the typical corner and 301.7 ps at the fast corner.
 
 The SoC must clock the registers that drive or capture the block's stream
 ports at the arrival of ``clk`` at the pin plus that mean. Any offset of
@@ -227,14 +225,14 @@ that ``make check-handoff`` writes, which the timing views match.
 =========================  ===========================  ===========================
 Ports                      Slow corner                  Fast corner
 =========================  ===========================  ===========================
-``s_axis_t*`` inputs       set-up -178.0 ps,            set-up -167.9 ps,
-                           hold 334.7 ps                hold 253.6 ps
-``m_axis_tready``          set-up -201.9 ps,            set-up -174.1 ps,
-                           hold 313.0 ps                hold 242.4 ps
-``s_axis_tready``          clock-to-output 658.9 to     clock-to-output 396.7 to
-                           782.4 ps                     481.7 ps
-``m_axis_t*`` outputs      clock-to-output 573.6 to     clock-to-output 364.8 to
-                           785.4 ps                     499.4 ps
+``s_axis_t*`` inputs       set-up -215.3 ps,            set-up -164.2 ps,
+                           hold 387.7 ps                hold 255.9 ps
+``m_axis_tready``          set-up -215.5 ps,            set-up -162.1 ps,
+                           hold 342.4 ps                hold 227.5 ps
+``s_axis_tready``          clock-to-output 702.5 to     clock-to-output 409.0 to
+                           826.4 ps                     472.2 ps
+``m_axis_t*`` outputs      clock-to-output 592.9 to     clock-to-output 356.3 to
+                           793.3 ps                     468.3 ps
 =========================  ===========================  ===========================
 
 7 Power
@@ -270,19 +268,22 @@ sign-off configuration.
 
 The drop at each level is as follows. The two levels add, against the
 specification's 3% per rail. The top's figure includes the current of the
-four slices, 129 mW each, from the workload run of the slice's own bench,
+four slices, 79.9 mW each, from the workload run of the slice's own bench,
 which presents slice 0's share of the top's workload at the top's pace.
 
 =========  =====  ======  ======  =====
 Level      Share  VDD     VSS     Run
 =========  =====  ======  ======  =====
-vba_top    2.0%   1.61%   1.89%   r79
-vba_slice  1.0%   0.40%   0.40%   r79
-Sum        3.0%   2.01%   2.29%
+vba_top    2.0%   0.93%   0.97%   r91
+vba_slice  1.0%   0.43%   0.41%   r91
+Sum        3.0%   1.36%   1.38%
 =========  =====  ======  ======  =====
 
-The SRAM power is taken as 5 mW per 256x128 and 3 mW per 256x64 macro,
-since the SRAM models carry none, so these figures are estimates.
+The SRAM models carry only the energy of their clock pins, which each
+SRAM's clock gate saves in the cycles without an access. The SRAMs' own
+power is taken as 5 mW per 256x128 and 3 mW per 256x64 macro on top of it,
+so these figures are estimates. The block draws 354.2 mW on the top's
+workload, of which the slices take 319.5 mW (run r91).
 
 8 M7 tracks
 ===========
@@ -345,42 +346,40 @@ The SoC provides the following:
 11 Status
 =========
 
-The block is signed off at release 1.1, commit ``66e8835``. ``make
-signoff`` from a fresh clone of that commit (run r79) passed all 11 of its
-steps, and the whole sign-off runs gave SIGNOFF PASS at both levels. The
-release runs on the same build (run r80) gave SIGNOFF PASS at both levels.
+The block is signed off at release 1.3, commit ``57b833f``. ``make
+signoff`` from a fresh clone of that commit (run r91) passed all 13 of its
+steps, and the whole sign-off runs gave SIGNOFF PASS at both levels with
+release 1.3's power and drop goals in force. The release runs on the same
+build gave SIGNOFF PASS at both levels (run r91). Release 1.3 differs from
+release 1.1 at the ports only in that each SRAM holds its last read word
+while it is not accessed, and its hand-off views replace release 1.1's.
 
-Release 1.2, commit ``b950b66``, is release 1.1 with functional ECO 1,
-which changes two RTL files and no cell or wire. With release 1.1's RTL a
-simulation of the block in four states, with registers starting unknown,
-stalls in its first frame. With the changed RTL both of the project's
-testbenches run every case in four states from an unknown start, as do the
-routed netlists (runs r81 and r83). Its own sign-off runs give SIGNOFF OPEN
-at both levels, because the sign-off command's frozen check refuses a final
-layout that equals its start, so release 1.2 is not signed off by the
-command. Its views are release 1.1's with the changed RTL, and they are
-built from its own commit, since the branch no longer holds its patches.
-Release 1.3 takes both changes into the RTL and is built afresh from it.
-The items below hold for releases 1.1 and 1.2, whose layouts are the same.
+Release 1.1, commit ``66e8835``, stays signed off (runs r79 and r80).
+Release 1.2, commit ``b950b66``, is release 1.1 with functional ECO 1 and is
+not signed off by the command, whose frozen check refuses a final layout
+that equals its start. Its views are built from its own commit. Release 1.3
+takes both of ECO 1's changes into the RTL. The items of release 1.3 are as
+follows.
 
 ========================  ===========================================  ===========
 Item                      State                                        Run
 ========================  ===========================================  ===========
-Static drop               met at both levels at the bump feed points,  r79
-                          top 1.61% and 1.89%, slice 0.40% and 0.40%
-Routing, DRC, LVS         no router violation, DRC and LVS clean at    r79
+Power                     slice 79.88 mW against 122.0 mW, top         r91
+                          354.2 mW against 540.0 mW
+Static drop               met at both levels at the bump feed points,  r91
+                          top 0.93% and 0.97%, slice 0.43% and 0.41%
+Routing, DRC, LVS         no router violation, DRC and LVS clean at    r91
                           both levels
-Sign-off timing           slice +22.3 ps setup and +13.2 ps hold, top  r79
-                          +57.0 ps and +9.6 ps
-Flat timing               setup +16.0 ps (slow), hold +9.7 ps (fast)   r79
-Skew across both levels   48.6 ps slow and 37.9 ps fast against 120    r79
+Sign-off timing           slice +17.3 ps setup and +12.1 ps hold, top  r91
+                          +50.5 ps and +9.2 ps
+Flat timing               setup +11.9 ps (slow), hold +10.0 ps (fast)  r91
+Skew across both levels   45.0 ps slow and 37.6 ps fast against 120    r91
                           ps
-Hand-off views            every check passed at both levels            r79
-Equivalence with the RTL  passed at both levels inside the whole runs  r79, r83
-Four-state simulation     both benches pass every run from an unknown  r83
-                          start on release 1.2's RTL and the routed
-                          netlists
-Mutants                   27 of 30 in the slice with its own bench,    r79
+Hand-off views            every check passed at both levels            r91
+Equivalence with the RTL  passed at both levels inside the whole runs  r91
+Four-state simulation     both benches pass every run from an unknown  r91
+                          start on the RTL and the routed netlists
+Mutants                   28 of 30 in the slice with its own bench,    r91
                           27 of 30 at the top
 SRAM views                typical timing only, no power and no layout
                           (section 2)

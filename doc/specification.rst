@@ -864,12 +864,12 @@ SRAM's clock pin before the tree is built, so that the tree balances the
 gate with the registers. At the top, each slice clock pin is driven from a
 tap and driver in the band right below it, and the post-route repair adds
 25 ps delay stages ahead of a slice whose registers would otherwise arrive
-early against the mean of the top's registers. A slice adds about 229 ps
+early against the mean of the top's registers. A slice adds about 227 ps
 inside (from its timing views, an estimate), so its clock pin is reached
 well before the top registers' mean arrival, from which the port budgets at
-both levels count. Flat timing of both levels measures 48.6 ps of skew
-across all register and SRAM clock pins at the slow corner and 37.9 ps at
-the fast corner (run r76). Clock gates are ICG cells in a wrapper
+both levels count. Flat timing of both levels measures 45.0 ps of skew
+across all register and SRAM clock pins at the slow corner and 37.6 ps at
+the fast corner (run r91). Clock gates are ICG cells in a wrapper
 (``vba_clock_gate``), with the test enable tied to ``scan_en``, on each
 lane, each sub-bank, the record path and each SRAM.
 
@@ -999,11 +999,11 @@ aside.
 =====================  ======  ==========  ==========
 Level                  Run     Cells       Cell area
 =====================  ======  ==========  ==========
-``vba_slice``          r76     72,704      10,657 um²
-``vba_top`` own logic  r76     33,621      5,299 um²
+``vba_slice``          r91     71,568      10,577 um²
+``vba_top`` own logic  r91     33,398      5,196 um²
 =====================  ======  ==========  ==========
 
-The whole block then holds 324,437 cells.
+The whole block then holds 319,670 cells.
 
 15.2 Slice and die outline
 --------------------------
@@ -1176,4 +1176,8 @@ M7 tracks over the slices the top dropped 2.21% on VDD and 2.44% on VSS
 (run r74). Most of it built along the 0.288 um pin and in the four cuts of
 each of the nearest stacks, so stacks now stand every 6 tracks over the
 slices (0.384 um), which shares each pin's current among more stacks close
-to where it enters (run r75).
+to where it enters (run r75). Release 1.3 clocks each SRAM through a gate
+of its own, which took the slice to 79.9 mW, and puts the M9 straps 4 um
+apart for each rail, so that a fed strap of each rail lies within 6.7 um of
+each slice's middle. The top then drops 0.93% on VDD and 0.97% on VSS (run
+r91).

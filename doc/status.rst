@@ -8,11 +8,12 @@ Hendaye-VBA Status
 Hendaye-VBA is the voxel-block hash allocator of a dense 3D mapping SoC. It
 is built in ASAP7 at 1.35 GHz (740.7 ps) as a top level, ``vba_top``,
 holding four instances of one hardened slice, ``vba_slice``, with 61 SRAMs
-in all. Release 1.1 is signed off at both levels. Release 1.3 is in
-progress. It is a new implementation from the RTL, with the two changes of
-functional ECO 1 taken into the RTL itself, and it aims at less power and
-less static drop at the top than release 1.1. Its figures are pending until
-its first sign-off run.
+in all. Releases 1.1 and 1.3 are signed off at both levels. Release 1.3 is
+a new implementation from the RTL, with the two changes of functional ECO 1
+taken into the RTL itself, a clock gate on every SRAM and the top's M9
+straps placed so that both rails are fed alike. It draws 79.9 mW in the
+slice and 354.2 mW at the top, against 129.1 and 567.9 mW, and its worse
+rail drops 0.97% at the top against 1.89% (run r91).
 
 2 Releases
 ==========
@@ -30,7 +31,8 @@ Release  Commit       State                                           Runs
 1.2      ``b950b66``  functional ECO 1, not signed off. The           r81 to r87
                       sign-off command's frozen check fails as a
                       fault of the command.
-1.3      in progress  in progress                                     pending
+1.3      ``57b833f``  SIGNOFF PASS at both levels, release runs       r88 to r91
+                      passed
 =======  ===========  ==============================================  ==================
 
 2.1 Release 1.0
@@ -101,13 +103,25 @@ commit and are no longer on the branch.
 ---------------
 
 Release 1.3 builds from the RTL again, with ECO 1's two changes in
-``rtl/``. The layout, the hand-off views and every check come from that
-RTL, and the four-state benches run on it and on the release's own routed
-netlists. Release 1.1's crossbar and key-read assertion are kept as two
-reverse patches of the four-state check, which applies them to a copy of
-the RTL and must see the top's bench stall and the slice's reset run fail,
-so that the check is seen to catch both faults. No figure of release 1.3
-exists yet.
+``rtl/``. Run r88 found that the SRAM models' clock pins drew 51 of the
+slice's 63 mW of internal power while the macros were enabled in under 10%
+of the cycles, and that VSS was worst at the west slices' middles, 12 um
+from the nearest fed VSS strap. Each SRAM wrapper now clocks its macro
+through a gate of its own enabled by its chip enable, and the top's M9
+straps stand 4 um apart for each rail, 0.96 um wide, so that each pad feeds
+four straps and a fed strap of either rail lies within 6.7 um of each
+slice's middle (run r89). Gates on register banks were built and left out,
+since they cost the top's timing and saved about 1.5 mW a slice (run r89).
+The slice's floorplan keeps the frozen outline whatever the netlist (run
+r90).
+
+``make signoff`` from a fresh clone of commit ``57b833f`` (run r91) passed
+all 13 of its steps and gave SIGNOFF PASS at both levels with the power and
+drop goals in force, and the release runs on the same build gave SIGNOFF
+PASS at both levels. Release 1.1's crossbar and key-read assertion are kept
+as two reverse patches of the four-state check, which applies them to a
+copy of the RTL and must see the top's bench stall and the slice's reset
+run fail.
 
 3 Targets of release 1.3
 ========================
@@ -117,23 +131,24 @@ power of both levels and the top's static drop. The sign-off
 configurations carry the power and drop goals. The following table gives
 each target beside release 1.1's figure.
 
-=====================================  ====================  ==============================  =========
-Target                                 Limit                 Release 1.1 (run r79)           1.3
-=====================================  ====================  ==============================  =========
-Slice power, own bench workload        <= 122.0 mW           129.05 mW                       pending
-Top power, all levels, workload run    <= 540.0 mW           567.9 mW                        pending
-Top static drop, each rail             <= 1.70%              1.61% VDD, 1.89% VSS            pending
-Slice static drop, each rail           within 1.0%           0.40% VDD, 0.40% VSS            pending
-Setup and hold slack, both levels      >= 0                  slice +22.3 / +13.2 ps, top     pending
-                                                             +57.0 / +9.6 ps
-Clock skew across both levels          <= 120 ps             48.6 ps (slow corner)           pending
-SLVT share of cells                    <= 35%                10.0% slice, 5.1% top           pending
-Throughput, pixels per lane per        >= 1,500              1,535                           pending
+=====================================  ====================  ==============================  =================
+Target                                 Limit                 Release 1.1 (run r79)           1.3 (run r91)
+=====================================  ====================  ==============================  =================
+Slice power, own bench workload        <= 122.0 mW           129.05 mW                       79.88 mW
+Top power, all levels, workload run    <= 540.0 mW           567.9 mW                        354.2 mW
+Top static drop, each rail             <= 1.70%              1.61% VDD, 1.89% VSS            0.93%, 0.97%
+Slice static drop, each rail           within 1.0%           0.40% VDD, 0.40% VSS            0.43%, 0.41%
+Setup and hold slack, both levels      >= 0                  slice +22.3 / +13.2 ps, top     slice +17.3 /
+                                                             +57.0 / +9.6 ps                 +12.1 ps, top
+                                                                                             +50.5 / +9.2 ps
+Clock skew across both levels          <= 120 ps             48.6 ps (slow corner)           45.0 ps
+SLVT share of cells                    <= 35%                10.0% slice, 5.1% top           11.1%, 4.4%
+Throughput, pixels per lane per        >= 1,500              1,535                           1,535
 1,000 cycles
-Blocks walked per 1,000 bands          >= 2,000              2,229                           pending
-Coverage, lines and branches           >= 90%                slice 99.32% / 99.23%, top      pending
-                                                             99.49% / 99.40%
-=====================================  ====================  ==============================  =========
+Blocks walked per 1,000 bands          >= 2,000              2,229                           2,229
+Coverage, lines and branches           >= 90%                slice 99.32% / 99.23%, top      99.32% / 99.23%,
+                                                             99.49% / 99.40%                 99.49% / 99.26%
+=====================================  ====================  ==============================  =================
 
 4 Figures of release 1.1
 ========================
@@ -203,8 +218,8 @@ between them are 11.55 um between the columns and 6.58 um between the rows.
 6 Closed
 ========
 
-The following items are closed for release 1.1 and stay so for release
-1.3 until its runs say otherwise.
+The following items are closed for release 1.3 (run r91), as they were
+for release 1.1.
 
 - Specification, interface, design review and integration notes, agreeing
   with the layout as built. The interface states the slice's own ports
@@ -226,32 +241,48 @@ The following items are closed for release 1.1 and stay so for release
   synthesis, floorplan, scan, clock tree, routing, post-route repair and
   GDS.
 - The top's grid and its drop at the SoC's bump feed points, within both
-  levels' shares (runs r74, r75 and r79).
+  levels' shares and within release 1.3's 1.70% at the top, with both rails
+  fed alike (runs r89 and r91).
+- Power of both levels within release 1.3's goals, 79.88 mW in the slice
+  and 354.2 mW at the top (run r91), with the SRAM clock gates that run r88
+  chose.
 - Flat timing across both levels with extracted parasitics, skew across the
   levels, scan shift through all 16 chains and the four-state reset check.
 - Hand-off views of both levels, checked against the layout they came from
   (``make check-handoff``).
 - Four-state runs of both benches from an unknown start, which fail on
-  release 1.1's RTL as expected and pass on ECO 1's RTL and on the routed
-  netlists (runs r81 and r83, Hendaye-VBA Design Review, section 6).
+  release 1.1's crossbar and sub-bank as expected and pass on ``rtl/`` and
+  on the routed netlists (runs r81 and r91, Hendaye-VBA Design Review,
+  section 6).
 
 7 Open
 ======
 
 The following items are open or not checked, each with its reason.
 
-- Release 1.3 has no run yet. Its layout, its sign-off runs and its own
-  checks on the RTL with ECO 1 are pending, and so is every figure of
-  section 3.
-- Release 1.1 misses release 1.3's power targets by 7.05 mW at the slice
-  and 27.9 mW at the top, and its top's VSS drop exceeds the new 1.70% by
-  0.19% (run r79).
 - Release 1.2 is not signed off, because the command's frozen check refuses
   an unchanged layout (runs r82 to r87). It stays as it is.
-- Four survivors of the slice's draw (9, 12, 23 and 99) and three of the
-  top's (5, 8 and 13, with 98 and 101 in control logic) change nothing that
-  the ports show. Their reasons are in the Hendaye-VBA testbench, sections 7
-  and 9.6. Both levels meet their bars with them.
+- The locked testbench leaves three survivors of the slice's draw (9, 23,
+  and 99 in control logic) and five of the top's (6, 9 and 28, with 98 and
+  101 in control logic) in run r91. Both levels meet their bars with them
+  (28 and 27 of 30). Survivor 6 keeps a lane's clock gate open and 28 loads
+  the sub-bank's decision stage in more cycles, and neither changes what a
+  port shows. The top's survivor 9 inverts a bit of a hash constant in the
+  lane's recent-key filter, and was not analysed further. The slice's 9, 23
+  and 99 are those of release 1.1's draw (Hendaye-VBA testbench, sections 7
+  and 9.6). No test was added, since the testbench is locked.
+- Power is judged on the SRAM models, which carry only their clock pins'
+  energy, 2.69 pJ a cycle, and on the specification's assumed 5 and 3 mW a
+  macro. The SRAM clock gates save that energy in idle cycles, 48.8 mW a
+  slice. A real macro's idle clock energy is lower, so part of that saving
+  belongs to the model (runs r88 and r89).
+- Of run r88's fixes, gates on register banks, smaller clock tree buffers,
+  drive-strength recovery and a return of SLVT cells to slower flavours were
+  not made. The bank gates were built and cost the top 1.3 ps of set-up
+  for about 1.5 mW a slice. The others were predicted at 0.5 mW or less a
+  slice, against a risk to timing (runs r88 and r89). The slice's SLVT
+  share rose from 10.0% to 11.1%, and its cell leakage from 0.109 to
+  0.119 mW (run r91).
 - The SRAMs have typical-only timing views, no power and no layout, so
   paths through them, power and drop are estimates, and DRC and LVS treat
   them as black boxes.
@@ -261,12 +292,13 @@ The following items are open or not checked, each with its reason.
   no timing.
 - The drop is judged at one phase of the bump lattices, which the SoC must
   keep (Hendaye-VBA Integration Notes, section 7). The analysis draws each
-  slice's current from the middle of its M6 pins, and VSS keeps 0.11% of
-  margin at the top (run r79). A drop run of the top without a sign-off run
+  slice's current from the middle of its M6 pins. VSS keeps 0.73% of margin
+  against release 1.3's 1.70% at the top, and 1.03% against the 2.0% share
+  (run r91). A drop run of the top without a sign-off run
   of the slice beside it takes the slices at 0 W and reads far too low (run
   r74).
 - The throughput margin is small, 1,535 against 1,500 pixels per lane per
-  1,000 cycles (run r79).
+  1,000 cycles (run r91).
 - The upper slices' wires cross the lower slices on M7 unbuffered, with the
   slices' outputs sized for 36 fF. Repeaters in the central channel
   overflowed global routing and were dropped.
@@ -274,11 +306,11 @@ The following items are open or not checked, each with its reason.
   bench, which cannot see inside the design. The slice's bench checks the
   lane's latency at the slice's pins (18 cycles) but not the end of a scrub
   or a clear, and it holds the scan ports at 0.
-- The slice's rtl comparison in sign-off rests 1,461 of its 38,443 compare
+- The slice's rtl comparison in sign-off rests 1,465 of its 38,457 compare
   points on 20,000 random cycles rather than a proof, as its report notes
-  (run r79).
+  (run r91).
 - The DRC deck runs on the windows that the sign-off command draws, 82 of
-  the slice's 408 and 416 of the top's 2,080 (run r79).
+  the slice's 408 and 416 of the top's 2,080 (run r91).
 - The own floorplan check's windows, aspect 1.2 to 1.4 and placed
   utilization 62% to 75%, are project choices, not the specification's.
 
@@ -298,6 +330,9 @@ when less than 30 GiB is free where ``build/`` lies (``CI_DISK_FLOOR_GB``).
 
 With ECO 1's steps, a run of ``.ci/run`` from a fresh clone of commit
 ``a773644`` with an empty HOME (run r85) passed all 26 steps in 21 minutes
-on 15 cores, with at most 24 GiB of memory in use and free space falling
-from 76 to 66 GiB. The CI of release 1.3 drops ECO 1's two steps and adds
-the four-state benches on the routed netlists. It has not been timed yet.
+on 15 cores. The CI of release 1.3 drops ECO 1's two steps and adds the
+four-state benches on the routed netlists, 25 steps in all. A run from a
+fresh clone of commit ``e3efe96`` with an empty HOME passed all 25 steps in
+30 minutes on 8 cores, beside a sign-off run of the top that shared the
+machine, with at most 24 GiB of memory in use (run r91). Its time on 15
+cores alone is given in run r91's record.

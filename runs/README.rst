@@ -49,6 +49,7 @@ r86     make signoff again at the landing's commit, with the release runs r87
 r88     Where the power and the static drop go, ahead of release 1.3's fixes
 r89     SRAM clock gates, register-bank gates and the top's M9 phase
 r90     First make signoff of release 1.3, and the outline it lost
+r91     make signoff of release 1.3, and its release runs
 ======  =====================================================================
 
 Pictures of the layouts are in ``doc/figures`` and short excerpts of the

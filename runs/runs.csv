@@ -69,3 +69,7 @@ r89,slice,final,15.5,0.0,14.0,4,0,10709,"scratch build of release 1.3's RTL and 
 r89,top,final,53.7,0.0,8.1,104,0,5307,"scratch build of release 1.3's RTL and flow: flat +15.5 / +8.1 ps, skew 37.9 ps"
 r90,slice,signoff,20.2,0.0,13.7,4,0,10709,"make signoff from a fresh clone of f109f60, 13 of 13 steps: vba_slice SIGNOFF PASS, 80.23 mW, drop 0.43%; die 235.56 x 167.29 um, 0.21 um lower than frozen"
 r90,top,signoff,60.4,0.0,8.0,104,0,5307,"make signoff from a fresh clone of f109f60: vba_top SIGNOFF PASS, 355.59 mW, drop 0.94% / 0.97%; flat +15.5 / +8.1 ps, skew 37.9 ps; die 391.23 um high, 0.27 um lower than frozen"
+r91,slice,signoff,17.3,0.0,12.1,21,0,10577,"make signoff from a fresh clone of 57b833f (release 1.3), 13 of 13 steps: vba_slice SIGNOFF PASS, 79.88 mW, drop 0.43% / 0.41%, outline 235.56 x 167.49 um"
+r91,top,signoff,50.5,0.0,9.2,79,0,5196,"make signoff from a fresh clone of 57b833f: vba_top SIGNOFF PASS with release 1.3's goals, 354.22 mW, drop 0.93% / 0.97%; flat +11.9 / +10.0 ps, skew 45.0 ps"
+r91,slice,release,17.3,0.0,12.1,21,0,10577,"signoff run --release of vba_slice on the build of r91: SIGNOFF PASS, 29 passed, record 16 of 16"
+r91,top,release,50.5,0.0,9.2,79,0,5196,"signoff run --release of vba_top on the build of r91: SIGNOFF PASS, 30 passed, record 25 of 25, goals 6 of 6"

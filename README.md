@@ -12,30 +12,37 @@ slice, `vba_slice`, with 61 SRAMs in all.
 coloured by module, the intake SRAM in the west strip, the record SRAMs at the
 band's east end, and the top's M7 wires crossing the lower slices](doc/figures/vba_top_routing.png)
 
-The picture was drawn by `make picture` from the build of run r76, whose
-layout runs r79 and r83 repeat.
+The picture was drawn by `make picture` from the build of run r91, release
+1.3.
 
 ## Targets
 
 Release 1.3 keeps every bar of release 1.1 and tightens power and the top's
-static drop. The table gives each target beside release 1.1's figure.
+static drop. The sign-off configurations hold the power and drop targets as
+goals. The table gives each target beside release 1.1's figure.
 
-| Target | Limit | Release 1.1 (run r79) | Release 1.3 |
+| Target | Limit | Release 1.1 (run r79) | Release 1.3 (run r91) |
 |---|---|---|---|
-| Slice power, own bench workload | <= 122.0 mW | 129.05 mW | pending |
-| Top power, all levels, workload run | <= 540.0 mW | 567.9 mW | pending |
-| Top static drop, each rail | <= 1.70% | 1.61% VDD, 1.89% VSS | pending |
-| Slice static drop, each rail | within 1.0% | 0.40% VDD, 0.40% VSS | pending |
-| Setup and hold slack, both levels | >= 0 | slice +22.3 / +13.2 ps, top +57.0 / +9.6 ps | pending |
-| Clock skew across both levels | <= 120 ps | 48.6 ps | pending |
-| SLVT share of cells | <= 35% | 10.0% slice, 5.1% top | pending |
-| Throughput, pixels per lane per 1,000 cycles | >= 1,500 | 1,535 | pending |
-| Blocks walked per 1,000 bands | >= 2,000 | 2,229 | pending |
-| Coverage, lines and branches | >= 90% | 99.32% / 99.23% slice, 99.49% / 99.40% top | pending |
+| Slice power, own bench workload | <= 122.0 mW | 129.05 mW | 79.88 mW |
+| Top power, all levels, workload run | <= 540.0 mW | 567.9 mW | 354.2 mW |
+| Top static drop, each rail | <= 1.70% | 1.61% VDD, 1.89% VSS | 0.93% VDD, 0.97% VSS |
+| Slice static drop, each rail | within 1.0% | 0.40% VDD, 0.40% VSS | 0.43% VDD, 0.41% VSS |
+| Setup and hold slack, both levels | >= 0 | slice +22.3 / +13.2 ps, top +57.0 / +9.6 ps | slice +17.3 / +12.1 ps, top +50.5 / +9.2 ps |
+| Flat setup and hold across both levels | >= 0 | +16.0 / +9.7 ps | +11.9 / +10.0 ps |
+| Clock skew across both levels | <= 120 ps | 48.6 ps | 45.0 ps |
+| SLVT share of cells | <= 35% | 10.0% slice, 5.1% top | 11.1% slice, 4.4% top |
+| Throughput, pixels per lane per 1,000 cycles | >= 1,500 | 1,535 | 1,535 |
+| Blocks walked per 1,000 bands | >= 2,000 | 2,229 | 2,229 |
+| Coverage, lines and branches | >= 90% | 99.32% / 99.23% slice, 99.49% / 99.40% top | 99.32% / 99.23% slice, 99.49% / 99.26% top |
+
+Power and drop rest on the SRAM models, which carry only their clock pins'
+energy, and on the specification's SRAM figures, so they are estimates.
 
 ## Releases
 
 The table gives each release by commit, since only the branch is kept. The
+commits after a release change only documents, run records and recorded
+figures. The
 Hendaye-VBA Status document in `doc/` gives the figures, what is closed and
 open, and the notes of each release.
 
@@ -44,7 +51,7 @@ open, and the notes of each release.
 | 1.0 | `e56d68d` | not signed off | r76, r77 |
 | 1.1 | `66e8835` | SIGNOFF PASS at both levels | r79, r80, r83, r86 |
 | 1.2 | `b950b66` | functional ECO 1, not signed off because the command's frozen check fails as a fault of the command | r81 to r87 |
-| 1.3 | in progress | in progress, a new implementation from the RTL with ECO 1 in `rtl/` | pending |
+| 1.3 | `57b833f` | SIGNOFF PASS at both levels, release runs passed; SRAM clock gates, the top's M9 straps fed alike, ECO 1 in `rtl/` | r88 to r91 |
 
 Release 1.2 is built from its own commit, which holds its patches and
 sign-off configurations.
@@ -80,9 +87,12 @@ installed.
 
 ## Open
 
-- Release 1.3 has no run yet, so every figure of its targets is pending.
-- Release 1.1 is 7.05 mW over the slice's new power target, 27.9 mW over
-  the top's, and 0.19% over the top's new drop target on VSS (run r79).
-- Power and drop are estimates, since the SRAM models carry no power.
-- The throughput margin is small, 1,535 against 1,500 (run r79).
-- CI has not been timed since ECO 1's steps left it.
+- Power and drop are estimates. The SRAM models carry only the energy of
+  their clock pins, which the SRAM clock gates save in idle cycles, and
+  the SRAMs' own power is the specification's assumed figure.
+- The drop is judged at one phase of the SoC's bump lattices.
+- The throughput margin is small, 1,535 against 1,500 (run r91).
+- Release 1.2 is not signed off, since the command's frozen check refuses
+  an unchanged layout; it is kept as it was.
+- The Hendaye-VBA Status document lists the other open items and what was
+  not checked.
