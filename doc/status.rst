@@ -334,5 +334,6 @@ on 15 cores. The CI of release 1.3 drops ECO 1's two steps and adds the
 four-state benches on the routed netlists, 25 steps in all. A run from a
 fresh clone of commit ``e3efe96`` with an empty HOME passed all 25 steps in
 30 minutes on 8 cores, beside a sign-off run of the top that shared the
-machine, with at most 24 GiB of memory in use (run r91). Its time on 15
-cores alone is given in run r91's record.
+machine, with at most 24 GiB of memory in use. A run from a fresh clone
+of commit ``5ed31c2`` with the machine to itself passed all 25 steps in 17
+minutes on 15 cores, with at most 27 GiB of memory in use (run r91).

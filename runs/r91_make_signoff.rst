@@ -103,6 +103,9 @@ The two release runs shared the machine with a CI run, so their times are
 not the command's usual ones. A run of ``.ci/run`` from a fresh clone of
 commit ``e3efe96`` (this run's commit with its recorded figures) with an
 empty HOME passed all 25 steps in 30 minutes on 8 cores beside the top's
-release run, with at most 24 GiB of memory in use. Smaller clock tree
+release run, with at most 24 GiB of memory in use. A second run, from a
+fresh clone of commit ``5ed31c2`` with an empty HOME and the machine to
+itself, passed all 25 steps in 17 minutes (1,036 s) on 15 cores, with at
+most 27 GiB of memory in use. Smaller clock tree
 buffers, drive-strength recovery and a return of SLVT cells were not tried
 (run r88, fixes P3 to P5).
