@@ -5,9 +5,8 @@
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
-set period              740.7
-set setup_uncertainty   22
-set hold_uncertainty    8
+# Period and uncertainties come from the one clock file beside this one.
+source [file join [file dirname [file normalize [info script]]] vba_clock.sdc]
 
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
@@ -77,8 +76,8 @@ set output_budget [expr {$period - $setup_uncertainty - $flop_clock_to_output - 
 set input_hold    40
 set output_hold   40
 
-# Scan ports take 30% of the period, rounded up to 0.1 ps.
-set scan_budget   [expr {ceil(3.0 * $period) / 10.0}]
+# Scan ports keep their budget of release 1.3 (scan_budget, from the clock
+# file), which no longer follows the period.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

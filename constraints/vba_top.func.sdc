@@ -5,9 +5,8 @@
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
-set period              740.7
-set setup_uncertainty   22
-set hold_uncertainty    8
+# Period and uncertainties come from the one clock file beside this one.
+source [file join [file dirname [file normalize [info script]]] vba_clock.sdc]
 
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
@@ -53,8 +52,8 @@ set_load 10 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
 # ----------------------------------------------------------------------------
 set intake_budget  300
 set records_budget 330
-# Other ports take 30% of the period, rounded up to 0.1 ps.
-set other_budget   [expr {ceil(3.0 * $period) / 10.0}]
+# Scan ports keep their budget of release 1.3 (scan_budget, from the clock
+# file), which no longer follows the period.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -72,9 +71,9 @@ set_input_delay  {*}$outside -max $records_budget [get_ports m_axis_tready]
 set_input_delay  {*}$outside -min 0               [get_ports m_axis_tready]
 
 # Scan
-set_input_delay  {*}$outside -max $other_budget   [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$outside -max $scan_budget    [get_ports {scan_en scan_in*}]
 set_input_delay  {*}$outside -min 0               [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max $other_budget   [get_ports scan_out*]
+set_output_delay {*}$outside -max $scan_budget    [get_ports scan_out*]
 set_output_delay {*}$outside -min 0               [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
@@ -83,6 +82,6 @@ set_output_delay {*}$outside -min 0               [get_ports scan_out*]
 # rst_n is asynchronous at the pin and is bounded to one functional period.
 # It has no port delay, because a delay counted from the tree's mean arrival
 # would sit inside the same bound as the clock latency.
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
 # The two-stage synchronizer behind rst_n makes a hold check meaningless
 set_false_path -hold -from [get_ports rst_n]

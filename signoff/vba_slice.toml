@@ -29,8 +29,8 @@ output_ns = [0.040, 0.2223]
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.040, 0.5587]
-output_ns = [0.040, 0.4727]
+input_ns  = [0.040, 0.4847]
+output_ns = [0.040, 0.3987]
 
 [[timing.port]]
 name      = "*"
@@ -57,7 +57,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# Release 1.3 targets
+# Release 1.4 targets
+[[goal]]                            # the 1.50 GHz speed grade
+figure = "period_ns"
+max    = 0.6667
+
 [[goal]]                            # power on the slice's own bench workload
 figure = "power_mw"
-max    = 122.0
+max    = 90.0

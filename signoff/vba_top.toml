@@ -46,10 +46,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement; the stitch also drives the slices' scan inputs, which the RTL ties low and which reach only scan multiplexers that scan_en = 0 deselects inside the slice"
 
-# Release 1.3 targets
+# Release 1.4 targets
+[[goal]]                            # the 1.50 GHz speed grade
+figure = "period_ns"
+max    = 0.6667
+
 [[goal]]                            # power of both levels on the top's bench workload
 figure = "power_mw"
-max    = 540.0
+max    = 400.0
 
 [[goal]]                            # static drop of the worse rail, below the top's 2.0% share
 figure = "ir_drop_pct"

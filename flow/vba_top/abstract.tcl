@@ -40,6 +40,12 @@ set view_sdc $view_dir/vba_top_$corner.view.sdc
 set handle [open $view_sdc w]
 puts $handle [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\y}] "\n"]
 close $handle
+# The functional constraints source the clock file beside them, so the copy
+# gets it beside it too.
+set clock_sdc [file join [file dirname [file normalize $::env(TOP_SDC)]] vba_clock.sdc]
+if {[file exists $clock_sdc]} {
+    file copy -force $clock_sdc $view_dir
+}
 
 set ::clock_tree_built 1
 read_sdc $view_sdc

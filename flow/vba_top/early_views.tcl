@@ -41,6 +41,12 @@ set view_sdc $view_dir/vba_slice.views.sdc
 set handle [open $view_sdc w]
 puts $handle [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\y}] "\n"]
 close $handle
+# The functional constraints source the clock file beside them, so the copy
+# gets it beside it too.
+set clock_sdc [file join [file dirname [file normalize $::env(SLICE_SDC)]] vba_clock.sdc]
+if {[file exists $clock_sdc]} {
+    file copy -force $clock_sdc $view_dir
+}
 
 if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
   set ::clock_tree_built 1

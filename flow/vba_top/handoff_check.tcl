@@ -93,6 +93,12 @@ if {$check eq "arcs"} {
     set handle [open $view_sdc w]
     puts $handle [join $kept "\n"]
     close $handle
+    # The functional constraints source the clock file beside them, so the copy
+    # gets it beside it too.
+    set clock_sdc [file join [file dirname [file normalize $::env(SDC)]] vba_clock.sdc]
+    if {[file exists $clock_sdc]} {
+        file copy -force $clock_sdc [file dirname $view_sdc]
+    }
 
     read_sdc $view_sdc
     set clock [get_clocks clk]
