@@ -35,7 +35,7 @@ EQ_PHYSICAL = --drop-cells 'TAPCELL*' --drop-cells 'FILLER*' --drop-cells 'DECAP
 # writes none, so synthesis is run again here with -stages.
 EQ_STAGES = $(EQ_BUILD)/stages
 
-$(EQ_STAGES)/%/stages/hints.lec: $(RTL_FILES) constraints/%.func.sdc tools/synth.tcl tools/eqcheck_stages.tcl
+$(EQ_STAGES)/%/stages/hints.lec: $(RTL_FILES) constraints/%.func.sdc $(CLOCK_SDC) tools/synth.tcl tools/eqcheck_stages.tcl
 	rm -rf $(EQ_STAGES)/$*
 	mkdir -p $(EQ_STAGES)/$*
 	SYNTH_THREADS=$(EQ_THREADS) $(GATESYN) tools/eqcheck_stages.tcl $* $(EQ_STAGES)/$*/synth \

@@ -10,6 +10,9 @@ THREADS   ?= 8
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
+# The functional clock of both levels, which the functional SDCs source
+CLOCK_SDC := constraints/vba_clock.sdc
+
 # The slice's own sources, as its design description lists them, so that an
 # edit of a top-level unit leaves the slice's layout alone.
 SLICE_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/vba_slice.json'))['files']))")
@@ -22,14 +25,14 @@ TOP_NETLIST   := $(TOP_BUILD)/synth/vba_top.v
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-$(SLICE_NETLIST): $(SLICE_RTL_FILES) constraints/vba_slice.func.sdc tools/synth.tcl
+$(SLICE_NETLIST): $(SLICE_RTL_FILES) constraints/vba_slice.func.sdc $(CLOCK_SDC) tools/synth.tcl
 	mkdir -p $(@D)
 	rm -f $@
 	SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl vba_slice $(@D) > $(@D)/synth.log 2>&1 \
 	    || (cat $(@D)/synth.log; exit 1)
 	grep -h "FLOW-04[0-2]" $(@D)/synth.log; cat $(@D)/vt_share.txt
 
-$(TOP_NETLIST): $(RTL_FILES) constraints/vba_top.func.sdc tools/synth.tcl
+$(TOP_NETLIST): $(RTL_FILES) constraints/vba_top.func.sdc $(CLOCK_SDC) tools/synth.tcl
 	mkdir -p $(@D)
 	rm -f $@
 	SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl vba_top $(@D) > $(@D)/synth.log 2>&1 \
@@ -61,10 +64,11 @@ SLICE_ORFS = SCAN_ENABLE_FREE=1 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Mak
     DONT_USE_CELLS='$(SLICE_DONT_USE)' \
     -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 
-$(SLICE_RESULTS)/1_synth.odb: $(SLICE_NETLIST) constraints/vba_slice.func.sdc $(SLICE_FLOW)/config.mk
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_NETLIST) constraints/vba_slice.func.sdc $(CLOCK_SDC) $(SLICE_FLOW)/config.mk
 	mkdir -p $(@D)
 	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
 	cp constraints/vba_slice.func.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
+	cp $(CLOCK_SDC) $(SLICE_RESULTS)/
 	$(SLICE_ORFS) do-1_synth
 
 $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_HOOKS)
@@ -82,7 +86,7 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_HOOKS)
 # The post-route repair writes the flow's 6_1_fill.odb, from which the flow's
 # own final report and GDS merge go on.
 $(SLICE_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/config.mk \
-                               constraints/vba_slice.func.sdc
+                               constraints/vba_slice.func.sdc $(CLOCK_SDC)
 	rm -f $@
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SLICE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $@
@@ -155,7 +159,7 @@ SLICE_VIEW_CORNER = cd $(SLICE_ABSTRACT) && SCAN_ENABLE_FREE=1 CORNER=$(1) VIEW_
     $(LAYPNR) -exit -threads $(THREADS) $(CURDIR)/$(SLICE_FLOW)/abstract.tcl > $(SLICE_ABSTRACT)/abstract_$(1).log 2>&1 \
     || (tail -40 $(SLICE_ABSTRACT)/abstract_$(1).log; exit 1)
 
-$(SLICE_ABSTRACT)/vba_slice.lef: $(SLICE_RESULTS)/6_final.odb constraints/vba_slice.func.sdc $(SLICE_FLOW)/abstract.tcl
+$(SLICE_ABSTRACT)/vba_slice.lef: $(SLICE_RESULTS)/6_final.odb constraints/vba_slice.func.sdc $(CLOCK_SDC) $(SLICE_FLOW)/abstract.tcl
 	mkdir -p $(@D)
 	rm -f $@ $(@D)/vba_slice_*.lib
 	$(call SLICE_VIEW_CORNER,slow)

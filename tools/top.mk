@@ -15,7 +15,7 @@ TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW)/,config.mk outline.tcl floorplan.
                        macros.tcl pdn.tcl stacks.tcl) $(SLICE_FLOW)/scan_swap.tcl
 TOP_PLACE_HOOKS     := $(addprefix $(TOP_FLOW)/,scan_stitch.tcl place_repair.tcl)
 TOP_CTS_HOOKS       := $(addprefix $(TOP_FLOW)/,cts_pre.tcl cts_post.tcl)
-TOP_ECO_HOOKS       := $(TOP_FLOW)/eco.tcl $(TOP_SDC)
+TOP_ECO_HOOKS       := $(TOP_FLOW)/eco.tcl $(TOP_SDC) $(CLOCK_SDC)
 
 # ----------------------------------------------------------------------------
 # Slice views
@@ -37,7 +37,7 @@ SLICE_EARLY_VIEW = cd $(SLICE_EARLY_VIEWS) && SLICE_DB=$(SLICE_EARLY_DB) \
     CLOCK_TREE_BUILT=$(SLICE_EARLY_TREE) FLOW_HOME=$(FLOW_HOME) \
     $(LAYPNR) -exit -threads $(THREADS) $(CURDIR)/$(TOP_FLOW)/early_views.tcl > early_views_$(1).log 2>&1
 
-$(SLICE_EARLY_VIEWS)/vba_slice.lef: $(SLICE_EARLY_DB) constraints/vba_slice.func.sdc $(TOP_FLOW)/early_views.tcl
+$(SLICE_EARLY_VIEWS)/vba_slice.lef: $(SLICE_EARLY_DB) constraints/vba_slice.func.sdc $(CLOCK_SDC) $(TOP_FLOW)/early_views.tcl
 	mkdir -p $(SLICE_EARLY_VIEWS)
 	$(call SLICE_EARLY_VIEW,slow)
 	$(call SLICE_EARLY_VIEW,fast)
@@ -62,10 +62,11 @@ TOP_ORFS = SCAN_ENABLE_FREE=1 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
     SLICE_FAST_LIB=$(SLICE_VIEWS)/vba_slice_fast.lib \
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW)/config.mk $(SLICE_VIEW_FILES)
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC) $(CLOCK_SDC) $(TOP_FLOW)/config.mk $(SLICE_VIEW_FILES)
 	mkdir -p $(@D)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(CLOCK_SDC) $(TOP_RESULTS)/
 	$(TOP_ORFS) do-1_synth
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_HOOKS)
@@ -74,7 +75,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_HOOKS
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_HOOKS)
 	$(TOP_ORFS) do-place
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS) $(TOP_SDC)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS) $(TOP_SDC) $(CLOCK_SDC)
 	$(TOP_ORFS) do-cts
 
 # Global routing is a stage of its own, so that overflow and timing can be
@@ -232,7 +233,7 @@ TOP_VIEW_CORNER = cd $(TOP_ABSTRACT) && SCAN_ENABLE_FREE=1 CORNER=$(1) VIEW_DIR=
     $(LAYPNR) -exit -threads $(THREADS) $(CURDIR)/$(TOP_FLOW)/abstract.tcl > $(TOP_ABSTRACT)/abstract_$(1).log 2>&1 \
     || (tail -40 $(TOP_ABSTRACT)/abstract_$(1).log; exit 1)
 
-$(TOP_ABSTRACT)/vba_top.lef: $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(TOP_FLOW)/abstract.tcl $(SLICE_VIEW_FILES)
+$(TOP_ABSTRACT)/vba_top.lef: $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(CLOCK_SDC) $(TOP_FLOW)/abstract.tcl $(SLICE_VIEW_FILES)
 	mkdir -p $(@D)
 	rm -f $@ $(@D)/vba_top_*.lib
 	$(call TOP_VIEW_CORNER,slow)
@@ -259,7 +260,7 @@ HANDOFF_SDC_LOOP = for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORN
 
 $(SLICE_HANDOFF)/vba_slice.lef: $(SLICE_ABSTRACT)/vba_slice.lef $(SLICE_BUILD)/final/vba_slice.def \
                                 $(SLICE_BUILD)/final/vba_slice.gds $(SLICE_FLOW)/handoff_sdc.tcl \
-                                constraints/vba_slice.func.sdc constraints/vba_slice.shift.sdc
+                                constraints/vba_slice.func.sdc constraints/vba_slice.shift.sdc $(CLOCK_SDC)
 	rm -rf $(@D) $(HANDOFF_WORK)/vba_slice
 	mkdir -p $(@D) $(HANDOFF_WORK)/vba_slice
 	$(call HANDOFF_SDC_LOOP,$(HANDOFF_WORK)/vba_slice,$(SLICE_HANDOFF_SDC))
@@ -271,7 +272,7 @@ $(SLICE_HANDOFF)/vba_slice.lef: $(SLICE_ABSTRACT)/vba_slice.lef $(SLICE_BUILD)/f
 
 $(TOP_HANDOFF)/vba_top.lef: $(TOP_ABSTRACT)/vba_top.lef $(TOP_BUILD)/final/vba_top.def \
                             $(TOP_BUILD)/final/vba_top.gds $(TOP_FLOW)/handoff_sdc.tcl \
-                            constraints/vba_top.func.sdc constraints/vba_top.shift.sdc
+                            constraints/vba_top.func.sdc constraints/vba_top.shift.sdc $(CLOCK_SDC)
 	rm -rf $(@D) $(HANDOFF_WORK)/vba_top
 	mkdir -p $(@D) $(HANDOFF_WORK)/vba_top
 	$(call HANDOFF_SDC_LOOP,$(HANDOFF_WORK)/vba_top,$(TOP_HANDOFF_SDC))
