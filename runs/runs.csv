@@ -73,3 +73,6 @@ r91,slice,signoff,17.3,0.0,12.1,21,0,10577,"make signoff from a fresh clone of 5
 r91,top,signoff,50.5,0.0,9.2,79,0,5196,"make signoff from a fresh clone of 57b833f: vba_top SIGNOFF PASS with release 1.3's goals, 354.22 mW, drop 0.93% / 0.97%; flat +11.9 / +10.0 ps, skew 45.0 ps"
 r91,slice,release,17.3,0.0,12.1,21,0,10577,"signoff run --release of vba_slice on the build of r91: SIGNOFF PASS, 29 passed, record 16 of 16"
 r91,top,release,50.5,0.0,9.2,79,0,5196,"signoff run --release of vba_top on the build of r91: SIGNOFF PASS, 30 passed, record 25 of 25, goals 6 of 6"
+r92,slice,final,1.9,0.0,11.4,7,0,10696,"release 1.3's RTL and flow with the period alone at 666.7 ps: flow report at global route and final +1.9 ps, SLVT 18.5%; sign-off slack check +6.7 / +8.7 ps"
+r92,top,grt,-17.6,-33.5,8.4,552,,5202,"period alone at 666.7 ps: record data ports fail at global route, five endpoints"
+r92,top,final,3.2,0.0,8.9,552,0,5204,"period alone at 666.7 ps; flat timing of both levels -4.5 ps (TNS -9.9) on three record data ports, hold +8.9 ps"

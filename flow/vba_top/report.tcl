@@ -75,6 +75,11 @@ report_checks -corner slow -path_delay max -group_path_count 20 -format end > $s
 report_checks -corner slow -path_delay max -group_path_count 5 -fields {fanout capacitance slew} \
   -digits 1 > $stage/setup_paths.txt
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > $stage/hold_paths.txt
+
+# Worst set-up path to each endpoint within 40 ps of failing, for the path
+# classes of scripts/path_classes.py
+source [file join [file dirname [info script]] .. .. scripts path_dump.tcl]
+path_dump $stage/paths.json 40
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage/electrical.txt
 
 # ------------------------------------------------------------------------------
