@@ -618,3 +618,158 @@ Release 1.3 takes both changes into the RTL. ``make fourstate-traffic``
 then runs on ``rtl/``, which must pass, and on a copy of it with release
 1.1's crossbar and sub-bank restored, which must stall at the top and fail
 ``a_key_read`` in the slice's run ``reset``.
+
+7 Speed-grade review
+====================
+
+The plan of run r92's timing record, for release 1.4 at 666.7 ps, was
+reviewed from the specification, the interface and that plan alone, before
+the RTL was changed. The findings and their disposition are as follows. A
+lockstep run is a simulation of release 1.3's band and ray units beside the
+changed ones, fed the same random inputs with random stalls, whose outputs
+must agree in every cycle (400,000 cycles for each of four seeds, about
+8,600 band and 270,000 ray results each). The lockstep run was seen to fail
+when the origin was changed while pixels were in flight, which the
+interface does not allow. The walker unit bench compares the lane's key
+events with its golden model, and its event logs for seeds 1 to 6 are the
+same, cycle for cycle, before and after the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 17 11
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - V1
+     - The ray bases need each pixel's mu*dir one stage earlier than the
+       sum, which could pair a pixel with its neighbour's product or add a
+       cycle.
+     - must-check
+     - None needed. The stepped mu*dir is already registered beside the
+       pixel's direction at the input of the ray's first stage, so the
+       bases are formed from the same register as before.
+     - lockstep run, walker unit bench, slice bench (``+test=latency``)
+     - pass (r93)
+   * - V2
+     - A base of 48 bits wraps, and a band that must be dropped gives keys.
+     - must-check
+     - The bases and sums are 50 bits, and the range check reads the full
+       sum.
+     - lockstep run with extreme o, mu and dir
+     - pass (r93)
+   * - V3
+     - Summing only the high bits of each term loses the carry into q.
+     - must-check
+     - The sum is formed at full width.
+     - lockstep run, walker unit bench
+     - pass (r93)
+   * - V4
+     - A signed top depth slice or an unsigned direction gives the wrong
+       position for d = 0xF000 or a negative direction.
+     - must-check
+     - Each slice is zero-extended to 5 bits before a signed multiply with
+       the sign-extended direction.
+     - lockstep run with d = 0xFFFF, 0 and random, dir of both signs
+     - pass (r93)
+   * - V5
+     - A wrap correction applied with the wrong sign in one base.
+     - must-check
+     - None needed. The correction stays in the stream stage's stepped
+       mu*dir, ahead of both bases.
+     - lockstep run with random wraps
+     - pass (r93)
+   * - V6
+     - The band's four-term difference off by one flips a tie.
+     - must-check
+     - The difference is one exact 25-bit sum of the four partial products.
+     - lockstep run, walker unit bench
+     - pass (r93)
+   * - V7
+     - f = 256 loses f[8] in the high partial product.
+     - must-check
+     - The high partial product is by f[8:4], five bits.
+     - lockstep run (f = 256 arises whenever qn mod 256 = 0 upwards)
+     - pass (r93)
+   * - V8
+     - The band's added adder levels could land in the one-key-per-cycle
+       walk loop.
+     - must-check
+     - The four partial products are added as the band's look-ahead
+       register loads, ahead of the DDA, whose loop is unchanged.
+     - path classes at global route and final (run r93)
+     - pass: DDA class unchanged, band stage 3 not among the worst paths
+   * - V9
+     - A new register on the wrong enable takes the next pixel's data
+       while the walk holds its stage.
+     - must-check
+     - Every new register loads under its stage's ``advance``.
+     - lockstep run with random stalls, slice bench
+     - pass (r93)
+   * - V10
+     - A pixel with d = 0 must still step mu*dir and the bases.
+     - must-check
+     - None needed. Stepping stays in the stream stage. The bases are data
+       qualified by the stage's valid.
+     - lockstep run with a quarter of the pixels zero
+     - pass (r93)
+   * - V11
+     - The record output region holds the data entries but not their
+       select, valid and ready registers, whose paths then lengthen.
+     - must-check
+     - The region holds the buffer entries, their last bits, head, count
+       and the ready and shown registers (135 registers).
+     - top path classes at global route, flat timing
+     - pass (r93): records unit +23.2 ps at global route
+   * - V12
+     - The output stage's launch clock stays 69 ps after the mean.
+     - note
+     - Measured, not changed.
+     - flat timing
+     - see run r93's record
+   * - V13
+     - The east column could crowd or overflow.
+     - must-check
+     - Checked at global route and after detailed routing.
+     - top global route overflow, router violations
+     - open (r93): global route leaves 797 overflowed edges, 576 of them
+       on M6 (r91 79, r92 552); detailed routing ends with no violation
+   * - V14
+     - Figures derived from the period still read 740.7 ps in the
+       documents.
+     - must-check
+     - The period comes from one clock file and the budgets follow it. The
+       specification, interface and integration notes give the 666.7 ps
+       figures. The scan ports keep 222.3 ps, which meets the 30% floor.
+     - the period check, ``make check-handoff``
+     - see the release 1.4 record
+   * - V15
+     - Scan chains change length with the new registers.
+     - note
+     - The chains are stitched from the final netlists as before.
+     - ``make scan-sim``
+     - see the release 1.4 record
+   * - V16
+     - New registers and reset.
+     - note
+     - Only the stages' valid bits are reset, as before.
+     - four-state checks
+     - see the release 1.4 record
+   * - V17
+     - Register-matched equivalence cannot compare release 1.3's units with
+       the changed ones.
+     - note
+     - The lockstep run compares them. The netlists are proved equal to the
+       changed RTL as before.
+     - lockstep run, sign-off ``equiv``
+     - see the release 1.4 record
+   * - V18
+     - Power and static drop change with the new period.
+     - note
+     - Both are measured in the whole sign-off runs against the release 1.4
+       goals.
+     - sign-off ``power`` and ``ir``
+     - see the release 1.4 record
