@@ -31,7 +31,7 @@ BUFx4_ASAP7_75t_R. Intake and scan outputs load 4 fF and record outputs
 ================  =====  ===  =====  ===========  ===================  =====
 Port              Width  Dir  Clock  Reset value  Budget (func)        Edge
 ================  =====  ===  =====  ===========  ===================  =====
-clk               1      in   n/a    n/a          740.7 ps period      south
+clk               1      in   n/a    n/a          666.7 ps period      south
 rst_n             1      in   async  n/a          see below            south
 s_axis_tdata      128    in   clk    n/a          in 300 ps            west
 s_axis_tvalid     1      in   clk    n/a          in 300 ps            west
@@ -43,13 +43,13 @@ m_axis_tvalid     1      out  clk    0            out 330 ps           east
 m_axis_tlast      1      out  clk    0            out 330 ps           east
 m_axis_tready     1      in   clk    n/a          in 330 ps            east
 scan_en           1      in   n/a    n/a          case analysis        south
-scan_in           16     in   clk    n/a          in 222.3 ps (30%)    south
-scan_out          16     out  clk    chain        out 222.3 ps (30%)   south
+scan_in           16     in   clk    n/a          in 222.3 ps           south
+scan_out          16     out  clk    chain        out 222.3 ps          south
 ================  =====  ===  =====  ===========  ===================  =====
 
 ``rst_n`` is asynchronous and drives only the first stage of a two-stage
 synchronizer. It has no input delay. Its path is bounded by a set_max_delay
-of 740.7 ps from the pin with clock latency ignored, and its hold is not
+of one period (666.7 ps) from the pin with clock latency ignored, and its hold is not
 timed. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``. "Not
 reset" means that the value is unknown after reset and is qualified by the
 valid output. A scan output shows the inverted output (QN) of the last
@@ -253,27 +253,27 @@ the reset value is what the top drives while it is in reset.
 Port         Width   Dir  Clock  Reset value  Budget (func)
 ===========  ======  ===  =====  ===========  ======================
 clk          1       in   n/a    n/a          clock pin
-rst_n        1       in   clk    0            in 558.7 ps
+rst_n        1       in   clk    0            in 484.7 ps
 scan_en      1       in   n/a    n/a          case analysis
-scan_in      4       in   clk    n/a          in 222.3 ps (30%)
-scan_out     4       out  clk    chain        out 222.3 ps (30%)
-job_valid    L       in   clk    0            in 558.7 ps
-job_data     150     in   clk    not reset    in 558.7 ps
-job_credit   L       out  clk    0            out 472.7 ps
-cfg_valid    1       in   clk    0            in 558.7 ps
-cfg_addr     4       in   clk    not reset    in 558.7 ps
-cfg_data     32      in   clk    not reset    in 558.7 ps
-kout_valid   L       out  clk    0            out 472.7 ps
-kout_data    40L     out  clk    not reset    out 472.7 ps
-kout_credit  L       in   clk    0            in 558.7 ps
-kin_valid    4       in   clk    0            in 558.7 ps
-kin_data     144     in   clk    not reset    in 558.7 ps
-kin_credit   4       out  clk    0            out 472.7 ps
-rec_valid    1       out  clk    0            out 472.7 ps
-rec_data     64      out  clk    not reset    out 472.7 ps
-rec_credit   1       in   clk    0            in 558.7 ps
-idle         1       out  clk    0            out 472.7 ps
-band_drop    L       out  clk    0            out 472.7 ps
+scan_in      4       in   clk    n/a          in 222.3 ps
+scan_out     4       out  clk    chain        out 222.3 ps
+job_valid    L       in   clk    0            in 484.7 ps
+job_data     150     in   clk    not reset    in 484.7 ps
+job_credit   L       out  clk    0            out 398.7 ps
+cfg_valid    1       in   clk    0            in 484.7 ps
+cfg_addr     4       in   clk    not reset    in 484.7 ps
+cfg_data     32      in   clk    not reset    in 484.7 ps
+kout_valid   L       out  clk    0            out 398.7 ps
+kout_data    40L     out  clk    not reset    out 398.7 ps
+kout_credit  L       in   clk    0            in 484.7 ps
+kin_valid    4       in   clk    0            in 484.7 ps
+kin_data     144     in   clk    not reset    in 484.7 ps
+kin_credit   4       out  clk    0            out 398.7 ps
+rec_valid    1       out  clk    0            out 398.7 ps
+rec_data     64      out  clk    not reset    out 398.7 ps
+rec_credit   1       in   clk    0            in 484.7 ps
+idle         1       out  clk    0            out 398.7 ps
+band_drop    L       out  clk    0            out 398.7 ps
 ===========  ======  ===  =====  ===========  ======================
 
 The data fields are as follows.

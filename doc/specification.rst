@@ -8,7 +8,7 @@ Hendaye-VBA Specification
 Hendaye-VBA receives depth images with their camera configuration on one
 AXI4-Stream and returns, for each frame, the list of 8x8x8 voxel blocks that
 the integration engine must update. A block that has no entry yet is
-allocated one. The design is built in ASAP7 at 1.35 GHz (740.7 ps) as a top
+allocated one. The design is built in ASAP7 at 1.50 GHz (666.7 ps) as a top
 level, ``vba_top``, that holds four instances of one hardened partition,
 ``vba_slice`` (``u_slice_0`` SW, ``u_slice_1`` SE, ``u_slice_2`` NW,
 ``u_slice_3`` NE). It has one clock, ``clk``, and one active-low reset,
@@ -233,6 +233,16 @@ as E does, ties included.
 
 The key of a block is its three coordinates as 12-bit two's complement
 values, x in [35:24], y in [23:12] and z in [11:0].
+
+In the lanes, the ray unit forms d*dir as four products of 4-bit slices of
+d with the signed direction, each exact, and in the same stage the bases
+o*2^16 - mu*dir and o*2^16 + mu*dir, so that the next stage adds five terms
+for near and for far. It reads o one stage ahead of the sum, which is safe
+because the origin is written only between frames. The band unit holds each
+product f[a]*D[b] as two partial products, by f[8:4] and by f[3:0], and adds
+the four of a pair into the difference as it loads the look-ahead register.
+Neither form changes a latency. Both were adopted for release 1.4 on the
+timing record of run r92.
 
 5.1 Recent-key filter
 ---------------------
@@ -829,7 +839,7 @@ The targets are as follows.
 =============================  ==============================================
 Item                           Target
 =============================  ==============================================
-``func``                       740.7 ps (1.35 GHz), ``scan_en`` = 0
+``func``                       666.7 ps (1.50 GHz), ``scan_en`` = 0
 ``shift``                      10 ns (100 MHz), ``scan_en`` = 1
 Set-up corner                  SS, 0.63 V, 100 C, 5% OCV
 Hold corners                   SS and FF, 5% OCV
@@ -837,7 +847,7 @@ Uncertainty                    22 ps set-up, 8 ps hold
 Skew across both levels        120 ps, measured flat
 Intake (``s_axis_*``)          300 ps input and output delay
 Records (``m_axis_*``)         330 ps input and output delay
-Scan ports in ``func``         30% of the period
+Scan ports in ``func``         222.3 ps, at least 30% of the period
 Every port in ``shift``        30% of the period
 ``rst_n`` in ``func``          one period by set_max_delay from the pin,
                                clock latency ignored, no input delay, hold
@@ -1056,22 +1066,22 @@ derived as follows.
 =================================================  ========
 Item                                               ps
 =================================================  ========
-Period                                             740.7
+Period                                             666.7
 Set-up uncertainty                                 -22
 Scan flip-flop clock-to-output, derated            -116
 Scan flip-flop set-up                              -30
-Left for clock and data                            572.7
+Left for clock and data                            498.7
 Within a level: local skew and clock derate        -52.7
-Within a level: logic and wire                     520
+Within a level: logic and wire                     446
 Across levels: skew limit                          -120
 Across levels: derate of the unshared clock paths  -62.7
-Across levels: wire and buffers only               390
+Across levels: wire and buffers only               316
 =================================================  ========
 
 The derate of the unshared clock paths is an estimate (5% of about 600 ps of
 insertion delay on each side). A path that crosses a level runs from a
-boundary register to a boundary register. Its 390 ps are split as 90 ps
-inside the slice and 300 ps at the top. The slice's budgets count from the
+boundary register to a boundary register. Its 316 ps are split as 90 ps
+inside the slice and 226 ps at the top. The slice's budgets count from the
 mean clock arrival at its registers, with no pessimism removed, so the 5%
 derates on its tree of about 400 ps cost the slice another 40 ps at each
 port. The top carries the clock offset between the levels (60 ps target)
@@ -1080,19 +1090,19 @@ and the remaining margin. The slice's port budgets are derived as follows.
 =========================================  ========  ========
 Item (ps)                                  Input     Output
 =========================================  ========  ========
-Period                                     740.7     740.7
+Period                                     666.7     666.7
 Set-up uncertainty                         -22       -22
 Scan flip-flop set-up                      -30
 Scan flip-flop clock-to-output, derated              -116
 Wire from pin to port register             -90       -90
 Derate spread on the slice's tree          -40       -40
-Maximum delay outside the slice            558.7     472.7
+Maximum delay outside the slice            484.7     398.7
 Minimum delay outside the slice            40        40
 =========================================  ========  ========
 
 The minimum of 40 ps is held by the top's own wires, which it pads for hold.
-The slice's scan ports take 30% of the period (222.3 ps) as their maximum
-delay. These budgets are derived from the longest placement (an upper slice
+The slice's scan ports keep 222.3 ps as their maximum delay, which was 30%
+of release 1.3's period and is more than 30% of this one. These budgets are derived from the longest placement (an upper slice
 through M7) and must hold flat in all four placements.
 
 An SRAM read costs an estimated 240 ps with its derate, since the SRAM
@@ -1111,10 +1121,10 @@ the lane's output register in cycle t.
 =======  ==============================  ===================================
 Cycle    Key held in                     Path to the next stage
 =======  ==============================  ===================================
-t        lane output register (slice)    wire across the level, 390 ps
-t+1      landing register (top band)     arbiter and crossbar mux, 520 ps
-t+2      crossbar register (top band)    wire across the level, 390 ps
-t+3      slice input register            hash of the key, 520 ps
+t        lane output register (slice)    wire across the level, 316 ps
+t+1      landing register (top band)     arbiter and crossbar mux, 446 ps
+t+2      crossbar register (top band)    wire across the level, 316 ps
+t+3      slice input register            hash of the key, 446 ps
 t+4      sub-bank input stage            one mux to the filter SRAM, which
                                          is enabled in this cycle
 t+5      filter read data                SRAM read, 240 ps, then register

@@ -87,13 +87,22 @@ module vba_walker_band
   // ==========================================================================
   // E[a] - E[b] = D[c] * (f[a] * D[b] - f[b] * D[a]) with D[c] >= 1, so the
   // sign of the bracket orders the walk exactly as E does, ties included.
+  // Each product is held as two partial products, by f[8:4] and by f[3:0],
+  // which keeps the multiply to five rows within the period. The look-ahead
+  // register adds them.
   logic             d2_valid;
   logic [2:0][11:0] d2_begin;
   logic [2:0][11:0] d2_end;
   logic [2:0]       d2_down;
   logic [2:0][14:0] d2_distance;
-  logic [2:0][23:0] d2_lead;
-  logic [2:0][23:0] d2_trail;
+  logic [2:0][19:0] d2_lead_high;
+  logic [2:0][18:0] d2_lead_low;
+  logic [2:0][19:0] d2_trail_high;
+  logic [2:0][18:0] d2_trail_low;
+
+  // Axes of each pair: 0 = (x, y), 1 = (x, z), 2 = (y, z)
+  localparam int PAIR_A [3] = '{0, 0, 1};
+  localparam int PAIR_B [3] = '{1, 2, 2};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,19 +118,27 @@ module vba_walker_band
       d2_end      <= d1_end;
       d2_down     <= d1_down;
       d2_distance <= d1_distance;
-      d2_lead[0]  <= 24'(d1_first[0]) * 24'(d1_distance[1]);
-      d2_trail[0] <= 24'(d1_first[1]) * 24'(d1_distance[0]);
-      d2_lead[1]  <= 24'(d1_first[0]) * 24'(d1_distance[2]);
-      d2_trail[1] <= 24'(d1_first[2]) * 24'(d1_distance[0]);
-      d2_lead[2]  <= 24'(d1_first[1]) * 24'(d1_distance[2]);
-      d2_trail[2] <= 24'(d1_first[2]) * 24'(d1_distance[1]);
+      for (int p = 0; p < 3; p++) begin
+        d2_lead_high[p]  <= 20'(d1_first[PAIR_A[p]][8:4]) * 20'(d1_distance[PAIR_B[p]]);
+        d2_lead_low[p]   <= 19'(d1_first[PAIR_A[p]][3:0]) * 19'(d1_distance[PAIR_B[p]]);
+        d2_trail_high[p] <= 20'(d1_first[PAIR_B[p]][8:4]) * 20'(d1_distance[PAIR_A[p]]);
+        d2_trail_low[p]  <= 19'(d1_first[PAIR_B[p]][3:0]) * 19'(d1_distance[PAIR_A[p]]);
+      end
     end
   end
 
   // ==========================================================================
   // Look-ahead register
   // ==========================================================================
-  // Pair order of the differences: 0 = (x, y), 1 = (x, z), 2 = (y, z)
+  logic [2:0][24:0] difference;
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      difference[p] = {1'b0, d2_lead_high[p], 4'd0} + 25'(d2_lead_low[p])
+                    - {1'b0, d2_trail_high[p], 4'd0} - 25'(d2_trail_low[p]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -132,15 +149,13 @@ module vba_walker_band
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      out_begin    <= d2_begin;
-      out_end      <= d2_end;
-      out_down     <= d2_down;
-      out_distance <= d2_distance;
+      out_begin      <= d2_begin;
+      out_end        <= d2_end;
+      out_down       <= d2_down;
+      out_distance   <= d2_distance;
+      out_difference <= difference;
       for (int c = 0; c < 3; c++) begin
         out_done[c] <= (d2_begin[c] == d2_end[c]);
-      end
-      for (int p = 0; p < 3; p++) begin
-        out_difference[p] <= 25'(d2_lead[p]) - 25'(d2_trail[p]);
       end
     end
   end

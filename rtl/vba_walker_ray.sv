@@ -93,25 +93,28 @@ module vba_walker_ray
   end
 
   // ==========================================================================
-  // Stage 1: d * dir by 6-bit and 5-bit slices of d
+  // Stage 1: d * dir by 4-bit slices of d, and the near and far bases
   // ==========================================================================
-  // Slices narrower than 8 bits keep this stage within the period at the
-  // slow corner, where a signed 8 x 32 product does not fit with its fan-in.
-  logic [15:0]       depth;
-  logic signed [6:0] depth_low;
-  logic signed [5:0] depth_middle;
-  logic signed [5:0] depth_high;
+  // Four-bit slices keep each product to four rows within the period at the
+  // slow corner. The bases o * 2^16 -/+ mu * dir are formed here, beside the
+  // products, so that stage 2 adds five terms. The origin is only written
+  // between frames, while the lane holds no job, so reading it one stage
+  // earlier gives the same value.
+  logic [15:0]            depth;
+  logic [3:0][4:0]        depth_slice;
 
-  assign depth        = stream_pixels[15:0];
-  assign depth_low    = $signed({1'b0, depth[5:0]});
-  assign depth_middle = $signed({1'b0, depth[10:6]});
-  assign depth_high   = $signed({1'b0, depth[15:11]});
+  assign depth = stream_pixels[15:0];
 
-  logic             p1_valid;
-  logic [2:0][37:0] p1_low;
-  logic [2:0][36:0] p1_middle;
-  logic [2:0][36:0] p1_high;
-  logic [2:0][47:0] p1_mu_dir;
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      depth_slice[k] = {1'b0, depth[4 * k +: 4]};
+    end
+  end
+
+  logic                   p1_valid;
+  logic [2:0][3:0][35:0]  p1_product;
+  logic [2:0][49:0]       p1_base_near;
+  logic [2:0][49:0]       p1_base_far;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,10 +127,11 @@ module vba_walker_ray
   always_ff @(posedge clk) begin
     if (advance) begin
       for (int c = 0; c < 3; c++) begin
-        p1_low[c]    <= 38'(depth_low) * 38'($signed(stream_dir[c]));
-        p1_middle[c] <= 37'(depth_middle) * 37'($signed(stream_dir[c]));
-        p1_high[c]   <= 37'(depth_high) * 37'($signed(stream_dir[c]));
-        p1_mu_dir[c] <= stream_mu_dir[c];
+        for (int k = 0; k < 4; k++) begin
+          p1_product[c][k] <= 36'($signed(depth_slice[k])) * 36'($signed(stream_dir[c]));
+        end
+        p1_base_near[c] <= {34'($signed(origin[c])), 16'd0} - 50'($signed(stream_mu_dir[c]));
+        p1_base_far[c]  <= {34'($signed(origin[c])), 16'd0} + 50'($signed(stream_mu_dir[c]));
       end
     end
   end
@@ -143,10 +147,12 @@ module vba_walker_ray
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      depth_dir[c] = 50'($signed(p1_low[c])) + {44'($signed(p1_middle[c])), 6'd0}
-                   + {39'($signed(p1_high[c])), 11'd0};
-      sum_near[c]  = {34'($signed(origin[c])), 16'd0} + depth_dir[c] - 50'($signed(p1_mu_dir[c]));
-      sum_far[c]   = {34'($signed(origin[c])), 16'd0} + depth_dir[c] + 50'($signed(p1_mu_dir[c]));
+      depth_dir[c] = 50'($signed(p1_product[c][0]))
+                   + {46'($signed(p1_product[c][1])), 4'd0}
+                   + {42'($signed(p1_product[c][2])), 8'd0}
+                   + {38'($signed(p1_product[c][3])), 12'd0};
+      sum_near[c]  = p1_base_near[c] + depth_dir[c];
+      sum_far[c]   = p1_base_far[c] + depth_dir[c];
     end
   end
 

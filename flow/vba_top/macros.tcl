@@ -148,3 +148,30 @@ foreach inst $records {
   place_fixed $inst $x $record_y R0
   set x [expr {$x + $record_width + $logic_column}]
 }
+
+# ------------------------------------------------------------------------------
+# Record output stage
+# ------------------------------------------------------------------------------
+# The output buffer's registers drive the record pins through one multiplexer
+# within the 330 ps output budget. Left to the placer they spread up to
+# 125 um west of the pins and needed repeaters (run r92), so they are held
+# to the east column between the last record SRAM and the pins.
+
+set dbu [$block getDbUnitsPerMicron]
+set output_region [odb::dbRegion_create $block record_output]
+odb::dbBox_create $output_region \
+  [expr {round(($band_x2 - $east_column) * $dbu)}] [expr {round($band_y1 * $dbu)}] \
+  [expr {round($band_x2 * $dbu)}] [expr {round($band_y2 * $dbu)}]
+set output_group [odb::dbGroup_create $output_region record_output]
+
+set output_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_records\.(buffer_data|buffer_last|buffer_head|buffer_count|ready_q|shown_q)} [$inst getName]]} {
+    $output_group addInst $inst
+    incr output_count
+  }
+}
+if {$output_count < 130} {
+  error "record output stage: expected at least 130 registers, found $output_count"
+}
+puts "record output stage: $output_count registers in the east column"
