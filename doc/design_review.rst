@@ -727,9 +727,11 @@ same, cycle for cycle, before and after the change.
    * - V12
      - The output stage's launch clock stays 69 ps after the mean.
      - note
-     - Measured, not changed.
-     - flat timing
-     - see run r93's record
+     - Measured, not changed. The 69 ps were mostly the clock derates
+       between a late launch and an early reference, and the output
+       registers sit at the mean of all clock pins.
+     - flat clock arrivals
+     - closed (r92, r93): 2.3 and 3.4 ps after the mean
    * - V13
      - The east column could crowd or overflow.
      - must-check

@@ -123,10 +123,15 @@ wire after 63 ps of clock-to-output. Two causes add up:
 - The buffer registers lie 35 to 125 um west of the record pins along the
   die's south-east corner (x from 385 to 478 um, the pins at 511.8 um), so
   their 64 wires need repeaters.
-- Their clock arrives 69 ps after the mean arrival of all registers of both
-  levels (513.4 against 444.3 ps), from which the 330 ps output budget
-  counts. In the top's own run the mean is that of the top's registers, so
-  the same path has +17.5 ps there; only flat timing sees the full offset.
+- Their launch clock, with the late derate, arrives at 513.4 ps, against
+  444.3 ps with the early derate at the register that stands for the mean
+  arrival (``u_intake.side_mem[0][1]``), from which the 330 ps output
+  budget counts. Most of these 69 ps is the 5% derate on each side of a
+  tree of about 470 ps, which the budget's derivation already counts. The
+  buffer registers themselves sit at the mean of all 56,094 clock pins of
+  both levels (2.3 ps after it, in the flat arrivals at the slow corner).
+  In the top's own run the reference is a register of the top alone, and
+  the same path has +17.5 ps there.
 
 4 Plan
 ======
