@@ -76,3 +76,6 @@ r91,top,release,50.5,0.0,9.2,79,0,5196,"signoff run --release of vba_top on the 
 r92,slice,final,1.9,0.0,11.4,7,0,10696,"release 1.3's RTL and flow with the period alone at 666.7 ps: flow report at global route and final +1.9 ps, SLVT 18.5%; sign-off slack check +6.7 / +8.7 ps"
 r92,top,grt,-17.6,-33.5,8.4,552,,5202,"period alone at 666.7 ps: record data ports fail at global route, five endpoints"
 r92,top,final,3.2,0.0,8.9,552,0,5204,"period alone at 666.7 ps; flat timing of both levels -4.5 ps (TNS -9.9) on three record data ports, hold +8.9 ps"
+r93,slice,final,9.6,0.0,13.7,11,0,11255,"fixes F2 and F3 (band partial products, ray 4-bit slices and bases): synthesis miss 77 to 1 ps, SLVT 16.7%"
+r93,top,grt,-3.3,-4.9,7.7,797,,5105,"F1 record output region; two intake port endpoints fail at global route, closed by the post-route repair"
+r93,top,final,10.1,0.0,8.5,797,0,5106,"flat timing of both levels +9.6 / +8.5 ps; record ports out of the ten worst paths"
