@@ -88,7 +88,7 @@ plan slice_early        2      "slice_flow"           'signoff run signoff/vba_s
 plan fourstate          2      ""                     'make fourstate CHECK_THREADS=$cores'
 plan unit_slice         2      ""                     'make -C tests/unit/slice run'
 plan unit_top           2      ""                     'make -C tests/unit/top all'
-plan unit_walker        2      ""                     'make -C tests/unit/walker run'
+plan unit_walker        2      ""                     'make -C tests/unit/walker run directed'
 plan top_floorplan      1      "top_flow"             'make check-place-top test-floorplan-check'
 plan slice_floorplan    1      "slice_flow"           'python3 scripts/check_floorplan.py --level slice --def build/vba_slice/place/vba_slice.def --config flow/vba_slice/config.mk'
 plan handoff            3      "slice_flow top_flow"  'make THREADS=$cores check-handoff'

@@ -5,6 +5,7 @@
 """Reference of the walker arithmetic, stimulus generator and log checker.
 
   walker_golden.py gen SEED STIMULUS      write a stimulus file
+  walker_golden.py gen-directed STIMULUS  write the directed cases of the speed-grade review
   walker_golden.py check STIMULUS LOG     compare a bench log with the reference
 """
 
@@ -124,6 +125,7 @@ class Lane:
                 frame["drops"] += 1
                 continue
             packed = [pack_key(k) for k in keys]
+            frame.setdefault("lead", i)
             frame["bands"].append(packed)
             for key in packed:
                 if key in self.recent:
@@ -274,6 +276,177 @@ def generate(seed):
 
 
 # ============================================================================
+# Directed cases of the speed-grade review (findings V1 to V10)
+# ============================================================================
+# The bench writes M, not Rs. The review assumes fx = fy = 16 and
+# cx = cy = 0, so inv_fx = inv_fy = 2^24 and M = Rs (spec section 4): its
+# Rs values are written here as M unchanged. Origins are Q15.16 words.
+# Adapted: the review's record set and bands dropped field of a frame are the
+# lane's walked and sent keys and its band_drop count here, and its 38 + i
+# record latency at the top is the lane's own latency below.
+# Lone-beat latency at the lane's job input (spec 5.2 gives cycles 16 and 18
+# at the slice's pin, whose input register the lane bench does not have)
+LONE_WALK = 15          # job to first DDA key, pixel 0
+LONE_PORT = 2           # DDA key to kout_valid
+
+
+def column(x=(0, 0, 0), y=(0, 0, 0), z=(0, 0, 0)):
+    """M rows per axis as (M[c][0], M[c][1], M[c][2])."""
+    return [list(x), list(y), list(z)]
+
+
+def band_of(matrix, origin, mu, u, v, depth):
+    """Reference band of one pixel, or None when it is dropped."""
+    direction = [wrap32(matrix[c][0] * u + matrix[c][1] * v + matrix[c][2]) for c in range(3)]
+    return walk_band([wrap32(o) for o in origin], direction, depth, mu)
+
+
+def agree(label, matrix, origin, mu, u, v, depth, stated):
+    """Check a result stated in the review against the reference."""
+    got = band_of(matrix, origin, mu, u, v, depth)
+    if got != stated:
+        raise SystemExit(f"{label}: the reference gives {got}, the review states {stated}")
+
+
+def run_x(first, last):
+    step = 1 if last >= first else -1
+    return [(x, 0, 0) for x in range(first, last + step, step)]
+
+
+def generate_directed():
+    out = Writer(random.Random(92))
+
+    def case(label, matrix, origin, mu, beats, flags=(), settle=False):
+        out.frame(matrix, origin, mu, flags=[f"case={label}"] + list(flags))
+        if settle:
+            # Lane idle with mu * M[c][0] formed; the first W passes before idle falls
+            out.lines += ["W", "W"]
+        for row, u0, depths in beats:
+            out.beat(row, u0, depths)
+
+    # F1, F10: lone beat, only pixel i has a band (x = 0 to 8i)
+    out.mode(1, 1, 4, 0)
+    lone = column(x=(1 << 20, 0, 0))
+    for i in range(8):
+        agree(f"F1 pixel {i}", lone, [0, 0, 0], 0x4000, i, 0, 0x4000, run_x(0, 8 * i))
+        depths = [0x4000 if k == i else 0 for k in range(8)]
+        case(f"F1.F10.lone.pixel{i}", lone, [0, 0, 0], 0x4000, [(0, 0, depths)],
+             flags=["lone"], settle=True)
+
+    # F2: base and sum widths, band dropped
+    wide = column(x=(0, 0, 0x7FFFFFFF))
+    agree("F2", wide, [0x7FFF0000, 0, 0], 0xFFFF, 0, 0, 1, None)
+    case("F2.width.review", wide, [0x7FFF0000, 0, 0], 0xFFFF, [(0, 0, [1, 0, 0, 0, 0, 0, 0, 0])])
+    for o_x in (0x7FFFFFFF, 0x80000000):
+        for d_x in (0x7FFFFFFF, 0x80000000):
+            extreme = column(x=(0, 0, d_x))
+            for depth in (0xFFFF, 1, 0x8000):
+                agree("F2 extremes", extreme, [o_x, 0, 0], 0xFFFF, 0, 0, depth, None)
+            case(f"F2.width.o{o_x:08x}.dir{d_x:08x}", extreme, [o_x, 0, 0], 0xFFFF,
+                 [(0, 0, [0xFFFF, 1, 0x8000, 0xFFFF, 0xFFFF, 1, 0x8000, 0xFFFF])])
+    # F2, F4: terms near 2^47 that cancel back into range (added case)
+    case("F2.F4.cancel.up", column(x=(0, 0, 0x7FFFFFFF)), [0x80000000, 0, 0], 1,
+         [(0, 0, [0xFFFF, 0xFFFE, 0xFFF0, 0xFF00, 0xFFFF, 0xFFFF, 0xFFFE, 0xFFFF])])
+    case("F2.F4.cancel.down", column(x=(0, 0, 0x80000000)), [0x7FFFFFFF, 0, 0], 1,
+         [(0, 0, [0xFFFF, 0xFFFE, 0xFFF0, 0xFF00, 0xFFFF, 0xFFFF, 0xFFFE, 0xFFFF])])
+
+    # F3: carry from sum bits [23:0] into q (q = 256, x = 1)
+    carry = column(x=(0, 0, 0x00FFFFFF))
+    agree("F3", carry, [0xEF01, 0, 0], 0, 0, 0, 0x11, [(1, 0, 0)])
+    case("F3.carry.review", carry, [0xEF01, 0, 0], 0,
+         [(0, 0, [0x11, 0x10, 0x12, 0x11, 0xFFFF, 0x8000, 0x01, 0x11])])
+    case("F3.carry.axes", column(x=(0, 0, 0x00FFFFFF), y=(0, 0, 0x00FFFFFF), z=(0, 0, -0x00FFFFFF)),
+         [0xEF01, 0xEF00, -0xEF01], 0, [(0, 0, [0x11, 0x10, 0x12, 0x11, 0xFFFF, 0x8000, 0x01, 0x11])])
+    rng = random.Random(92)
+    for _ in range(2):
+        matrix = [[rng.randint(-(1 << 16), 1 << 16), rng.randint(-(1 << 16), 1 << 16),
+                   rng.randint(-(1 << 23), 1 << 23)] for _ in range(3)]
+        origin = [rng.randint(-(100 << 16), 100 << 16) for _ in range(3)]
+        case("F3.F4.random", matrix, origin, rng.randint(0, 0x3FF),
+             [(v, u0, [rng.randint(1, 0xFFFF) for _ in range(8)]) for v in range(2) for u0 in (0, 8, 16, 24)])
+
+    # F4: unsigned depth slices, signed dir
+    agree("F4 d[15]", column(x=(0, 0, 0x10000)), [0, 0, 0], 0, 0, 0, 0xF000, [(0, 0, 0)])
+    agree("F4 dir < 0", column(x=(0, 0, 0xFFFF0000)), [0, 0, 0], 0, 0, 0, 0x10, [(-1, 0, 0)])
+    case("F4.slice.review.high", column(x=(0, 0, 0x10000)), [0, 0, 0], 0,
+         [(0, 0, [0xF000, 0, 0, 0, 0, 0, 0, 0])])
+    case("F4.slice.review.negative", column(x=(0, 0, 0xFFFF0000)), [0, 0, 0], 0,
+         [(0, 0, [0x10, 0, 0, 0, 0, 0, 0, 0])])
+    # Full 16-bit depth range, dir of both signs: x = d >> 8, y mirrored
+    slices = [0x8000, 0xFFFF, 0xF000, 0x7FFF, 0x8001, 0x0FFF, 0xC3A5, 0x1000]
+    both = column(x=(0, 0, 1 << 24), y=(0, 0, -(1 << 24)), z=(0, 0, 0x10000))
+    case("F4.slice.range", both, [0, 0, 0], 0, [(0, 0, slices)])
+    case("F4.slice.range.mu", both, [0, 0, 0], 0x0123, [(0, 0, slices), (0, 0, slices[::-1])])
+    # dir = -2^31 against o = 32767.5 blocks: bands at x = 0 up to 2047, then dropped
+    edge = [0xFFFF, 0xFFF0, 0xFF00, 0xF800, 0xF001, 0xF000, 0xEFFF, 0x8000]
+    case("F4.slice.dir-min", column(x=(0, 0, 0x80000000)), [0x7FFF8000, 0, 0], 0, [(0, 0, edge)])
+    case("F4.slice.dir-max", column(x=(0, 0, 0x7FFFFFFF)), [0x80000000, 0, 0], 0, [(0, 0, edge)])
+
+    # F5, F10: dir wraps at 32 bits inside the beat, upwards and downwards
+    up = column(x=(0x40, 0, 0x7FFFFF00))
+    down = column(x=(-0x40, 0, 0x80000100))
+    for u in range(8):
+        agree(f"F5 pixel {u}", up, [0, 0, 0], 4, u, 0, 4, run_x(0, 3) if u < 4 else run_x(0, -4))
+    gaps = [[0, 4] * 4, [4, 0] * 4] + [[0 if k == j else 4 for k in range(8)] for j in range(1, 8)]
+    case("F5.F10.wrap.up", up, [0, 0, 0], 4, [(0, 0, [4] * 8)] + [(0, 0, g) for g in gaps])
+    case("F5.F10.wrap.down", down, [0, 0, 0], 4, [(0, 0, [4] * 8)] + [(0, 0, g) for g in gaps])
+    # x wraps upwards at u + v = 8, y downwards at u + v = 9: rows 0 to 9 put
+    # both wraps at every pixel boundary of the beat, pixel 0 to 1 included
+    sweep = column(x=(0x40, 0x40, 0x7FFFFE00), y=(-0x40, -0x40, 0x80000200))
+    case("F5.wrap.sweep", sweep, [0, 0, 0], 4, [(v, 0, [4] * 8) for v in range(10)])
+    case("F5.wrap.sweep.mu100", sweep, [0, 0, 0], 100, [(v, 0, [100] * 8) for v in range(10)])
+
+    # F6: three-way tie at every step
+    tie = column(x=(0, 0, 1 << 24), y=(0, 0, 1 << 24), z=(0, 0, 1 << 24))
+    agree("F6", tie, [5 << 16, 7 << 16, -3 << 16], 256, 0, 0, 256,
+          [(5, 7, -3), (6, 7, -3), (6, 8, -3), (6, 8, -2), (7, 8, -2), (7, 9, -2), (7, 9, -1)])
+    case("F6.tie.review", tie, [5 << 16, 7 << 16, -3 << 16], 256, [(0, 0, [256, 0, 0, 0, 0, 0, 0, 0])])
+    # Ties with f[3:0] != 0: x and y share fraction and D, z differs
+    part = column(x=(0, 0, 1 << 24), y=(0, 0, 1 << 24), z=(0, 0, 1 << 23))
+    spread = [256, 300, 517, 1000, 77, 2049, 4000, 333]
+    case("F6.tie.fraction", part, [(5 << 16) + 0x0500, (7 << 16) + 0x0500, (-3 << 16) + 0x0A00], 256,
+         [(0, 0, spread)])
+    case("F6.tie.fraction.down", [[-m for m in row] for row in part],
+         [(5 << 16) + 0x0530, (7 << 16) + 0x0530, (-3 << 16) + 0x0A00], 256, [(0, 0, spread)])
+
+    # F7: f = 256 needs f[8]
+    agree("F7", tie, [0, 0x8000, 0], 256, 0, 0, 256,
+          [(0, 0, 0), (0, 1, 0), (1, 1, 0), (1, 1, 1), (1, 2, 1), (2, 2, 1), (2, 2, 2)])
+    case("F7.f256.review", tie, [0, 0x8000, 0], 256, [(0, 0, [256, 0, 0, 0, 0, 0, 0, 0])])
+    # D = 32,767 on x with f = 256 on y (pixel 0), |qf - qn| = 32,768 dropped (pixel 1 on)
+    widest = column(x=(0x8000, 0, 0x3FFF8000), y=(0, 0, 1 << 24))
+    kept = band_of(widest, [0, 0, 0], 0x100, 0, 0, 0x100)
+    if kept is None or kept[-1] != (127, 2, 0):
+        raise SystemExit(f"F7 D = 32767: the reference ends at {kept and kept[-1]}, not at (127, 2, 0)")
+    agree("F7 2^15", widest, [0, 0, 0], 0x100, 1, 0, 0x100, None)
+    case("F7.f256.widest", widest, [0, 0, 0], 0x100, [(0, 0, [0x100] * 8)])
+    case("F7.f256.widest.down", [[-m for m in row] for row in widest], [0, 0, 0], 0x100,
+         [(0, 0, [0x100] * 8)])
+
+    # F8, F9: multi-key bands on every pixel, two beats to the one lane
+    # Adapted: the bench has one lane, so beats k and k + 4 of the review are
+    # two beats sent back to back; the second waits in the job buffer. F8 is
+    # a timing finding: only one key per cycle across the bands is checked.
+    out.mode(0, 0, 1, 0)
+    for i in range(8):
+        agree(f"F9 pixel {i}", lone, [0, 0, 0], 0x4000, i, 0, 0x4000, run_x(0, 8 * i))
+    case("F8.F9.stall.rate", lone, [0, 0, 0], 0x4000,
+         [(0, 0, [0x4000] * 8), (0, 8, [0x4000] * 8)], flags=["rate"], settle=True)
+    skew = column(x=(1 << 20, 0, 0), y=(-(1 << 19), 0, 1 << 22))
+    out.mode(1, 40, 9, 30)
+    case("F9.stall.backpressure", skew, [0, 0, 0], 0x4000,
+         [(0, 0, [0x4000] * 8), (0, 8, [0x4000] * 8), (1, 0, [0x4000] * 8)])
+    out.mode(0, 0, 1, 0)
+    case("F9.F10.stall.mixed", skew, [0, 0, 0], 0x4000,
+         [(0, 0, [0x4000, 1, 0x4000, 0x2000, 1, 0x6000, 0, 0x4000]),
+          (0, 8, [0x6000, 0, 0x4000, 1, 0x4000, 0x2000, 0x4000, 1])])
+
+    out.lines.append("W")
+    out.lines.append("E")
+    return out.lines
+
+
+# ============================================================================
 # Checker
 # ============================================================================
 def reference(lines):
@@ -334,7 +507,9 @@ def check(stimulus_path, log_path):
 
     totals = {"bands": 0, "keys": 0, "sent": 0, "drops": 0}
     latencies = []
+    cases = []
     for number, (want, got) in enumerate(zip(expected, observed)):
+        before = len(failures)
         bands = []
         current = []
         for _, key, last in got["raw"]:
@@ -372,6 +547,16 @@ def check(stimulus_path, log_path):
                       f"{cycles[-1] - cycles[0] + 1} cycles")
         if got["jobs"] and got["raw"] and got["sent"]:
             latencies.append((got["raw"][0][0] - got["jobs"][0], got["sent"][0][0] - got["jobs"][0]))
+        if "lone" in want["flags"]:
+            if len(got["jobs"]) != 1 or not got["raw"] or not got["sent"] or "lead" not in want:
+                failures.append(f"frame {number}: lone beat without a job, a band or a key")
+            else:
+                walked = got["raw"][0][0] - got["jobs"][0]
+                sent = got["sent"][0][0] - got["jobs"][0]
+                if (walked, sent) != (LONE_WALK + want["lead"], LONE_WALK + LONE_PORT + want["lead"]):
+                    failures.append(f"frame {number}: lone beat at pixel {want['lead']} took {walked} cycles "
+                                    f"to the walk and {sent} to the key port, expected "
+                                    f"{LONE_WALK + want['lead']} and {LONE_WALK + LONE_PORT + want['lead']}")
         totals["bands"] += len(want["bands"])
         totals["keys"] += sum(len(b) for b in want["bands"])
         totals["sent"] += len(want["sent"])
@@ -381,12 +566,17 @@ def check(stimulus_path, log_path):
         print(f"frame {number:2d}: {len(want['bands']):4d} bands, {sum(len(b) for b in want['bands']):5d} "
               f"keys walked, {len(want['sent']):5d} sent, {want['drops']:3d} dropped, "
               f"longest band {longest}, bands over 3 blocks {ties}")
+        label = [flag[5:] for flag in sorted(want["flags"]) if flag.startswith("case=")]
+        if label:
+            cases.append((number, label[0], len(failures) == before))
 
     print(f"total: {totals['bands']} bands, {totals['keys']} keys walked, {totals['sent']} sent, "
           f"{totals['drops']} dropped")
     if latencies:
         walked, sent = min(latencies)
         print(f"first job to first key: {walked} cycles to the walk, {sent} cycles to the key port")
+    for number, label, passed in cases:
+        print(f"case frame {number:2d} {label:40s} {'pass' if passed else 'FAIL'}")
     for failure in failures[:40]:
         print(f"FAIL {failure}")
     print("PASS" if not failures else f"FAILED ({len(failures)} failures)")
@@ -397,6 +587,11 @@ def main(argv):
     if len(argv) == 4 and argv[1] == "gen":
         lines = generate(int(argv[2]))
         with open(argv[3], "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        return 0
+    if len(argv) == 3 and argv[1] == "gen-directed":
+        lines = generate_directed()
+        with open(argv[2], "w") as handle:
             handle.write("\n".join(lines) + "\n")
         return 0
     if len(argv) == 4 and argv[1] == "check":
