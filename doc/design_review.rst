@@ -628,7 +628,10 @@ the RTL was changed. The findings and their disposition are as follows. A
 lockstep run is a simulation of release 1.3's band and ray units beside the
 changed ones, fed the same random inputs with random stalls, whose outputs
 must agree in every cycle (400,000 cycles for each of four seeds, about
-8,600 band and 270,000 ray results each). The lockstep run was seen to fail
+8,600 band and 270,000 ray results each). The walker unit bench's directed
+cases (``make -C tests/unit/walker directed``) turn the reviewer's failing
+cases V1 to V10 into 38 frames checked against its golden model, and fail
+on eight broken copies of the two units. The lockstep run was seen to fail
 when the origin was changed while pixels were in flight, which the
 interface does not allow. The walker unit bench compares the lane's key
 events with its golden model, and its event logs for seeds 1 to 6 are the
@@ -747,19 +750,19 @@ same, cycle for cycle, before and after the change.
        specification, interface and integration notes give the 666.7 ps
        figures. The scan ports keep 222.3 ps, which meets the 30% floor.
      - the period check, ``make check-handoff``
-     - see the release 1.4 record
+     - pass (r94)
    * - V15
      - Scan chains change length with the new registers.
      - note
      - The chains are stitched from the final netlists as before.
      - ``make scan-sim``
-     - see the release 1.4 record
+     - pass (r94)
    * - V16
      - New registers and reset.
      - note
      - Only the stages' valid bits are reset, as before.
      - four-state checks
-     - see the release 1.4 record
+     - pass (r94)
    * - V17
      - Register-matched equivalence cannot compare release 1.3's units with
        the changed ones.
@@ -767,11 +770,11 @@ same, cycle for cycle, before and after the change.
      - The lockstep run compares them. The netlists are proved equal to the
        changed RTL as before.
      - lockstep run, sign-off ``equiv``
-     - see the release 1.4 record
+     - pass (r94)
    * - V18
      - Power and static drop change with the new period.
      - note
      - Both are measured in the whole sign-off runs against the release 1.4
        goals.
      - sign-off ``power`` and ``ir``
-     - see the release 1.4 record
+     - pass (r94)

@@ -6,7 +6,7 @@ Hendaye-VBA Integration Notes
 =======
 
 ``vba_top`` is a hard block of 511.866 x 391.500 um in ASAP7. It has one
-clock, ``clk``, at 1.35 GHz (740.7 ps), one active-low reset, ``rst_n``, a
+clock, ``clk``, at 1.50 GHz (666.7 ps), one active-low reset, ``rst_n``, a
 128-bit AXI4-Stream slave for depth images, a 64-bit AXI4-Stream master for
 block records and 16 scan chains. It holds four instances of the hardened
 ``vba_slice`` and 61 SRAM macros. The ports, formats and behaviour are given
@@ -14,8 +14,8 @@ in the Hendaye-VBA Interface, and the floorplan, clock and grid in the
 Hendaye-VBA Specification, sections 13 and 14.
 
 Unless a figure names another run, it was read from the views, the layout
-and the checks of run r91, the build of ``make signoff`` from commit
-``57b833f`` (release 1.3). The layout changes with each rebuild, so the
+and the checks of run r94, the build of ``make signoff`` from commit
+``eb067f5`` (release 1.4). The layout changes with each rebuild, so the
 views and this document must be taken from the same build.
 
 2 Hand-off views
@@ -85,9 +85,9 @@ GDS                one top cell within the outline, the slice's cell not
                    empty, no empty cell but the SRAMs
 =================  ===========================================================
 
-In run r91 every item passed at both levels, 34 at the top and 33 in the
-slice. The largest gap between a timing view and the layout was 1.3 ps at
-the top and 0.6 ps in the slice, over 926 and 1,840 arcs. The check fails
+In run r94 every item passed at both levels, 34 at the top and 33 in the
+slice. The largest gap between a timing view and the layout was 1.2 ps at
+the top and 0.4 ps in the slice, over 926 and 1,840 arcs. The check fails
 on each kind of bad view in its tests (``tests/test_check_handoff.py``).
 
 The SRAM macros have typical timing views only, which the constraints
@@ -136,26 +136,27 @@ registers and SRAMs and the four slices' clock pins, and it is balanced
 against the slices' insertion, so the block's registers at both levels see
 the clock as one group.
 
-The insertion delay from the pin to the register and SRAM clock pins of
-both levels (56,094 pins), with the 5% derates and an ideal edge at the
-pin, is as follows.
+The clock arrival at the register and SRAM clock pins of both levels
+(57,462 pins) in flat timing, with an ideal edge at the pin, the late derate
+at the slow corner and the early derate at the fast corner, is as follows.
 
 ========  ========  ========  ========
 Corner    Earliest  Mean      Latest
 ========  ========  ========  ========
-slow      421.8 ps  476.9 ps  529.8 ps
-typical   319.6 ps  363.5 ps  409.7 ps
-fast      259.8 ps  298.5 ps  339.6 ps
+slow      527.4 ps  551.0 ps  577.5 ps
+fast      275.0 ps  293.8 ps  319.9 ps
 ========  ========  ========  ========
 
-The skew across both levels is 45.0 ps at the slow corner and 37.6 ps at
-the fast corner, against the specification's 120 ps. The skew compares
-every clock pin at one derate. The table takes the earliest pin with the
-early derate and the latest with the late one, so its spread is wider.
+The skew across both levels is 50.1 ps at the slow corner and 44.9 ps at
+the fast corner, against the specification's 120 ps. Within the top's own
+7,014 pins it is 30.5 ps and 15.8 ps, and within each slice 26.0 to 26.3 ps
+and 18.2 to 18.6 ps. A slice adds about 244 ps from its clock pin (its
+sign-off run). No useful skew is built in: the trees are built to the skew
+bound of the Hendaye-VBA Specification, section 14.2.
 
 The port budgets count from the mean arrival at the top's own registers,
-with the BUFx4 driver at the pin. That arrival is 501.2 ps at the slow
-corner, 373.9 ps at the typical corner and 301.7 ps at the fast corner.
+with the BUFx4 driver at the pin. That arrival is 518.0 ps at the slow
+corner, 385.7 ps at the typical corner and 310.9 ps at the fast corner.
 
 The SoC must clock the registers that drive or capture the block's stream
 ports at the arrival of ``clk`` at the pin plus that mean. Any offset of
@@ -186,7 +187,7 @@ During scan shift                  held high
 =================================  ==========================================
 
 The timing views carry no set_max_delay. They give ``rst_n`` an ordinary
-set-up against ``clk`` (at most -389 ps at the slow corner), which the SoC
+set-up against ``clk`` (at most -411 ps at the slow corner), which the SoC
 does not need to meet.
 
 6 Port budgets
@@ -212,6 +213,24 @@ every port in ``shift``       3,000 ps   0 ps       ``rst_n`` held at 1
 analysis holds it at 0 in ``func`` and at 1 in ``shift``, so no path from it
 is timed.
 
+The hardened slice carries budgets of its own, which its views and the
+top's layout are built to. They follow from the period as the
+Hendaye-VBA Specification, section 15.3, derives them, and hold in all
+four placements, mirrored ones included. At 666.7 ps they are as follows.
+
+============================  =========  =========
+Slice ports                   Maximum    Minimum
+============================  =========  =========
+data and control inputs       484.7 ps   40 ps
+data and control outputs      398.7 ps   40 ps
+``scan_in``, ``scan_out``     222.3 ps   40 ps
+every port in ``shift``       3,000 ps   40 ps
+============================  =========  =========
+
+Release 1.3 gave 558.7 and 472.7 ps at 740.7 ps. The scan ports keep their
+222.3 ps, and the top's wire between two slices' boundary registers keeps
+226 ps of the 316 ps that a path across the levels has.
+
 Every stream input enters a flip-flop before any logic, and every stream
 output comes from flip-flops through at most a gate and a 2:1 multiplexer
 with a registered select. The block has no combinational path from an input
@@ -225,15 +244,18 @@ that ``make check-handoff`` writes, which the timing views match.
 =========================  ===========================  ===========================
 Ports                      Slow corner                  Fast corner
 =========================  ===========================  ===========================
-``s_axis_t*`` inputs       set-up -215.3 ps,            set-up -164.2 ps,
-                           hold 387.7 ps                hold 255.9 ps
-``m_axis_tready``          set-up -215.5 ps,            set-up -162.1 ps,
-                           hold 342.4 ps                hold 227.5 ps
-``s_axis_tready``          clock-to-output 702.5 to     clock-to-output 409.0 to
-                           826.4 ps                     472.2 ps
-``m_axis_t*`` outputs      clock-to-output 592.9 to     clock-to-output 356.3 to
-                           793.3 ps                     468.3 ps
+``s_axis_t*`` inputs       set-up -213.3 ps,            set-up -167.5 ps,
+                           hold 366.4 ps                hold 249.2 ps
+``m_axis_tready``          set-up -279.2 ps,            set-up -188.5 ps,
+                           hold 384.4 ps                hold 251.2 ps
+``s_axis_tready``          clock-to-output 636.1 to     clock-to-output 372.5 to
+                           737.9 ps                     439.5 ps
+``m_axis_t*`` outputs      clock-to-output 591.6 to     clock-to-output 355.9 to
+                           750.6 ps                     449.7 ps
 =========================  ===========================  ===========================
+
+The record output stage stands in a column at the east edge beside its
+pins, so its outputs keep their 330 ps budget at the shorter period.
 
 7 Power
 =======
@@ -268,22 +290,22 @@ sign-off configuration.
 
 The drop at each level is as follows. The two levels add, against the
 specification's 3% per rail. The top's figure includes the current of the
-four slices, 79.9 mW each, from the workload run of the slice's own bench,
+four slices, 84.1 mW each, from the workload run of the slice's own bench,
 which presents slice 0's share of the top's workload at the top's pace.
 
 =========  =====  ======  ======  =====
 Level      Share  VDD     VSS     Run
 =========  =====  ======  ======  =====
-vba_top    2.0%   0.93%   0.97%   r91
-vba_slice  1.0%   0.43%   0.41%   r91
-Sum        3.0%   1.36%   1.38%
+vba_top    2.0%   0.98%   1.02%   r94
+vba_slice  1.0%   0.46%   0.55%   r94
+Sum        3.0%   1.44%   1.57%
 =========  =====  ======  ======  =====
 
 The SRAM models carry only the energy of their clock pins, which each
 SRAM's clock gate saves in the cycles without an access. The SRAMs' own
 power is taken as 5 mW per 256x128 and 3 mW per 256x64 macro on top of it,
-so these figures are estimates. The block draws 354.2 mW on the top's
-workload, of which the slices take 319.5 mW (run r91).
+so these figures are estimates. The block draws 372.96 mW on the top's
+workload, of which the slices take 336.3 mW (run r94).
 
 8 M7 tracks
 ===========
@@ -305,19 +327,20 @@ and M8 to M9 over the whole die. M8 and M9 carry only the block's supply.
 ==============
 
 The block has 16 chains, ``scan_in[k]`` to ``scan_out[k]`` for k = 0 to 15,
-with 56,033 flip-flops in all and none off a chain. Chain k runs from the
+with 57,401 flip-flops in all and none off a chain. Chain k runs from the
 buffer of ``scan_in[k]`` through the flip-flop of top segment k nearest it,
 then chain k mod 4 of slice k div 4, then the rest of segment k, to the
 buffer of ``scan_out[k]`` (Hendaye-VBA Specification, section 12). The
 chains, as ``scripts/scan_chains.py`` traces them in the final netlists, are
 as follows.
 
-=========  ===========  ==================  =====================
-Chains     Flip-flops   Of them in a slice  Bit at ``scan_out``
-=========  ===========  ==================  =====================
-0 to 14    3,502 each   3,064               as shifted in
-15         3,503        3,064               inverted
-=========  ===========  ==================  =====================
+================  ===========  ==================  =====================
+Chains            Flip-flops   Of them in a slice  Bit at ``scan_out``
+================  ===========  ==================  =====================
+0 to 14, even     3,587 each   3,149               inverted
+1 to 13, odd      3,588 each   3,150               as shifted in
+15                3,589        3,150               inverted
+================  ===========  ==================  =====================
 
 Each scan flip-flop passes its inverted output to the next, so a bit is
 inverted once at each flip-flop. Shift runs at 100 MHz. ``scan_en`` is not
@@ -346,40 +369,43 @@ The SoC provides the following:
 11 Status
 =========
 
-The block is signed off at release 1.3, commit ``57b833f``. ``make
-signoff`` from a fresh clone of that commit (run r91) passed all 13 of its
-steps, and the whole sign-off runs gave SIGNOFF PASS at both levels with
-release 1.3's power and drop goals in force. The release runs on the same
-build gave SIGNOFF PASS at both levels (run r91). Release 1.3 differs from
-release 1.1 at the ports only in that each SRAM holds its last read word
-while it is not accessed, and its hand-off views replace release 1.1's.
+The block is signed off at release 1.4, commit ``eb067f5``, at 1.50 GHz.
+``make signoff`` from a fresh clone of that commit (run r94) passed all 13
+of its steps, and the whole sign-off runs gave SIGNOFF PASS at both levels
+with release 1.4's period, power and drop goals in force. The release runs
+on the same build gave SIGNOFF PASS at both levels (run r94). Release 1.4
+has release 1.3's ports, formats and cycle behaviour. Its port budgets are
+those of section 6, the slice's budgets follow the shorter period, and its
+hand-off views replace release 1.3's.
 
-Release 1.1, commit ``66e8835``, stays signed off (runs r79 and r80).
-Release 1.2, commit ``b950b66``, is release 1.1 with functional ECO 1 and is
-not signed off by the command, whose frozen check refuses a final layout
-that equals its start. Its views are built from its own commit. Release 1.3
-takes both of ECO 1's changes into the RTL. The items of release 1.3 are as
-follows.
+Release 1.3, commit ``57b833f``, stays signed off at 1.35 GHz (run r91),
+and so does release 1.1, commit ``66e8835`` (runs r79 and r80). Release
+1.2, commit ``b950b66``, is release 1.1 with functional ECO 1 and is not
+signed off by the command, whose frozen check refuses a final layout that
+equals its start. Each is built from its own commit. The items of release
+1.4 are as follows.
 
 ========================  ===========================================  ===========
 Item                      State                                        Run
 ========================  ===========================================  ===========
-Power                     slice 79.88 mW against 122.0 mW, top         r91
-                          354.2 mW against 540.0 mW
-Static drop               met at both levels at the bump feed points,  r91
-                          top 0.93% and 0.97%, slice 0.43% and 0.41%
-Routing, DRC, LVS         no router violation, DRC and LVS clean at    r91
+Period                    666.7 ps at both levels, a goal of each      r94
+                          sign-off run
+Power                     slice 84.07 mW against 90.0 mW, top          r94
+                          372.96 mW against 400.0 mW
+Static drop               met at both levels at the bump feed points,  r94
+                          top 0.98% and 1.02%, slice 0.46% and 0.55%
+Routing, DRC, LVS         no router violation, DRC and LVS clean at    r94
                           both levels
-Sign-off timing           slice +17.3 ps setup and +12.1 ps hold, top  r91
-                          +50.5 ps and +9.2 ps
-Flat timing               setup +11.9 ps (slow), hold +10.0 ps (fast)  r91
-Skew across both levels   45.0 ps slow and 37.6 ps fast against 120    r91
+Sign-off timing           slice +14.7 ps setup and +13.3 ps hold, top  r94
+                          +20.7 ps and +8.3 ps
+Flat timing               setup +9.6 ps (slow), hold +8.5 ps (fast)    r94
+Skew across both levels   50.1 ps slow and 44.9 ps fast against 120    r94
                           ps
-Hand-off views            every check passed at both levels            r91
-Equivalence with the RTL  passed at both levels inside the whole runs  r91
-Four-state simulation     both benches pass every run from an unknown  r91
+Hand-off views            every check passed at both levels            r94
+Equivalence with the RTL  passed at both levels inside the whole runs  r94
+Four-state simulation     both benches pass every run from an unknown  r94
                           start on the RTL and the routed netlists
-Mutants                   28 of 30 in the slice with its own bench,    r91
+Mutants                   28 of 30 in the slice with its own bench,    r94
                           27 of 30 at the top
 SRAM views                typical timing only, no power and no layout
                           (section 2)

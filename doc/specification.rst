@@ -874,12 +874,12 @@ SRAM's clock pin before the tree is built, so that the tree balances the
 gate with the registers. At the top, each slice clock pin is driven from a
 tap and driver in the band right below it, and the post-route repair adds
 25 ps delay stages ahead of a slice whose registers would otherwise arrive
-early against the mean of the top's registers. A slice adds about 227 ps
-inside (from its timing views, an estimate), so its clock pin is reached
+early against the mean of the top's registers. A slice adds about 244 ps
+inside (from its sign-off run, an estimate), so its clock pin is reached
 well before the top registers' mean arrival, from which the port budgets at
-both levels count. Flat timing of both levels measures 45.0 ps of skew
-across all register and SRAM clock pins at the slow corner and 37.6 ps at
-the fast corner (run r91). Clock gates are ICG cells in a wrapper
+both levels count. Flat timing of both levels measures 50.1 ps of skew
+across all register and SRAM clock pins at the slow corner and 44.9 ps at
+the fast corner (run r94). No useful skew is built in. Clock gates are ICG cells in a wrapper
 (``vba_clock_gate``), with the test enable tied to ``scan_en``, on each
 lane, each sub-bank, the record path and each SRAM.
 

@@ -6,14 +6,14 @@ Hendaye-VBA Status
 ========
 
 Hendaye-VBA is the voxel-block hash allocator of a dense 3D mapping SoC. It
-is built in ASAP7 at 1.35 GHz (740.7 ps) as a top level, ``vba_top``,
-holding four instances of one hardened slice, ``vba_slice``, with 61 SRAMs
-in all. Releases 1.1 and 1.3 are signed off at both levels. Release 1.3 is
-a new implementation from the RTL, with the two changes of functional ECO 1
-taken into the RTL itself, a clock gate on every SRAM and the top's M9
-straps placed so that both rails are fed alike. It draws 79.9 mW in the
-slice and 354.2 mW at the top, against 129.1 and 567.9 mW, and its worse
-rail drops 0.97% at the top against 1.89% (run r91).
+is built in ASAP7 as a top level, ``vba_top``, holding four instances of
+one hardened slice, ``vba_slice``, with 61 SRAMs in all. Releases 1.1 and
+1.3 are signed off at both levels at 1.35 GHz (740.7 ps), and release 1.4
+at 1.50 GHz (666.7 ps). Release 1.4 is a new implementation from the RTL
+of release 1.3, with the band and ray units of each lane reshaped within
+their stages and the record output stage placed beside its pins. It draws
+84.1 mW in the slice and 373.0 mW at the top, and its worse rail drops
+1.02% at the top (run r94).
 
 2 Releases
 ==========
@@ -33,6 +33,8 @@ Release  Commit       State                                           Runs
                       fault of the command.
 1.3      ``57b833f``  SIGNOFF PASS at both levels, release runs       r88 to r91
                       passed
+1.4      ``eb067f5``  SIGNOFF PASS at both levels at 1.50 GHz,        r92 to r94
+                      release runs passed
 =======  ===========  ==============================================  ==================
 
 2.1 Release 1.0
@@ -123,8 +125,65 @@ as two reverse patches of the four-state check, which applies them to a
 copy of the RTL and must see the top's bench stall and the slice's reset
 run fail.
 
-3 Targets of release 1.3
+2.5 Release 1.4
+---------------
+
+Release 1.4 is the 1.50 GHz speed grade of the same block, with the same
+function, outline, memories, pins, layers and scan. The functional period
+is set once, in the constraints' clock file, which both levels' functional
+SDCs source, and a period check holds the design descriptions, the sign-off
+goals and the slice's port budgets to it. Run r92 took release 1.3 to
+666.7 ps with nothing else changed. The flow's repair closed both levels
+alone, at +1.9 ps in the slice and with SLVT cells up from 11.1% to 18.5%,
+and flat timing failed by 4.5 ps on three record data ports. Its path
+classes showed the ray unit's first stage and the band unit's products at
+the slice's limit, and the record output registers spread up to 125 um
+from their pins. The plan went to a reviewer who saw only the
+specification, the interface and the plan (Hendaye-VBA Design Review,
+section 7). Run r93 reshaped the ray and band units within their stages
+and placed the record output stage beside its pins. Synthesis then missed
+the slice's clock by 1 ps instead of 77, since one reshaped unit ended the
+synthesis's relaxation of the whole clock, and flat timing rose to +9.6 ps.
+No latency changed, and the locked benches pass unchanged with release
+1.3's cycle counts.
+
+``make signoff`` from a fresh clone of commit ``eb067f5`` (run r94) passed
+all 13 of its steps and gave SIGNOFF PASS at both levels with the release
+1.4 goals in force, among them a period of at most 0.6667 ns at each level,
+and the release runs on the same build gave SIGNOFF PASS at both levels.
+The commits after it add the walker unit bench's directed cases from the
+review, the recorded sign-off figures, run records and documents.
+
+3 Targets of release 1.4
 ========================
+
+Release 1.4 keeps every bar of release 1.3 at the shorter period, with
+power goals that allow for it. The sign-off configurations carry the period,
+power and drop goals. The following table gives each target beside release
+1.3's figure.
+
+=====================================  ====================  =================  =================
+Target                                 Limit                 1.3 (run r91)      1.4 (run r94)
+=====================================  ====================  =================  =================
+Functional period, both levels         <= 666.7 ps           740.7 ps           666.7 ps
+Setup and hold slack, slice            >= 0                  +17.3 / +12.1 ps   +14.7 / +13.3 ps
+Setup and hold slack, top              >= 0                  +50.5 / +9.2 ps    +20.7 / +8.3 ps
+Flat setup and hold, both levels       >= 0                  +11.9 / +10.0 ps   +9.6 / +8.5 ps
+Clock skew across both levels          <= 120 ps             45.0 ps            50.1 ps
+SLVT share of cells, slice / top       <= 35%                11.1% / 4.4%       16.7% / 9.1%
+Slice power, own bench workload        <= 90.0 mW            79.88 mW           84.07 mW
+Top power, all levels, workload run    <= 400.0 mW           354.2 mW           372.96 mW
+Top static drop, VDD / VSS             <= 1.70%              0.93% / 0.97%      0.98% / 1.02%
+Slice static drop, VDD / VSS           within 1.0%           0.43% / 0.41%      0.46% / 0.55%
+Throughput, pixels per lane per        >= 1,500              1,535              1,535
+1,000 cycles
+Blocks walked per 1,000 bands          >= 2,000              2,229              2,229
+Coverage, lines, slice / top           >= 90%                99.32% / 99.49%    99.32% / 99.49%
+Mutants, slice / top                   85% of 30             28 / 27            28 / 27
+=====================================  ====================  =================  =================
+
+3.1 Targets of release 1.3
+--------------------------
 
 The targets of release 1.3 keep every bar of release 1.1 and tighten the
 power of both levels and the top's static drop. The sign-off
@@ -218,8 +277,8 @@ between them are 11.55 um between the columns and 6.58 um between the rows.
 6 Closed
 ========
 
-The following items are closed for release 1.3 (run r91), as they were
-for release 1.1.
+The following items are closed for release 1.4 (run r94), as they were
+for releases 1.1 and 1.3.
 
 - Specification, interface, design review and integration notes, agreeing
   with the layout as built. The interface states the slice's own ports
@@ -241,11 +300,14 @@ for release 1.1.
   synthesis, floorplan, scan, clock tree, routing, post-route repair and
   GDS.
 - The top's grid and its drop at the SoC's bump feed points, within both
-  levels' shares and within release 1.3's 1.70% at the top, with both rails
-  fed alike (runs r89 and r91).
-- Power of both levels within release 1.3's goals, 79.88 mW in the slice
-  and 354.2 mW at the top (run r91), with the SRAM clock gates that run r88
+  levels' shares and within the 1.70% goal at the top, with both rails
+  fed alike (runs r89, r91 and r94).
+- Power of both levels within release 1.4's goals, 84.07 mW in the slice
+  and 372.96 mW at the top (run r94), with the SRAM clock gates that run r88
   chose.
+- Timing of both levels at 1.50 GHz, each level alone and flat across both,
+  in both modes, with one slice abstract in all four placements (run r94).
+  The path classes of runs r92 and r93 give each unit's margin.
 - Flat timing across both levels with extracted parasitics, skew across the
   levels, scan shift through all 16 chains and the four-state reset check.
 - Hand-off views of both levels, checked against the layout they came from
@@ -263,14 +325,22 @@ The following items are open or not checked, each with its reason.
 - Release 1.2 is not signed off, because the command's frozen check refuses
   an unchanged layout (runs r82 to r87). It stays as it is.
 - The locked testbench leaves three survivors of the slice's draw (9, 23,
-  and 99 in control logic) and five of the top's (6, 9 and 28, with 98 and
-  101 in control logic) in run r91. Both levels meet their bars with them
-  (28 and 27 of 30). Survivor 6 keeps a lane's clock gate open and 28 loads
-  the sub-bank's decision stage in more cycles, and neither changes what a
-  port shows. The top's survivor 9 inverts a bit of a hash constant in the
-  lane's recent-key filter, and was not analysed further. The slice's 9, 23
-  and 99 are those of release 1.1's draw (Hendaye-VBA testbench, sections 7
-  and 9.6). No test was added, since the testbench is locked.
+  and 99 in control logic) and six of the top's (6, 9 and 28, with 98, 100
+  and 109 in control logic) in run r94. Both levels meet their bars with
+  them (28 and 27 of 30, 19 and 17 of 20 in control). Survivor 6 keeps a
+  lane's clock gate open and 28 loads the sub-bank's decision stage in more
+  cycles, and neither changes what a port shows. Survivors 100 and 109
+  invert a slice's lane clock-gate enable register, as release 1.3's 101
+  did, and were not analysed further. The slice's 9, 23 and 99 are those of
+  release 1.1's draw (Hendaye-VBA testbench, sections 7 and 9.6). No test
+  was added, since the testbench is locked.
+- The top's survivor 9 is equivalent, by reading alone. It inverts bit 0 of
+  the constant HASH_P3 in the hash of a lane's recent-key filter, which
+  uses only the home field, bits [31:28] of the hash. The mutated product
+  is uz * (HASH_P3 - 1) = hz - uz, modulo 2^32, which differs from hz in
+  bits [31:28] only if bits [27:0] of hz are below uz. Over all 4,096
+  values of uz none is, so no key's home field changes. The same hash in a
+  sub-bank, which uses bits [27:12], is not affected by this mutant.
 - Power is judged on the SRAM models, which carry only their clock pins'
   energy, 2.69 pJ a cycle, and on the specification's assumed 5 and 3 mW a
   macro. The SRAM clock gates save that energy in idle cycles, 48.8 mW a
@@ -292,13 +362,19 @@ The following items are open or not checked, each with its reason.
   no timing.
 - The drop is judged at one phase of the bump lattices, which the SoC must
   keep (Hendaye-VBA Integration Notes, section 7). The analysis draws each
-  slice's current from the middle of its M6 pins. VSS keeps 0.73% of margin
-  against release 1.3's 1.70% at the top, and 1.03% against the 2.0% share
-  (run r91). A drop run of the top without a sign-off run
+  slice's current from the middle of its M6 pins. VSS keeps 0.68% of margin
+  against the 1.70% goal at the top, and 0.98% against the 2.0% share
+  (run r94). A drop run of the top without a sign-off run
   of the slice beside it takes the slices at 0 W and reads far too low (run
   r74).
 - The throughput margin is small, 1,535 against 1,500 pixels per lane per
-  1,000 cycles (run r91).
+  1,000 cycles (run r94).
+- The timing margin at 1.50 GHz is small: +9.6 ps in flat timing, on the
+  slice's band and ray units, with 1,072 of the slice's endpoints within
+  40 ps of failing (runs r93 and r94). The top's global route leaves 797
+  overflowed edges (release 1.3: 79), 576 of them on M6 around the record
+  SRAMs and the east column, which the detailed router clears with no
+  violation.
 - The upper slices' wires cross the lower slices on M7 unbuffered, with the
   slices' outputs sized for 36 fF. Repeaters in the central channel
   overflowed global routing and were dropped.
@@ -306,11 +382,12 @@ The following items are open or not checked, each with its reason.
   bench, which cannot see inside the design. The slice's bench checks the
   lane's latency at the slice's pins (18 cycles) but not the end of a scrub
   or a clear, and it holds the scan ports at 0.
-- The slice's rtl comparison in sign-off rests 1,465 of its 38,457 compare
-  points on 20,000 random cycles rather than a proof, as its report notes
-  (run r91).
+- The slice's rtl comparison in sign-off rests some compare points on
+  random cycles rather than a proof, as its report notes: 1,625 of 39,483
+  in run r94, among them the band unit's partial-product registers,
+  against 1,465 of 38,457 in run r91.
 - The DRC deck runs on the windows that the sign-off command draws, 82 of
-  the slice's 408 and 416 of the top's 2,080 (run r91).
+  the slice's 408 and 416 of the top's 2,080 (runs r91 and r94).
 - The own floorplan check's windows, aspect 1.2 to 1.4 and placed
   utilization 62% to 75%, are project choices, not the specification's.
 

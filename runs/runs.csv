@@ -79,3 +79,7 @@ r92,top,final,3.2,0.0,8.9,552,0,5204,"period alone at 666.7 ps; flat timing of b
 r93,slice,final,9.6,0.0,13.7,11,0,11255,"fixes F2 and F3 (band partial products, ray 4-bit slices and bases): synthesis miss 77 to 1 ps, SLVT 16.7%"
 r93,top,grt,-3.3,-4.9,7.7,797,,5105,"F1 record output region; two intake port endpoints fail at global route, closed by the post-route repair"
 r93,top,final,10.1,0.0,8.5,797,0,5106,"flat timing of both levels +9.6 / +8.5 ps; record ports out of the ten worst paths"
+r94,slice,signoff,14.7,0.0,13.3,11,0,11255,"make signoff from a fresh clone of eb067f5: vba_slice SIGNOFF PASS at 666.7 ps with release 1.4's goals, 84.07 mW, drop 0.46% / 0.55%"
+r94,top,signoff,20.7,0.0,8.3,797,0,5106,"make signoff from a fresh clone of eb067f5: vba_top SIGNOFF PASS at 666.7 ps, 372.96 mW, drop 0.98% / 1.02%; flat +9.6 / +8.5 ps, skew 50.1 ps"
+r94,slice,release,14.7,0.0,13.3,11,0,11255,"signoff run --release of vba_slice on the build of r94: SIGNOFF PASS, 29 passed, record 16 of 16"
+r94,top,release,20.7,0.0,8.3,797,0,5106,"signoff run --release of vba_top on the build of r94: SIGNOFF PASS, 30 passed, record 25 of 25, goals 7 of 7"
