@@ -414,3 +414,10 @@ fresh clone of commit ``e3efe96`` with an empty HOME passed all 25 steps in
 machine, with at most 24 GiB of memory in use. A run from a fresh clone
 of commit ``5ed31c2`` with the machine to itself passed all 25 steps in 17
 minutes on 15 cores, with at most 27 GiB of memory in use (run r91).
+
+Release 1.4 keeps the 25 steps, and the walker step also runs the unit
+bench's directed cases. A run from a fresh clone of commit ``ddd3f0f`` with
+an empty HOME and the machine to itself passed all 25 steps in 20 minutes
+(1,175 s) on 15 cores, with at most 27 GiB of memory in use. The slice's
+layout sign-off is the longest step, at 975 s
+(``runs/excerpts/ci_ddd3f0f.txt``).
