@@ -49,8 +49,8 @@ sign-off against the 4 to 6 ps that flat timing takes from a slice's
 inside. The SLVT share rose from 11.1% to 18.5%: the flow's repair bought
 the 74 ps with threshold voltage, not with structure.
 
-The issue's estimate of a 60 ps deficit in the slice took r91's slack less
-74 ps. It does not hold, because gatesyn sizes every path to the clock it is
+The earlier estimate of a 60 ps deficit in the slice took r91's slack less
+74 ps. It does not hold, because synthesis sizes every path to the clock it is
 given and the layout's repair then closes the rest. The synthesis estimate
 at 666.7 ps, before any layout, misses by 77 ps, and its worst paths are the
 classes below: the ray unit's stage 1 (-77 ps), the beat unit's stage 3
