@@ -110,8 +110,17 @@ Word   Bits        Field
 17-19  [31:0]      reserved, written as 0 and ignored
 =====  ==========  ====================================================
 
-Unused bits are written as 0 and ignored. W and H are not checked against
-their ranges, and records for values outside them are not specified.
+Unused bits are written as 0 and ignored.
+
+Up to release 1.5, W and H are not checked against their ranges, and
+records for values outside them are not specified. From release 1.6 (ECO 2)
+the intake refuses a configuration packet whose W is 0 or not a multiple of
+8, or whose H is 0. A refused packet is handled exactly as a configuration
+packet of wrong length (section 3.3): it closes an open frame as truncated,
+is then ignored, its frame number and clear bit included, and sets the
+length error bit of the next frame that opens. Every frame that opens
+therefore has W in 8 to 2040 in steps of 8 and H in 1 to 2047, the whole
+range that the 11-bit fields hold. The other words are not checked.
 
 A depth packet carries H*W/8 beats in row-major order. Beat k carries the
 pixels u = 8*(k mod (W/8)) + i, v = k div (W/8), for i = 0 to 7. Pixel i is in
@@ -139,6 +148,10 @@ Depth packet of wrong length      records of the walked beats (all of a short
 Configuration of wrong length     closes an open frame as truncated, is then
                                   ignored, and sets the length error bit of
                                   the next frame that opens
+Configuration refused for its W   as a configuration of wrong length: closes
+or H (from release 1.6)           an open frame as truncated, is then
+                                  ignored, and sets the length error bit of
+                                  the next frame that opens
 Configuration with clear bit      earlier slots are forgotten and this frame's
                                   keys are inserted anew
 Repeated frame number             both frames list their blocks
@@ -147,6 +160,44 @@ Repeated frame number             both frames list their blocks
 A configuration packet waits at the head of the intake FIFO until the
 previous frame's end-of-frame record has been accepted. The intake keeps
 taking beats into its FIFO while it waits.
+
+From release 1.6 a refused configuration packet (W of 0 or not a multiple
+of 8, or H of 0) meets the other requests as the following table gives.
+"The next frame" is the frame of the next configuration packet that is
+accepted. A refused packet is never counted as a discarded packet.
+
+=====================================  ======================================
+Sequence                               Seen on ``m_axis``
+=====================================  ======================================
+Refused packet while the previous      that end-of-frame record, unchanged
+frame's end-of-frame record waits      (the frame was closed by its depth
+on ``m_axis``                          packet, so not truncated); the refused
+                                       packet waits at the FIFO head until the
+                                       record is accepted, and then no record
+                                       at all; the next frame has its length
+                                       error bit set
+Refused packet with a frame open       end-of-frame record of the open frame
+                                       with the truncated bit set; the next
+                                       frame has its length error bit set
+Two refused packets in a row           as one: no record of their own, and one
+                                       length error bit on the next frame
+Refused packet first after reset       no record; the next frame has its
+                                       length error bit set and starts from
+                                       the map that the reset cleared
+Refused packet with the clear bit      no clear: the next frame finds the
+set                                    slots of earlier frames (hit records),
+                                       unless its own clear bit is set
+Refused packet that is also of wrong   as either alone: no record, and one
+length                                 length error bit on the next frame
+Depth packet after a refused packet    no record; counted in the next frame's
+                                       discarded field, like any depth packet
+                                       with no frame open
+Frame number and stamp                 the refused packet's frame number
+                                       appears in no record, and the frame
+                                       counter does not advance: the next
+                                       frame's records carry that frame's own
+                                       number
+=====================================  ======================================
 
 4 Record stream
 ===============

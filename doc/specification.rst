@@ -85,8 +85,10 @@ Word   Bits        Field
 17-19  [31:0]      reserved, written as 0 and ignored
 =====  ==========  ====================================================
 
-Unused bits are written as 0 and ignored. W and H are not checked against
-their ranges, and records for values outside them are not specified.
+Unused bits are written as 0 and ignored. Up to release 1.5, W and H are
+not checked against their ranges, and records for values outside them are
+not specified. From release 1.6 (ECO 2) a configuration packet whose W is 0
+or not a multiple of 8, or whose H is 0, is refused (section 9.3).
 
 A depth packet carries H*W/8 beats in row-major order. Beat k carries the
 pixels u = 8*(k mod (W/8)) + i, v = k div (W/8), for i = 0 to 7. Pixel i is in
@@ -571,6 +573,27 @@ open frame like any configuration packet, and is then discarded. It opens no
 frame and does not advance the frame counter. The length error bit is set in
 the end-of-frame record of the next frame that opens.
 
+From release 1.6 (ECO 2) a configuration packet is accepted only if it has
+five beats and its word 1 gives W with bits [2:0] at 0 and bits [10:3] not
+all 0, and H not 0. A packet that fails the second test is refused, and a
+refused packet is handled exactly as one of wrong length: it closes an open
+frame as truncated, opens no frame, does not advance the frame counter,
+writes no slice register (so neither its stamp nor its clear bit takes
+effect), and sets the length error bit of the next frame that opens. The
+interface, section 3.3, gives the outcome where a refused packet meets other
+requests.
+
+The test is made in the cycle of the fifth beat, where the intake decides
+that a packet is accepted. The configuration unit holds W and H in the
+registers that the packet's first beat loaded, at least four cycles
+earlier, and forms the size-valid signal from them: W[2:0] = 0, W[10:3]
+not 0 and H not 0. The intake's accept is its length test AND size-valid.
+Every later effect of a configuration packet follows from that accept, so
+a refused packet takes the path that a packet of wrong length takes. The
+unapplied W and H stay in the unit's registers until the next
+configuration packet's first beat, and nothing reads them meanwhile: no
+frame is open, so depth packets are discarded without reading W or H.
+
 A reset abandons the open frame. Its records that left before the reset
 took effect are valid, and it has no end-of-frame record.
 
@@ -827,6 +850,158 @@ The west pins lie within the 84 um beside the intake SRAM, the east pins
 within the height of the band, and the south pins within 30 um of the die's
 vertical centre line, with ``clk`` at the centre. The slice's pins all use
 M5, with six M5 tracks between neighbouring pins.
+
+13.1 Spare cells
+----------------
+
+From release 1.5 both levels carry spare cells in their base layers, so that
+a functional fix after tape-out can be made in metal and vias alone. The
+spares stand in clusters. Every cluster holds the same mix, so a fix of a
+few gates, a multiplexer or a register finds every cell it needs in the
+cluster nearest to it. The mix of one cluster is as follows. All spares are
+LVT, which is fast enough for a fix on a path with the margins below and
+does not count in the SLVT share.
+
+=========  ========================  =====  =====  ================================
+Kind       Cell                      Drive  Count  Serves
+=========  ========================  =====  =====  ================================
+inv        ``INVx2_ASAP7_75t_L``     x2     2      polarity, multiplexer select
+buf        ``BUFx4_ASAP7_75t_L``     x4     1      a long or loaded fix output
+nand2      ``NAND2x1_ASAP7_75t_L``   x1     2      gating, enables
+nor2       ``NOR2x1_ASAP7_75t_L``    x1     2      gating, enables
+nand3      ``NAND3x1_ASAP7_75t_L``   x1     1      a three-input term
+nor3       ``NOR3x1_ASAP7_75t_L``    x1     1      a three-input term
+and4       ``AND4x1_ASAP7_75t_L``    x1     2      a decode or a zero test
+or4        ``OR4x1_ASAP7_75t_L``     x1     1      a decode or a zero test
+aoi22      ``AOI22x1_ASAP7_75t_L``   x1     1      a two-way select, inverted
+oai22      ``OAI22x1_ASAP7_75t_L``   x1     1      a product of sums
+ao22       ``AO22x1_ASAP7_75t_L``    x1     1      a 2:1 multiplexer with an inv
+xor2       ``XOR2x1_ASAP7_75t_L``    x1     1      a compare or a parity bit
+dff        ``DFFHQNx1_ASAP7_75t_L``  x1     2      a register
+=========  ========================  =====  =====  ================================
+
+A cluster thus has 18 spares and one tie cell, ``TIELOx1_ASAP7_75t_L``. The
+library has no 2:1 multiplexer cell, so a multiplexer is an ``ao22`` whose
+select comes true and inverted through an ``inv``. The register is the
+plain flip-flop that synthesis maps every register to before the scan swap.
+
+Spares are connected as follows.
+
+* Every input is tied to 0 through the cluster's own tie cell, on a net
+  ``spare_<region>_<NN>_zero``. Outputs are left open.
+* Every name starts with ``spare_``: a cluster is ``spare_<region>_<NN>``, its
+  cells ``spare_<region>_<NN>_<kind>_<k>`` and its tie cell
+  ``spare_<region>_<NN>_tielo``. Scripts and sign-off entries find spares by
+  this prefix.
+* The flip-flops' clock pins are on the functional clock from placement on,
+  so the clock tree balances them with the other registers and an ECO that
+  uses one changes no clock net. Such an ECO connects D and QN, takes D off
+  the tie net, and keeps the clock pin as it is. A spare flip-flop costs its
+  clock pin's energy in every cycle.
+* Spares are added after the scan chains are stitched, so they stay off the
+  chains. The scan check counts them apart from the other flip-flops.
+* Gates, tie cells and tie nets are kept from repair and resizing. The
+  flip-flops are left free, because the clock tree builder refuses a sink
+  that may not be touched. They have no timing path, so repair never
+  touches them.
+
+Fixes are likely where control decisions are made, so the regions of each
+level follow those units. The registers of each region are found by their
+names, which flat synthesis keeps for registers and not for gates, so they
+stand for the unit's placement.
+
+=======  ========  ==========================================  =========================
+Level    Region    Registers                                   Fixes likely in
+=======  ========  ==========================================  =========================
+top      intake    ``u_intake.*``                              packet rules, FIFO
+top      config    ``u_config.*``, ``u_reset.*``               configuration, frame start
+top      dispatch  ``u_dispatch.*``                            lane choice, job credits
+top      xbar      ``u_xbar.*``                                arbiter, landing
+top      records   ``u_records.*``                             record FIFOs, output order
+slice    lane      ``gen_lane*u_walker.*``                     lane control, beat walk
+slice    subbank   ``gen_subbank*u_subbank.*``                 probe, lock, insert
+slice    pool      ``u_pool.*``                                pool arbiter, allocation
+slice    records   ``gen_rec_fifo*``, ``rec_*``,               record FIFOs, credits
+                   ``sb_rec_credit*``
+slice    ports     ``job_*``, ``kin_*``, ``cfg_*``,            port registers
+                   ``start_*``
+=======  ========  ==========================================  =========================
+
+The reach of a region is the distance at which a three-gate fix, placed at
+the point of the region farthest from any cluster, still meets 666.7 ps with
+the region's present set-up margin. The fix is taken as two x1 gates side by
+side in the cluster and a third that drives the wire back. At the slow
+corner, with the platform's wire estimate of 32.3 ohm and 0.173 fF per um,
+the added delay T(R) of a fix at distance R um is as follows.
+
+=================================================  ======================
+Term                                               Delay (ps)
+=================================================  ======================
+two gates in the cluster at 2 fF (NAND2x1, rise)   2 x 23.4 = 46.8
+third gate, intrinsic part                         16.0
+extra wire load on the original driver and on the  2 x 5.1 x 0.173 R
+third gate (5.1 ps/fF each)                        = 1.76 R
+Elmore delay of the two wires                      2 x 0.69 x 0.5 x rc R²
+                                                   = 0.00386 R²
+Total T(R)                                         62.8 + 1.76 R + 0.00386 R²
+=================================================  ======================
+
+T(40) is 139 ps, T(30) 119 ps and T(20) 99.5 ps. A fix at the cluster
+itself costs 62.8 ps. The region's margin is the median setup slack of its
+registers' data pins at the slow corner on release 1.4's layouts, rebuilt in
+run r95. The reach is the largest R, in steps of 5 um and at most 40 um,
+with T(R) at or below that margin.
+
+=======  ========  =========  ======  ======  ======  ========  =========
+Level    Region    Registers  Worst   p10     Median  Reach     T(reach)
+=======  ========  =========  ======  ======  ======  ========  =========
+top      intake    1,707      8.9     69.8    137.4   35 um     129 ps
+top      config    923        20.4    69.8    142.6   40 um     139 ps
+top      dispatch  946        64.6    108.3   206.3   40 um     139 ps
+top      xbar      1,592      26.0    77.7    156.8   40 um     139 ps
+top      records   1,841      33.1    83.5    119.6   30 um     119 ps
+slice    lane      3,954      9.6     36.9    121.5   30 um     119 ps
+slice    subbank   7,076      12.5    62.0    138.5   35 um     129 ps
+slice    pool      231        36.0    54.7    140.1   40 um     139 ps
+slice    records   973        33.4    129.4   180.5   40 um     139 ps
+slice    ports     359        12.2    21.5    51.7    none      63 ps
+=======  ========  =========  ======  ======  ======  ========  =========
+
+Slack figures are in ps. The slice's port registers close the port budgets
+(section 15.3) with a median of 51.7 ps, so no three-gate fix meets timing
+there at any reach. A fix of one gate (about 25 ps) or a fix on a path with
+more slack can still be made there. Its reach is held to 15 um, so that
+such a fix loses little to the wire. Half of every region's
+registers have less margin than the median, and a fix on such a path meets
+timing only nearer to a cluster or with fewer gates. In the lanes the
+tenth of the registers with least slack (below 36.9 ps) cannot take a
+three-gate fix at all, so a fix on the band and ray paths must be made
+within their existing logic.
+
+Clusters are placed by script after the scan stitch and setup repair of the
+placement stage, ahead of detailed placement and the clock tree. The
+registers of each region are counted in bins of 20 um, and each bin with at
+least eight of them gets a cluster at their centroid, which detailed
+placement then legalizes. The 20 um pitch puts every register within about
+22 um of a cluster (run r95), inside every reach above. Each level must
+have at least 1% of its placed standard cells as spares, taps, fill and
+decaps aside. At 20 um the slice has about 85 clusters (1,530 spares, about
+1.9%) and the top about 40. The top's clusters lie in the south band and
+the west strip, where its units are, and the slice's in the lane and
+sub-bank logic beside its SRAMs.
+
+``scripts/check_spares.py`` reads each level's final DEF and checks the
+count and share, every cluster's mix, the reach of every region's
+registers, and that every unused spare has its inputs on its tie net and
+its outputs open. The scan check reports the spare flip-flops and fails if
+any of them is on a chain.
+
+Sign-off needs no entry for the spares. They add no output port, undriven
+net or driven input that the structure check names, and the equivalence
+checks compare registers that reach an output or another register, which a
+spare flip-flop with an open output does not. Run r95 confirms this at
+both levels. The power analysis counts the spares' leakage and the spare
+flip-flops' clock pins, and the drop analysis their current.
 
 14 Clock, power and layers
 ==========================
