@@ -778,3 +778,148 @@ same, cycle for cycle, before and after the change.
        goals.
      - sign-off ``power`` and ``ir``
      - pass (r94)
+
+8 Spare-cell and ECO 2 review
+=============================
+
+The spare-cell plan (specification, section 13.1) and the specification of
+ECO 2 (specification, section 9.3, and the interface, sections 3.2 and 3.3)
+were reviewed from the specification and the interface alone, before any
+layout with spares and before the RTL change. The findings and their
+disposition are as follows. S marks the spare plan and E marks ECO 2. The
+ECO 2 bench is the directed testbench at the top's ports in
+``tests/eco2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 17 11
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - S1
+     - One cluster makes only a one- or two-bit fix. A multiplexer on a
+       36-bit key or a 64-bit record, a pipeline register on a bus or a
+       counter fix needs many clusters, beyond any reach.
+     - high
+     - The plan states the classes of fix that one cluster serves. A bus
+       fix takes a cluster for every two bits and is a metal fix only where
+       enough clusters lie within reach of the bus. No wide clusters are
+       added. A constant 1 comes from an inverter on the tie net.
+     - specification, section 13.1
+     - stated
+   * - S2
+     - The reach comes from each region's median slack, so half the
+       registers have less margin than the fix needs. In the intake the
+       tenth with least slack allows about 4 um. The tapped driver's other
+       paths and hold are not counted.
+     - high
+     - The plan gives, for each region, the share of registers whose slack
+       covers a three-gate fix at the reach. A fix also meets hold, because
+       it only adds delay, except where it adds a register, whose hold the
+       ECO's own timing run checks. The tapped driver's other paths are
+       timed in that run.
+     - region slack figures of run r95, the ECO's timing run
+     - open
+   * - S3
+     - Which clock the spare flip-flops take is not stated. A used spare
+       in a gated unit would update while its neighbours hold. The skew
+       figures predate the spares.
+     - medium
+     - The spare flip-flops sit on the root net ``clk``, ahead of every
+       clock gate. An ECO that uses one in a gated unit adds the hold
+       multiplexer from the same cluster. Skew, insertion delay and the
+       slice's views are measured again with the spares.
+     - specification, section 13.1; clock figures of run r95
+     - open
+   * - S4
+     - A used spare flip-flop is a plain register on no chain, and it has
+       no reset. The scan check would pass while coverage is lost.
+     - medium
+     - An ECO that uses a spare flip-flop lists it as a register off the
+       chains, with its count, and builds any reset from the cluster's
+       gates. The spare check reports every used spare. ECO 2 uses no
+       flip-flop.
+     - ``scripts/check_spares.py``, scan check
+     - stated
+   * - S5
+     - Registers outside the named regions (the slice's reset and idle
+       registers, the hash stage) are not checked for reach, and the top's
+       reset unit has too few registers for a cluster of its own.
+     - medium
+     - The top's reset registers belong to the configuration region. The
+       reach of registers outside the regions is not checked, and the
+       status document lists it.
+     - status document
+     - open
+   * - S6
+     - The drop and power figures predate the spares, and the share's
+       denominator is not stated.
+     - low
+     - The share is of placed standard cells, taps, fill and decaps aside,
+       spares included. Spares count in the SLVT share's denominator.
+       Power and drop are measured again with the spares.
+     - sign-off ``power`` and ``ir`` of the release 1.5 runs
+     - open
+   * - E1
+     - A refused packet of five beats with its last flag on the fifth beat
+       is a new case for the intake, which could skip the next packet.
+     - high
+     - None in the plan: the packet ends at its own last beat, as every
+       configuration packet does, and only the accept changes.
+     - ECO 2 bench: a refused packet, an accepted one and its depth packet
+     - open
+   * - E2
+     - ECO 2 has no implementation plan: the size test reads 22 bits, which
+       takes several clusters, far from the accept.
+     - high
+     - The ECO stage maps the test onto the clusters nearest the
+       configuration unit's W and H registers and puts the final AND beside
+       the accept's driver, so that only one gate enters the accept path.
+       Its timing is checked in the ECO's timing run.
+     - release 1.6 ECO stage and its timing run
+     - open
+   * - E3
+     - Whether the discarded count restarts at a refused packet is open:
+       D1, R, D2, B could give 2 or 1.
+     - medium
+     - The interface states that the count and the pending length error
+       are cleared only by an accepted configuration and by reset.
+     - interface, section 3.3; ECO 2 bench
+     - open
+   * - E4
+     - Reset between a refused packet and the next configuration: is the
+       length error bit set?
+     - medium
+     - The interface states that reset clears the pending length error and
+       the discarded count.
+     - interface, section 3.3; ECO 2 bench
+     - open
+   * - E5
+     - A frame open with no depth packet, then a refused packet: the
+       truncated record could carry the refused packet's frame number.
+     - medium
+     - The specification states that the first beat is taken from the FIFO
+       head only after the end-of-frame record has been accepted, so the
+       record carries its own frame's number.
+     - specification, section 9.3; ECO 2 bench
+     - open
+   * - E6
+     - The length error bit's definition names only packets of the frame,
+       and one sentence of the interface lacks its release.
+     - low
+     - Both definitions of bit [60] name the refused and short
+       configurations, and the sentence names release 1.6.
+     - interface, sections 3.2 and 4.2; specification, section 3.2
+     - done
+   * - E7
+     - Boundary values are untested: W of 4, 2044 and 2047, H of 2047, an
+       unused bit of word 1 set, refused packets of one and seven beats,
+       and a refused packet during the clear after reset.
+     - low
+     - These become cases of the ECO 2 bench.
+     - ECO 2 bench
+     - open

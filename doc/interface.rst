@@ -118,9 +118,10 @@ the intake refuses a configuration packet whose W is 0 or not a multiple of
 8, or whose H is 0. A refused packet is handled exactly as a configuration
 packet of wrong length (section 3.3): it closes an open frame as truncated,
 is then ignored, its frame number and clear bit included, and sets the
-length error bit of the next frame that opens. Every frame that opens
-therefore has W in 8 to 2040 in steps of 8 and H in 1 to 2047, the whole
-range that the 11-bit fields hold. The other words are not checked.
+length error bit of the next frame that opens. From release 1.6 every frame
+that opens therefore has W in 8 to 2040 in steps of 8 and H in 1 to 2047,
+the whole range that the 11-bit fields hold. Bits [15:11] and [31:27] of
+word 1 stay unused and ignored, and the other words are not checked.
 
 A depth packet carries H*W/8 beats in row-major order. Beat k carries the
 pixels u = 8*(k mod (W/8)) + i, v = k div (W/8), for i = 0 to 7. Pixel i is in
@@ -164,7 +165,10 @@ taking beats into its FIFO while it waits.
 From release 1.6 a refused configuration packet (W of 0 or not a multiple
 of 8, or H of 0) meets the other requests as the following table gives.
 "The next frame" is the frame of the next configuration packet that is
-accepted. A refused packet is never counted as a discarded packet.
+accepted. A refused packet is never counted as a discarded packet. The discarded
+count and the pending length error are cleared only when a configuration
+packet is accepted, and by reset, so a depth packet before a refused packet
+and one after it both count in the next frame.
 
 =====================================  ======================================
 Sequence                               Seen on ``m_axis``
@@ -192,6 +196,12 @@ length                                 length error bit on the next frame
 Depth packet after a refused packet    no record; counted in the next frame's
                                        discarded field, like any depth packet
                                        with no frame open
+Refused packet, reset, then an        no length error bit: reset clears
+accepted configuration                 the pending length error and the
+                                       discarded count
+Refused packet after a frame that is   that frame's truncated end-of-frame
+open (no depth packet yet)             record carries that frame's own
+                                       number, not the refused packet's
 Frame number and stamp                 the refused packet's frame number
                                        appears in no record, and the frame
                                        counter does not advance: the next
@@ -250,7 +260,9 @@ Bits       Field
 =========  ===========================================================
 [63:62]    3
 [61]       truncated: a configuration packet closed the frame
-[60]       length error: a packet of the frame had the wrong length
+[60]       length error: a packet of the frame had the wrong length,
+           or a configuration packet since the previous frame was of
+           the wrong length or (from release 1.6) refused
 [59:44]    frame number (the configuration packet's)
 [43:28]    listed records (hit and insert), saturating at 65535
 [27:16]    full records, saturating at 4095

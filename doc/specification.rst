@@ -134,7 +134,9 @@ Bits       Field
 =========  ===========================================================
 [63:62]    3
 [61]       truncated: a configuration packet closed the frame
-[60]       length error: a packet of the frame had the wrong length
+[60]       length error: a packet of the frame had the wrong length,
+           or a configuration packet since the previous frame was of
+           the wrong length or (from release 1.6) refused
 [59:44]    frame number (the configuration packet's)
 [43:28]    listed records (hit and insert), saturating at 65535
 [27:16]    full records, saturating at 4095
@@ -586,7 +588,10 @@ requests.
 The test is made in the cycle of the fifth beat, where the intake decides
 that a packet is accepted. The configuration unit holds W and H in the
 registers that the packet's first beat loaded, at least four cycles
-earlier, and forms the size-valid signal from them: W[2:0] = 0, W[10:3]
+earlier, and forms the size-valid signal from them. That beat is taken
+from the head of the intake FIFO only once the previous frame's
+end-of-frame record has been accepted, so no earlier frame's record reads
+these registers: W[2:0] = 0, W[10:3]
 not 0 and H not 0. The intake's accept is its length test AND size-valid.
 Every later effect of a configuration packet follows from that accept, so
 a refused packet takes the path that a packet of wrong length takes. The
@@ -884,6 +889,14 @@ A cluster thus has 18 spares and one tie cell, ``TIELOx1_ASAP7_75t_L``. The
 library has no 2:1 multiplexer cell, so a multiplexer is an ``ao22`` whose
 select comes true and inverted through an ``inv``. The register is the
 plain flip-flop that synthesis maps every register to before the scan swap.
+A constant 1 comes from an ``inv`` on the tie net.
+
+One cluster serves a fix of a few gates: a qualifier added to an enable or
+a select, a term added to or inverted in a condition, a compare of one or
+two bits, a multiplexer of one or two bits, or a register of one or two
+bits. A fix of a bus, a counter or a wide compare takes about one cluster
+for every two bits, so it can be made in metal only where enough clusters
+lie within reach of the bus.
 
 Spares are connected as follows.
 
@@ -893,11 +906,15 @@ Spares are connected as follows.
   cells ``spare_<region>_<NN>_<kind>_<k>`` and its tie cell
   ``spare_<region>_<NN>_tielo``. Scripts and sign-off entries find spares by
   this prefix.
-* The flip-flops' clock pins are on the functional clock from placement on,
-  so the clock tree balances them with the other registers and an ECO that
-  uses one changes no clock net. Such an ECO connects D and QN, takes D off
-  the tie net, and keeps the clock pin as it is. A spare flip-flop costs its
-  clock pin's energy in every cycle.
+* The flip-flops' clock pins are on the root clock net ``clk``, ahead of
+  every clock gate, from placement on. The clock tree balances them with
+  the other registers, and an ECO that uses one changes no clock net. Such
+  an ECO connects D and QN, takes D off the tie net, and keeps the clock
+  pin as it is. In a gated unit it adds the hold multiplexer from the same
+  cluster, and it builds any reset from the cluster's gates. A used spare
+  flip-flop is a register on no scan chain, so such an ECO lists it with
+  its count. A spare flip-flop costs its clock pin's energy in every
+  cycle.
 * Spares are added after the scan chains are stitched, so they stay off the
   chains. The scan check counts them apart from the other flip-flops.
 * Gates, tie cells and tie nets are kept from repair and resizing. The
