@@ -20,6 +20,7 @@ SCAN_CELL = re.compile(r"^SDF[HL]x\w*_ASAP7_75t_(R|L|SL)$")
 FLOP_CELL = re.compile(r"^(SDF|DFF|ASYNC_DFF)\w*_ASAP7_75t_(R|L|SL)$")
 REPEATER = re.compile(r"^(BUF|HB\d|INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
+SPARE_PREFIX = "spare_"
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 KEYWORDS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1",
             "assign", "parameter", "localparam", "defparam", "specparam"}
@@ -258,7 +259,7 @@ class Tracer:
         return terminals
 
     def trace(self, module, port, offset):
-        """Follow a chain from an input port bit: (length, inverted, output port, cells)."""
+        """Follow a chain from an input port bit: (length, inverted, output port, spare cells)."""
         key = (module.name, port, offset)
         if key in self.through:
             return self.through[key]
@@ -266,7 +267,7 @@ class Tracer:
         bits = list(reversed(module.bits(port)))
         net = bits[offset]
         start = "%s[%d]" % (port, offset) if port in module.ranges else port
-        length, inverted, visited = 0, False, set()
+        length, inverted, visited, spares = 0, False, set(), []
         while True:
             terminals = self.next_terminal(module, net)
             if not terminals:
@@ -279,13 +280,15 @@ class Tracer:
             kind, detail, path_inverted = terminals[0]
             inverted ^= path_inverted
             if kind == "port":
-                result = (length, inverted, detail)
+                result = (length, inverted, detail, spares)
                 break
             if kind == "flop":
                 master, instance = detail
                 if instance in visited:
                     raise TraceError("%s: chain from %s loops at %s" % (module.name, start, instance))
                 visited.add(instance)
+                if is_spare(instance):
+                    spares.append("%s/%s" % (module.name, instance.lstrip("\\")))
                 pins = instances[instance]
                 output = "QN" if "QN" in pins else "Q"
                 net = self.pin_net(module, pins, output)
@@ -295,24 +298,34 @@ class Tracer:
                 inverted ^= output == "QN"
                 continue
             master, instance, pin, bit = detail
-            sub_length, sub_inverted, sub_out = self.trace(self.modules[master], pin, bit)
+            sub_length, sub_inverted, sub_out, sub_spares = self.trace(self.modules[master], pin, bit)
             match = re.match(r"^(\w+)(?:\[(\d+)\])?$", sub_out)
             net = self.pin_net(module, instances[instance], match.group(1), int(match.group(2) or 0))
             if net is None:
                 raise TraceError("%s: %s leaves %s unconnected" % (module.name, instance, sub_out))
             length += sub_length
+            spares.extend(sub_spares)
             inverted ^= sub_inverted
         self.through[key] = result
         return result
 
     def count_flops(self, module):
-        total = 0
-        for master, _, _ in module.instances:
+        """Flip-flops of a module and its sub-modules: (others, spares)."""
+        others = spares = 0
+        for master, instance, _ in module.instances:
             if master in self.modules:
-                total += self.count_flops(self.modules[master])
+                sub_others, sub_spares = self.count_flops(self.modules[master])
+                others += sub_others
+                spares += sub_spares
+            elif FLOP_CELL.match(master) and is_spare(instance):
+                spares += 1
             elif FLOP_CELL.match(master):
-                total += 1
-        return total
+                others += 1
+        return others, spares
+
+
+def is_spare(instance):
+    return instance.lstrip("\\").startswith(SPARE_PREFIX)
 
 
 # ----------------------------------------------------------------------------
@@ -350,23 +363,32 @@ def main():
 
         tracer = Tracer(modules)
         chains = []
+        chained_spares = []
         print("scan_chains: %s" % args.top)
         for chain in range(args.chains):
-            length, inverted, end = tracer.trace(top, "scan_in", chain)
+            length, inverted, end, spares = tracer.trace(top, "scan_in", chain)
             if end != "scan_out[%d]" % chain:
                 raise TraceError("chain %d ends at %s" % (chain, end))
             if length == 0:
                 raise TraceError("chain %d has no scan cell" % chain)
             print("  chain %2d  %6d cells  %s" % (chain, length, "inverting" if inverted else "not inverting"))
             chains.append((length, inverted))
+            chained_spares.extend("chain %d through %s" % (chain, spare) for spare in spares)
     except TraceError as error:
         print("scan_chains: FAIL: %s" % error)
         return 1
 
-    flops = tracer.count_flops(top)
+    flops, spare_flops = tracer.count_flops(top)
     chained = sum(length for length, _ in chains)
-    print("  %d cells on chains, %d flip-flops in the netlist, %d of them on no chain"
-          % (chained, flops, flops - chained))
+    print("  %d cells on chains, %d flip-flops in the netlist besides spares, %d of them on no chain, "
+          "%d spare flip-flops, %s"
+          % (chained, flops, flops - chained + len(chained_spares), spare_flops,
+             "%d on a chain" % len(chained_spares) if chained_spares else "none on a chain"))
+    if chained_spares:
+        for item in chained_spares:
+            print("  spare flip-flop on a chain: %s" % item)
+        print("scan_chains: FAIL: %d spare flip-flops on the chains" % len(chained_spares))
+        return 1
     if args.include:
         write_include(args.include, args.top, chains)
     return 0
