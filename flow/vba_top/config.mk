@@ -53,6 +53,7 @@ export POST_PDN_TCL           = $(DESIGN_DIR)/stacks.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/fifo_columns.tcl
 export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(DESIGN_DIR)/place_repair.tcl
 

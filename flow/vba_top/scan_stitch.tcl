@@ -19,6 +19,17 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Record FIFO registers, firm in their columns through global placement
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "Record FIFO registers released: $released"
+
 set band_height 10.0
 set chain_count 16
 set slice_chains 4
