@@ -49,7 +49,7 @@ SLICE_WORK    := $(SLICE_BUILD)/orfs
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/vba_slice/base
 SLICE_FLOW    := flow/vba_slice
 SLICE_HOOKS   := $(filter-out %/report.tcl %/picture.tcl %/eco.tcl %/abstract.tcl \
-                 $(wildcard $(SLICE_FLOW)/handoff_*.tcl),$(wildcard $(SLICE_FLOW)/*.tcl))
+                 $(wildcard $(SLICE_FLOW)/handoff_*.tcl),$(wildcard $(SLICE_FLOW)/*.tcl)) $(SLICE_FLOW)/spare_regions.txt
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line. Scan
 # flip-flops may be resized; DFFHQx4 has no scan twin.

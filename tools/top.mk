@@ -13,7 +13,8 @@ TOP_SDC       := constraints/vba_top.func.sdc
 # Hooks by the stage that first runs them
 TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW)/,config.mk outline.tcl floorplan.tcl tracks.tcl pins.tcl \
                        macros.tcl pdn.tcl stacks.tcl) $(SLICE_FLOW)/scan_swap.tcl
-TOP_PLACE_HOOKS     := $(addprefix $(TOP_FLOW)/,scan_stitch.tcl place_repair.tcl)
+TOP_PLACE_HOOKS     := $(addprefix $(TOP_FLOW)/,fifo_columns.tcl scan_stitch.tcl place_repair.tcl spare_regions.txt) \
+                       $(SLICE_FLOW)/spares.tcl
 TOP_CTS_HOOKS       := $(addprefix $(TOP_FLOW)/,cts_pre.tcl cts_post.tcl)
 TOP_ECO_HOOKS       := $(TOP_FLOW)/eco.tcl $(TOP_SDC) $(CLOCK_SDC)
 
