@@ -46,6 +46,20 @@ picture: | $(PICTURE_TOP_DEF) $(PICTURE_SLICE_DEF)
 	cp $(PICTURE_DIR)/vba_top.routing.png doc/figures/vba_top_routing.png
 
 # ----------------------------------------------------------------------------
+# Spare cells of both levels
+# ----------------------------------------------------------------------------
+SPARE_CHECK = python3 scripts/check_spares.py --mix $(SLICE_FLOW)/spares.tcl
+
+.PHONY: check-spares check-spares-slice check-spares-top
+check-spares: check-spares-slice check-spares-top
+
+check-spares-slice: $(SLICE_BUILD)/final/vba_slice.def
+	$(SPARE_CHECK) --def $< --regions $(SLICE_FLOW)/spare_regions.txt --out $(SLICE_BUILD)/final/spares.txt
+
+check-spares-top: $(TOP_BUILD)/final/vba_top.def
+	$(SPARE_CHECK) --def $< --regions $(TOP_FLOW)/spare_regions.txt --out $(TOP_BUILD)/final/spares.txt
+
+# ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 ci:

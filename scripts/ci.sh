@@ -94,6 +94,7 @@ plan slice_floorplan    1      "slice_flow"           'python3 scripts/check_flo
 plan handoff            3      "slice_flow top_flow"  'make THREADS=$cores check-handoff'
 plan feed_points        1      "top_flow"             'python3 scripts/feed_points.py --def build/vba_top/final/vba_top.def --out signoff/vba_top.power.toml --check'
 plan vt_share           1      "slice_flow top_flow"  'make vt-share'
+plan spares             1      "slice_flow top_flow"  'make check-spares'
 plan fourstate_traffic  2      ""                     'make fourstate-traffic CHECK_THREADS=$cores'
 plan fourstate_gates    2      "slice_flow top_flow"  'make fourstate-gates CHECK_THREADS=$cores'
 plan model_tests        1      ""                     'python3 -m unittest discover -s model'

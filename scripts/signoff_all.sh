@@ -48,6 +48,7 @@ step signoff_top   signoff run signoff/vba_top.toml -j "$JOBS" --record
 step flat_timing   make flat-timing
 step skew          make skew-check
 step vt_share      make vt-share
+step spares        make check-spares
 step scan_shift    make scan-sim
 step fourstate     make fourstate
 step fourstate_traffic make fourstate-traffic
