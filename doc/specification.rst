@@ -585,19 +585,21 @@ effect), and sets the length error bit of the next frame that opens. The
 interface, section 3.3, gives the outcome where a refused packet meets other
 requests.
 
-The test is made in the cycle of the fifth beat, where the intake decides
-that a packet is accepted. The configuration unit holds W and H in the
-registers that the packet's first beat loaded, at least four cycles
-earlier, and forms the size-valid signal from them. That beat is taken
-from the head of the intake FIFO only once the previous frame's
-end-of-frame record has been accepted, so no earlier frame's record reads
-these registers: W[2:0] = 0, W[10:3]
-not 0 and H not 0. The intake's accept is its length test AND size-valid.
-Every later effect of a configuration packet follows from that accept, so
-a refused packet takes the path that a packet of wrong length takes. The
-unapplied W and H stay in the unit's registers until the next
-configuration packet's first beat, and nothing reads them meanwhile: no
-frame is open, so depth packets are discarded without reading W or H.
+The configuration unit holds W and H in the registers that the packet's
+first beat loads, and forms the size-valid signal from them: W[2:0] = 0,
+W[10:3] not 0 and H not 0. That beat is taken from the head of the intake
+FIFO only once the previous frame's end-of-frame record has been accepted,
+so no earlier frame's record reads these registers. From the cycle after
+the first beat, while the packet lasts, the intake sets the beat count of
+a packet that fails the test to 7, the value at which the count stops past
+the fifth beat. The packet's last beat then never has index 4, so the
+packet ends as one of wrong length, and every later effect follows from
+that. Its beats after the second load no configuration register. The
+unapplied W and H stay in the registers until the next configuration
+packet's first beat, and nothing reads them meanwhile: no frame is open,
+so depth packets are discarded without reading W or H. The beat count is 0
+from reset until the first configuration packet, so the registers' unknown
+state after reset has no effect.
 
 A reset abandons the open frame. Its records that left before the reset
 took effect are valid, and it has no end-of-frame record.
@@ -796,6 +798,17 @@ its pins on its west edge and a 12.96 um column of logic before it, and a
 pairs, three SRAMs' pins lay behind the first one, and the wires to them
 crossed it on M6, the only horizontal layer left over an SRAM, so global
 routing overflowed there (run r74).
+
+Each record FIFO's registers, its landing registers included, start global
+placement firm in the logic column west of their own SRAM, three to a row,
+and are released once global placement ends. They draw the FIFO's
+gates to the column, so each SRAM's read and write data stay beside it, and
+only a FIFO's input and its output head cross the row. Left free, the
+placer drew the logic of FIFOs 1 to 3 west of the first SRAM, and global
+routing of release 1.4 overflowed on 797 edges, 576 of them on M6 in and
+beside that column (run r95). A placement region for each column held only
+the registers and kept their gates out, and the overflow rose to about
+300,000 edges (run r96). The firm start brings it to 17 edges.
 
 The intake SRAM is 84 um tall in every orientation that keeps its M4 pins on
 a vertical edge, so it stands upright at the east side of the strip, just
