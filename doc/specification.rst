@@ -876,9 +876,9 @@ From release 1.5 both levels carry spare cells in their base layers, so that
 a functional fix after tape-out can be made in metal and vias alone. The
 spares stand in clusters. Every cluster holds the same mix, so a fix of a
 few gates, a multiplexer or a register finds every cell it needs in the
-cluster nearest to it. The mix of one cluster is as follows. All spares are
-LVT, which is fast enough for a fix on a path with the margins below and
-does not count in the SLVT share.
+cluster nearest to it. The mix of one cluster is as follows. No spare is
+SLVT, so spares do not count in the SLVT share's numerator, and LVT gates
+are fast enough for a fix on a path with the margins below.
 
 =========  ========================  =====  =====  ================================
 Kind       Cell                      Drive  Count  Serves
@@ -895,9 +895,11 @@ aoi22      ``AOI22x1_ASAP7_75t_L``   x1     1      a two-way select, inverted
 oai22      ``OAI22x1_ASAP7_75t_L``   x1     1      a product of sums
 ao22       ``AO22x1_ASAP7_75t_L``    x1     1      a 2:1 multiplexer with an inv
 xor2       ``XOR2x1_ASAP7_75t_L``    x1     1      a compare or a parity bit
-dff        ``DFFHQNx1_ASAP7_75t_L``  x1     2      a register
+dff        ``DFFHQNx1_ASAP7_75t_R``  x1     2      a register
 =========  ========================  =====  =====  ================================
 
+The gates are LVT. The flip-flops are RVT, as every register of the design
+is, since the clock tree builder gives its sinks the registers' flavour.
 A cluster thus has 18 spares and one tie cell, ``TIELOx1_ASAP7_75t_L``. The
 library has no 2:1 multiplexer cell, so a multiplexer is an ``ao22`` whose
 select comes true and inverted through an ``inv``. The register is the
@@ -1012,7 +1014,11 @@ Clusters are placed by script after the scan stitch and setup repair of the
 placement stage, ahead of detailed placement and the clock tree. The
 registers of each region are counted in bins of 20 um, and each bin with at
 least eight of them gets a cluster at their centroid, which detailed
-placement then legalizes. The 20 um pitch puts every register within about
+placement then legalizes. A register still farther than nine tenths of its
+region's reach from every cluster gets a cluster of its own. A register of
+a placement region (the top's record output stage) is taken where that
+region will hold it, and a cluster that falls in a region joins the
+region's group, since detailed placement keeps other cells out of it. The 20 um pitch puts every register within about
 22 um of a cluster (run r95), inside every reach above. Each level must
 have at least 1% of its placed standard cells as spares, taps, fill and
 decaps aside. At 20 um the slice has about 85 clusters (1,530 spares, about
