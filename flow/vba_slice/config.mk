@@ -55,10 +55,12 @@ export POST_RESIZE_TCL        = $(DESIGN_DIR)/place_repair.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 # The tree is built of LVT buffers: the 5% derates act on its whole latency,
-# and RVT trees came out near 380 ps.
+# and RVT trees came out near 380 ps. A sink cluster spans at most 40 um: with
+# the spare cells, one leaf of 36 sinks stood 81 um tall beside the SRAM row
+# and reached 95 ps of clock slew at the typical corner (run r98).
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
                                 BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_max_diameter 40 -repair_clock_nets -max_skew 30 \
                                 -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL            = $(DESIGN_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(DESIGN_DIR)/cts_post.tcl
