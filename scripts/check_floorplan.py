@@ -755,7 +755,9 @@ def check_scan(report, level, design, macros, unstitched):
         for instance, pin in connections:
             pin_net[(instance, pin)] = net
 
-    flops = [c for c in design.components.values() if is_flop(c.master)]
+    # Spare flip-flops stay off the chains and are counted apart.
+    spares = [c.name for c in design.components.values() if is_flop(c.master) and c.name.startswith("spare_")]
+    flops = [c for c in design.components.values() if is_flop(c.master) and not c.name.startswith("spare_")]
     plain = [c.name for c in flops if not is_scan_flop(c.master)]
 
     def follow(start):
@@ -845,8 +847,13 @@ def check_scan(report, level, design, macros, unstitched):
         problems.append("%d flip-flops without scan (%s)" % (len(plain), plain[0]))
     if unchained:
         problems.append("%d scan flip-flops on no chain" % unchained)
+    chained_spares = [name for name in spares if name in seen]
+    if chained_spares:
+        problems.append("%d spare flip-flops on a chain (%s)" % (len(chained_spares), chained_spares[0]))
     lengths = [c[1] for c in stitched]
-    figure = "%d chains, %s flip-flops each" % (len(stitched), ("%d to %d" % (min(lengths), max(lengths))) if lengths else "no")
+    figure = "%d chains, %s flip-flops each, %d spare flip-flops off the chains" % (
+        len(stitched), ("%d to %d" % (min(lengths), max(lengths))) if lengths else "no",
+        len(spares) - len(chained_spares))
     report.item("scan chains", not problems, figure + ("; " + "; ".join(problems[:6]) if problems else ""))
 
 

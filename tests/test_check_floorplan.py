@@ -47,6 +47,13 @@ MACRO SDFHx1_ASAP7_75t_R
   PIN CLK DIRECTION INPUT ; END CLK
   PIN QN DIRECTION OUTPUT ; END QN
 END SDFHx1_ASAP7_75t_R
+MACRO DFFHQNx1_ASAP7_75t_R
+  CLASS CORE ;
+  SIZE 1.080 BY 0.270 ;
+  PIN D DIRECTION INPUT ; END D
+  PIN CLK DIRECTION INPUT ; END CLK
+  PIN QN DIRECTION OUTPUT ; END QN
+END DFFHQNx1_ASAP7_75t_R
 MACRO BUFx2_ASAP7_75t_R
   CLASS CORE ;
   SIZE 0.324 BY 0.270 ;
@@ -224,6 +231,27 @@ class FloorplanCheck(unittest.TestCase):
     def test_broken_scan_chain(self):
         layout = good_layout()
         layout["nets"] = [(n, c) for n, c in layout["nets"] if n != "scan_link_5"]
+        self.assert_fails(layout, "scan chains")
+
+    def test_spare_flop_off_the_chains(self):
+        layout = good_layout()
+        layout["components"].append(("spare_config_00_dff_0", "DFFHQNx1_ASAP7_75t_R", 120000, 30000, "N"))
+        code, failed, output = self.run_check(layout)
+        self.assertEqual(code, 0, output)
+        self.assertIn("1 spare flip-flops off the chains", output)
+
+    def test_plain_flop_without_scan(self):
+        layout = good_layout()
+        layout["components"].append(("u_xbar_plain", "DFFHQNx1_ASAP7_75t_R", 120000, 30000, "N"))
+        self.assert_fails(layout, "scan chains")
+
+    def test_spare_flop_on_a_chain(self):
+        layout = good_layout()
+        spare = "spare_xbar_00_dff_0"
+        layout["components"].append((spare, "SDFHx1_ASAP7_75t_R", 120000, 30000, "N"))
+        layout["nets"] = [(n, c) for n, c in layout["nets"] if n != "scan_link_5"]
+        layout["nets"].append(("scan_link_5a", [("u_xbar_scan_5", "QN"), (spare, "SI")]))
+        layout["nets"].append(("scan_link_5b", [(spare, "QN"), ("u_slice_1", "scan_in[1]")]))
         self.assert_fails(layout, "scan chains")
 
 
