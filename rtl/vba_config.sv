@@ -16,6 +16,7 @@ module vba_config
   // Frame parameters
   output logic [7:0]                       width_beats,
   output logic [10:0]                      height,
+  output logic                             size_valid,
   output logic [15:0]                      frame_number,
   output logic                             frame_start,
   output logic                             busy,
@@ -104,6 +105,7 @@ module vba_config
   end
 
   assign width_beats  = width_word[10:3];
+  assign size_valid   = (width_word[2:0] == 3'd0) && (width_word[10:3] != 8'd0) && (height_word != 11'd0);
   assign height       = height_word;
   assign frame_number = number_word;
 

@@ -24,6 +24,7 @@ module vba_intake
   output logic         cfg_accept,
   input  logic [7:0]   width_beats,
   input  logic [10:0]  height,
+  input  logic         size_valid,
   input  logic         frame_start,
 
   // Depth beats
@@ -391,7 +392,11 @@ module vba_intake
         packet_start <= head_last;
         mode         <= beat_mode;
       end
-      if (config_beat && (cfg_beat_index != 3'd7)) begin
+      // A packet whose first beat failed the size test counts on from 7, so
+      // it ends as one of wrong length and its later beats load nothing.
+      if (!packet_start && (cfg_count != 3'd0) && !size_valid) begin
+        cfg_count <= 3'd7;
+      end else if (config_beat && (cfg_beat_index != 3'd7)) begin
         cfg_count <= cfg_beat_index + 3'd1;
       end
     end

@@ -68,6 +68,7 @@ module vba_top
   logic                                 cfg_accept;
   logic [7:0]                           width_beats;
   logic [10:0]                          height;
+  logic                                 size_valid;
   logic [15:0]                          frame_number;
   logic                                 frame_start;
   logic                                 config_busy;
@@ -117,6 +118,7 @@ module vba_top
     .cfg_accept         (cfg_accept),
     .width_beats        (width_beats),
     .height             (height),
+    .size_valid         (size_valid),
     .frame_start        (frame_start),
     .depth_valid        (depth_valid),
     .depth_ready        (depth_ready),
@@ -136,6 +138,7 @@ module vba_top
     .accept       (cfg_accept),
     .width_beats  (width_beats),
     .height       (height),
+    .size_valid   (size_valid),
     .frame_number (frame_number),
     .frame_start  (frame_start),
     .busy         (config_busy),
