@@ -1,0 +1,239 @@
+# ==============================================================================
+# eco2.tcl : ECO 2 on the top's spare cells, metal only
+# ==============================================================================
+# The written patch of ECO 2, proved against the changed RTL by the
+# equivalence runs. A configuration packet whose W or H fails the size test
+# has its beat count set to 7 from its second beat on, so it ends as a packet
+# of wrong length:
+#
+#   cfg_count[k].D = D_old[k] | (!packet_start & cfg_count != 0 & !size_valid)
+#
+# The registers give only QN, so every term is formed from inverted bits.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_START_DB) $::env(ECO_START_SDC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Layout before the change
+# ------------------------------------------------------------------------------
+proc cell_snapshot {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $cells
+}
+
+proc power_snapshot {block} {
+  set shapes {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set layer [$box getTechLayer]
+        set layer_name [expr {$layer eq "NULL" ? "via" : [$layer getName]}]
+        lappend shapes [list [$net getName] $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+set cells_before [cell_snapshot $block]
+set power_before [power_snapshot $block]
+
+# ------------------------------------------------------------------------------
+# Registers and their output nets
+# ------------------------------------------------------------------------------
+foreach inst [$block getInsts] {
+  set cell_of([string map {\\ {}} [$inst getName]]) $inst
+}
+
+proc register {name} {
+  global cell_of
+  set matches [array names cell_of "[string map {[ \\[ ] \\]} $name]\$*"]
+  if {[llength $matches] != 1} {
+    error "ECO 2: register $name matches [llength $matches] cells"
+  }
+  return $cell_of([lindex $matches 0])
+}
+
+proc inverted_output {name} {
+  set net [[[register $name] findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    error "ECO 2: $name has no QN net"
+  }
+  return $net
+}
+
+proc centre_of {names} {
+  set x 0
+  set y 0
+  foreach name $names {
+    lassign [[register $name] getLocation] cell_x cell_y
+    incr x $cell_x
+    incr y $cell_y
+  }
+  return [list [expr {$x / [llength $names]}] [expr {$y / [llength $names]}]]
+}
+
+foreach k {0 1 2 3 4 5 6 7 8 9 10} {
+  set width_n($k)  [inverted_output "u_config.width_word\[$k\]"]
+  set height_n($k) [inverted_output "u_config.height_word\[$k\]"]
+}
+foreach k {0 1 2} {
+  set count_n($k) [inverted_output "u_intake.cfg_count\[$k\]"]
+}
+set start_n [inverted_output "u_intake.packet_start"]
+
+set size_names {}
+foreach k {0 1 2 3 4 5 6 7 8 9 10} {
+  lappend size_names "u_config.width_word\[$k\]" "u_config.height_word\[$k\]"
+}
+set size_point [centre_of $size_names]
+set count_point [centre_of {u_intake.cfg_count[0] u_intake.cfg_count[1] u_intake.cfg_count[2] u_intake.packet_start}]
+puts [format "ECO 2: size registers at (%.1f, %.1f) um, count registers at (%.1f, %.1f) um" \
+  [expr {[lindex $size_point 0] / double($dbu)}] [expr {[lindex $size_point 1] / double($dbu)}] \
+  [expr {[lindex $count_point 0] / double($dbu)}] [expr {[lindex $count_point 1] / double($dbu)}]]
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# A spare is free while its output is open. The nearest free one of a kind
+# is taken, and its inputs leave the tie net for the patch's nets.
+proc take_spare {kind point} {
+  global block used
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match "spare_*_${kind}_*" $name] || [info exists used($name)]} {
+      continue
+    }
+    set free 1
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        set free 0
+      }
+    }
+    if {!$free} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "ECO 2: no free spare $kind"
+  }
+  set used([$best getName]) 1
+  puts [format "ECO 2: %-28s %6.1f um from its point" [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  return $best
+}
+
+set touched {}
+set patch_count 0
+
+proc gate {kind point output inputs} {
+  global block touched patch_count
+  set inst [take_spare $kind $point]
+  set net [odb::dbNet_create $block "eco2_$output"]
+
+  # Spares are kept from repair; the flag is lifted while they are joined
+  # and set again after.
+  $inst setDoNotTouch 0
+  foreach term [$inst getITerms] {
+    set pin [[$term getMTerm] getName]
+    if {[$term isOutputSignal]} {
+      $term connect $net
+    } elseif {[dict exists $inputs $pin]} {
+      set old [$term getNet]
+      if {$old ne "NULL"} {
+        $old setDoNotTouch 0
+        lappend touched $old
+      }
+      $term disconnect
+      $term connect [dict get $inputs $pin]
+      lappend touched [dict get $inputs $pin]
+    } elseif {[$term isInputSignal]} {
+      error "ECO 2: pin $pin of [$inst getName] left on its tie"
+    }
+  }
+  $inst setDoNotTouch 1
+  lappend touched $net
+  incr patch_count
+  return $net
+}
+
+# ------------------------------------------------------------------------------
+# Patch
+# ------------------------------------------------------------------------------
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
+# Size test: !size_valid = W[2:0] != 0 | W[10:3] == 0 | H == 0
+set width_high_a [gate and4 $size_point width_high_a [dict create A $width_n(3) B $width_n(4) C $width_n(5) D $width_n(6)]]
+set width_high_b [gate and4 $size_point width_high_b [dict create A $width_n(7) B $width_n(8) C $width_n(9) D $width_n(10)]]
+set height_a     [gate and4 $size_point height_a [dict create A $height_n(0) B $height_n(1) C $height_n(2) D $height_n(3)]]
+set height_b     [gate and4 $size_point height_b [dict create A $height_n(4) B $height_n(5) C $height_n(6) D $height_n(7)]]
+set height_c     [gate and4 $size_point height_c [dict create A $height_n(8) B $height_n(9) C $height_n(10) D $height_n(10)]]
+set width_low_0  [gate and4 $size_point width_low_zero [dict create A $width_n(0) B $width_n(1) C $width_n(2) D $width_n(2)]]
+set width_some   [gate nand2 $size_point width_nonzero [dict create A $width_high_a B $width_high_b]]
+set height_some  [gate nand3 $size_point height_nonzero [dict create A $height_a B $height_b C $height_c]]
+set size_bad     [gate nand3 $size_point size_bad [dict create A $width_low_0 B $width_some C $height_some]]
+
+# Count forced to 7: !packet_start & cfg_count != 0 & !size_valid
+set count_some [gate nand3 $count_point count_nonzero [dict create A $count_n(0) B $count_n(1) C $count_n(2)]]
+set force_n    [gate nand3 $count_point force_n [dict create A $start_n B $count_some C $size_bad]]
+
+# D = D_old | force, as NAND2 of the inverted terms
+foreach k {0 1 2} {
+  set flop [register "u_intake.cfg_count\[$k\]"]
+  set data_pin [$flop findITerm D]
+  set data_old [$data_pin getNet]
+  set data_n [gate inv $count_point data_n_$k [dict create A $data_old]]
+  set data_new [gate nand2 $count_point data_$k [dict create A $data_n B $force_n]]
+  $data_pin disconnect
+  $data_pin connect $data_new
+  lappend touched $data_old
+}
+puts "ECO 2: $patch_count spare cells joined"
+
+# ------------------------------------------------------------------------------
+# Routing of the touched nets
+# ------------------------------------------------------------------------------
+set touched [lsort -unique $touched]
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco2_drc.rpt -verbose 1
+puts "ECO 2: [llength $touched] nets rerouted"
+
+# ------------------------------------------------------------------------------
+# Metal only
+# ------------------------------------------------------------------------------
+set cells_after [cell_snapshot $block]
+if {$cells_after ne $cells_before} {
+  error "ECO 2: a cell was added, moved, resized or removed"
+}
+if {[power_snapshot $block] ne $power_before} {
+  error "ECO 2: a power wire changed"
+}
+puts "ECO 2: no cell added, moved, resized or removed; power wires unchanged"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/$::env(ECO_START_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
