@@ -130,3 +130,19 @@ skew-check:
 checks-selftest:
 	python3 -m unittest tests/test_vt_share.py tests/test_skew_report.py
 	THREADS=$(CHECK_THREADS) tools/scan_selftest.sh $(CHECKS_BUILD)/scan_selftest
+
+# ----------------------------------------------------------------------------
+# ECO 2 bench in poppy, on rtl/ and on the routed netlists
+# ----------------------------------------------------------------------------
+ECO2_BUILD := $(abspath $(BUILD))/eco2
+
+.PHONY: eco2-bench eco2-gates
+eco2-bench:
+	$(MAKE) -C tests/eco2 run BUILD=$(ECO2_BUILD)/verilator THREADS=$(CHECK_THREADS)
+
+eco2-gates:
+	$(MAKE) -C tests/eco2 files BUILD=$(ECO2_BUILD)/gates \
+	    NETLIST=$(abspath $(GATES_TOP_NETLIST)) SLICE_NETLIST=$(abspath $(GATES_SLICE_NETLIST))
+	cd $(ECO2_BUILD)/gates && poppy sim -f netlist.f --top tb_eco2 --timescale 1ns/1ps --seed 1 \
+	    --threads $(CHECK_THREADS) +data=$(ECO2_BUILD)/gates/eco2_data.hex > run.log 2>&1; \
+	    status=$$?; tail -3 run.log; grep -q "ECO2 PASS" run.log && exit $$status; exit 1

@@ -19,6 +19,30 @@ TOP_CTS_HOOKS       := $(addprefix $(TOP_FLOW)/,cts_pre.tcl cts_post.tcl)
 TOP_ECO_HOOKS       := $(TOP_FLOW)/eco.tcl $(TOP_SDC) $(CLOCK_SDC)
 
 # ----------------------------------------------------------------------------
+# Release 1.5's RTL and netlist, the base of ECO 2
+# ----------------------------------------------------------------------------
+# The layout is release 1.5's, built from release 1.5's RTL: a copy of rtl/
+# with ECO 2 taken out by its reverse patch. The netlist of rtl/ itself is
+# the reference of the equivalence checks.
+ECO2_PATCH         := eco2/release_1_5_rtl.patch
+TOP_BASE_RTL       := $(TOP_BUILD)/base_rtl
+TOP_LAYOUT_NETLIST := $(TOP_BUILD)/base_synth/vba_top.v
+
+$(TOP_BASE_RTL)/patched.txt: $(RTL_FILES) $(ECO2_PATCH)
+	rm -rf $(TOP_BASE_RTL)
+	mkdir -p $(TOP_BASE_RTL)
+	cp -r rtl $(TOP_BASE_RTL)/rtl
+	patch -p1 --forward --no-backup-if-mismatch -d $(TOP_BASE_RTL) -i $(CURDIR)/$(ECO2_PATCH)
+	echo "$(ECO2_PATCH)" > $@
+
+$(TOP_LAYOUT_NETLIST): $(TOP_BASE_RTL)/patched.txt constraints/vba_top.func.sdc $(CLOCK_SDC) tools/synth.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl vba_top $(@D) $(TOP_BASE_RTL)/rtl > $(@D)/synth.log 2>&1 \
+	    || (cat $(@D)/synth.log; exit 1)
+	grep -h "FLOW-04[0-2]" $(@D)/synth.log
+
+# ----------------------------------------------------------------------------
 # Slice views
 # ----------------------------------------------------------------------------
 # The top reads the slice as a macro, by default through the views of the
@@ -56,16 +80,16 @@ TOP_ORFS = SCAN_ENABLE_FREE=1 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
     WORK_HOME=$(TOP_WORK) \
     OPENROAD_EXE=$(LAYPNR) \
     NUM_CORES=$(THREADS) \
-    SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
+    SYNTH_NETLIST_FILES=$(TOP_LAYOUT_NETLIST) \
     DONT_USE_CELLS='$(SLICE_DONT_USE)' \
     SLICE_LEF=$(SLICE_VIEWS)/vba_slice.lef \
     SLICE_SLOW_LIB=$(SLICE_VIEWS)/vba_slice_slow.lib \
     SLICE_FAST_LIB=$(SLICE_VIEWS)/vba_slice_fast.lib \
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC) $(CLOCK_SDC) $(TOP_FLOW)/config.mk $(SLICE_VIEW_FILES)
+$(TOP_RESULTS)/1_synth.odb: $(TOP_LAYOUT_NETLIST) $(TOP_SDC) $(CLOCK_SDC) $(TOP_FLOW)/config.mk $(SLICE_VIEW_FILES)
 	mkdir -p $(@D)
-	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_LAYOUT_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	cp $(CLOCK_SDC) $(TOP_RESULTS)/
 	$(TOP_ORFS) do-1_synth
@@ -109,6 +133,42 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 	$(TOP_ORFS) $(TOP_GDS_MERGE) do-gds
 
 # ----------------------------------------------------------------------------
+# ECO 2 on release 1.5's routed top
+# ----------------------------------------------------------------------------
+# The ECO stage writes the flow's 6_1_fill.odb of its own variant, from which
+# the flow's final report and GDS merge go on as for the base. Its start, the
+# base's final DEF, is kept for the frozen check.
+ECO2_RESULTS      := $(TOP_WORK)/results/asap7/vba_top/eco2
+TOP_FINAL_RESULTS := $(ECO2_RESULTS)
+ECO2_START        := $(TOP_BUILD)/eco2_start
+
+$(ECO2_START)/vba_top.def: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.def $(@D)/vba_top.def
+	cp $(TOP_RESULTS)/6_final.gds $(@D)/vba_top.gds
+
+$(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_START)/vba_top.def $(TOP_FLOW)/eco2.tcl
+	rm -f $@
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/vba_clock.sdc $(@D)/
+	$(TOP_ORFS) FLOW_VARIANT=eco2 ECO_START_DB=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc \
+	    run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/eco2.tcl RUN_LOG_NAME_STEM=6_eco2
+	test -s $@
+
+$(ECO2_RESULTS)/6_final.odb: $(ECO2_RESULTS)/6_1_fill.odb $(TOP_FLOW)/final_report.tcl
+	$(TOP_ORFS) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report
+	test -s $(ECO2_RESULTS)/6_final.def -a -s $(ECO2_RESULTS)/6_final.v -a -s $(ECO2_RESULTS)/6_final.spef
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco2 $(TOP_GDS_MERGE) do-gds
+
+# Mask layers of the two GDS, which may differ in metal and vias only
+.PHONY: check-masks
+check-masks: $(TOP_BUILD)/final/vba_top.gds $(ECO2_START)/vba_top.def
+	$(PYTHON_EXE) scripts/compare_masks.py --before $(ECO2_START)/vba_top.gds --after $(TOP_BUILD)/final/vba_top.gds \
+	    --marker 31/0=PLACEMENT_BLK --marker 32/0=REGIONS --out $(TOP_BUILD)/final/masks.txt
+
+# ----------------------------------------------------------------------------
 # Top reports, pictures and floorplan check
 # ----------------------------------------------------------------------------
 TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -117,7 +177,8 @@ TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
     $(SLICE_VIEWS)/vba_slice.lef
 
-TOP_REPORT = cd $(TOP_BUILD) && STAGE=$(1) RESULTS=$(TOP_RESULTS) SLICE_VIEWS=$(SLICE_VIEWS) \
+TOP_REPORT = cd $(TOP_BUILD) && STAGE=$(1) RESULTS=$(if $(filter final,$(1)),$(TOP_FINAL_RESULTS),$(TOP_RESULTS)) \
+    SLICE_VIEWS=$(SLICE_VIEWS) \
     SDC=$(CURDIR)/constraints/vba_top.func.sdc FLOW_HOME=$(FLOW_HOME) \
     $(LAYPNR) -exit -threads $(THREADS) $(CURDIR)/$(TOP_FLOW)/report.tcl > $(TOP_BUILD)/$(1)/report.log 2>&1 \
     || (cat $(TOP_BUILD)/$(1)/report.log; exit 1); cat $(TOP_BUILD)/$(1)/summary.txt
@@ -154,15 +215,15 @@ $(TOP_BUILD)/route/vba_top.def: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/report.tc
 # The final folder holds what sign-off and flat timing read: DEF, routed
 # netlist, GDS and one SPEF a corner. The platform has one set of extraction
 # rules, so both corners' SPEF are the same extraction.
-$(TOP_BUILD)/final/vba_top.def: $(TOP_RESULTS)/6_final.odb $(TOP_FLOW)/report.tcl $(TOP_FLOW)/picture.py
+$(TOP_BUILD)/final/vba_top.def: $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FLOW)/report.tcl $(TOP_FLOW)/picture.py
 	mkdir -p $(@D)
-	cp $(TOP_RESULTS)/6_final.v $(@D)/vba_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(@D)/vba_top_slow.spef
-	cp $(TOP_RESULTS)/6_final.spef $(@D)/vba_top_fast.spef
+	cp $(TOP_FINAL_RESULTS)/6_final.v $(@D)/vba_top.v
+	cp $(TOP_FINAL_RESULTS)/6_final.spef $(@D)/vba_top_slow.spef
+	cp $(TOP_FINAL_RESULTS)/6_final.spef $(@D)/vba_top_fast.spef
 	$(call TOP_REPORT,final)
 	$(call TOP_PICTURE,final)
 
-$(TOP_BUILD)/final/vba_top.gds: $(TOP_RESULTS)/6_final.gds
+$(TOP_BUILD)/final/vba_top.gds: $(TOP_FINAL_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -224,17 +285,17 @@ TOP_ABSTRACT    := $(TOP_BUILD)/abstract
 
 # The hand-off GDS holds the slice's layout, so the top's merge waits for the
 # slice's GDS and is redone when it changes.
-$(TOP_RESULTS)/6_final.gds: $(SLICE_GDS)
+$(TOP_RESULTS)/6_final.gds $(ECO2_RESULTS)/6_final.gds: $(SLICE_GDS)
 
 # Top LEF and one Liberty a corner, each corner in a session of its own.
 # Scan enable stays free, as for the slice's views.
 TOP_VIEW_CORNER = cd $(TOP_ABSTRACT) && SCAN_ENABLE_FREE=1 CORNER=$(1) VIEW_DIR=$(TOP_ABSTRACT) \
-    SLICE_VIEWS=$(SLICE_VIEWS) TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+    SLICE_VIEWS=$(SLICE_VIEWS) TOP_DB=$(TOP_FINAL_RESULTS)/6_final.odb TOP_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef \
     TOP_SDC=$(CURDIR)/$(TOP_SDC) FLOW_HOME=$(FLOW_HOME) \
     $(LAYPNR) -exit -threads $(THREADS) $(CURDIR)/$(TOP_FLOW)/abstract.tcl > $(TOP_ABSTRACT)/abstract_$(1).log 2>&1 \
     || (tail -40 $(TOP_ABSTRACT)/abstract_$(1).log; exit 1)
 
-$(TOP_ABSTRACT)/vba_top.lef: $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(CLOCK_SDC) $(TOP_FLOW)/abstract.tcl $(SLICE_VIEW_FILES)
+$(TOP_ABSTRACT)/vba_top.lef: $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_SDC) $(CLOCK_SDC) $(TOP_FLOW)/abstract.tcl $(SLICE_VIEW_FILES)
 	mkdir -p $(@D)
 	rm -f $@ $(@D)/vba_top_*.lib
 	$(call TOP_VIEW_CORNER,slow)
@@ -250,7 +311,7 @@ SLICE_HANDOFF_SDC = MODE=$$mode CORNER=$$corner VIEW_DIR=$(SLICE_HANDOFF) \
     $(LAYPNR) -exit -threads $(THREADS) $(CURDIR)/$(SLICE_FLOW)/handoff_sdc.tcl
 
 TOP_HANDOFF_SDC = MODE=$$mode CORNER=$$corner VIEW_DIR=$(TOP_HANDOFF) SLICE_VIEWS=$(SLICE_VIEWS) \
-    TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+    TOP_DB=$(TOP_FINAL_RESULTS)/6_final.odb TOP_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef \
     TOP_SDC=$(CURDIR)/constraints/vba_top.$$mode.sdc FLOW_HOME=$(FLOW_HOME) \
     $(LAYPNR) -exit -threads $(THREADS) $(CURDIR)/$(TOP_FLOW)/handoff_sdc.tcl
 
@@ -280,7 +341,7 @@ $(TOP_HANDOFF)/vba_top.lef: $(TOP_ABSTRACT)/vba_top.lef $(TOP_BUILD)/final/vba_t
 	cp $(TOP_BUILD)/final/vba_top.gds $(TOP_BUILD)/final/vba_top.v $(@D)/
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(TOP_ABSTRACT)/vba_top_$$corner.lib $(@D)/ && \
-	  cp $(TOP_RESULTS)/6_final.spef $(@D)/vba_top_$$corner.spef || exit 1; done
+	  cp $(TOP_FINAL_RESULTS)/6_final.spef $(@D)/vba_top_$$corner.spef || exit 1; done
 	cp $(TOP_ABSTRACT)/vba_top.lef $@
 
 .PHONY: handoff check-handoff check-handoff-slice check-handoff-top test-handoff-check
@@ -299,7 +360,7 @@ SLICE_HANDOFF_TIMING = CHECK=$(1) CORNER=$(2) SDC=$(3) OUT=$(4) \
     FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -exit -threads $(THREADS) $(CURDIR)/$(SLICE_FLOW)/handoff_check.tcl
 
 TOP_HANDOFF_TIMING = CHECK=$(1) CORNER=$(2) SDC=$(3) OUT=$(4) SLICE_VIEWS=$(SLICE_VIEWS) \
-    TOP_NETLIST=$(TOP_BUILD)/final/vba_top.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+    TOP_NETLIST=$(TOP_BUILD)/final/vba_top.v TOP_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef \
     SLICE_NETLIST=$(SLICE_BUILD)/final/vba_slice.v SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
     FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -exit -threads $(THREADS) $(CURDIR)/$(TOP_FLOW)/handoff_check.tcl
 
