@@ -35,7 +35,7 @@ step() {
 }
 
 # Layout of both levels
-step layout make gds-slice abstract-slice gds-top
+step layout make gds-slice abstract-slice synth-top gds-top
 
 # Hand-off views, held against the layout they came from
 step handoff make check-handoff
@@ -49,6 +49,9 @@ step flat_timing   make flat-timing
 step skew          make skew-check
 step vt_share      make vt-share
 step spares        make check-spares
+step eco2_bench     make eco2-bench
+step eco2_gates     make eco2-gates
+step masks         make check-masks
 step scan_shift    make scan-sim
 step fourstate     make fourstate
 step fourstate_traffic make fourstate-traffic

@@ -46,6 +46,33 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement; the stitch also drives the slices' scan inputs, which the RTL ties low and which reach only scan multiplexers that scan_en = 0 deselects inside the slice"
 
+# ECO 2: metal only on release 1.5's routed top. The spare cells it joins
+# were in release 1.5's base layers, so no cell is added, moved, resized or
+# removed, and no clock net changes.
+[frozen]
+start  = "build/vba_top/eco2_start/vba_top.def"
+keep   = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+reason = "ECO 2 is made in metal and vias alone on spare cells of release 1.5"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]                            # reported only
+figure = "nets_rerouted"
+
 # Release 1.4 targets
 [[goal]]                            # the 1.50 GHz speed grade
 figure = "period_ns"
