@@ -6,7 +6,11 @@
 # has its beat count set to 7 from its second beat on, so it ends as a packet
 # of wrong length:
 #
-#   cfg_count[k].D = D_old[k] | (!packet_start & cfg_count != 0 & !size_valid)
+#   force          = rst_n & !packet_start & cfg_count != 0 & !size_valid
+#   cfg_count[k].D = D_old[k] | force
+#
+# The intake's reset, the first of u_reset's unit registers, keeps its
+# priority over the forced count.
 #
 # The registers give only QN, so every term is formed from inverted bits.
 
@@ -91,6 +95,7 @@ foreach k {0 1 2} {
   set count_n($k) [inverted_output "u_intake.cfg_count\[$k\]"]
 }
 set start_n [inverted_output "u_intake.packet_start"]
+set reset_n_n [inverted_output "u_reset.unit_stage2_n\[0\]"]
 
 set size_names {}
 foreach k {0 1 2 3 4 5 6 7 8 9 10} {
@@ -193,9 +198,11 @@ set width_some   [gate nand2 $size_point width_nonzero [dict create A $width_hig
 set height_some  [gate nand3 $size_point height_nonzero [dict create A $height_a B $height_b C $height_c]]
 set size_bad     [gate nand3 $size_point size_bad [dict create A $width_low_0 B $width_some C $height_some]]
 
-# Count forced to 7: !packet_start & cfg_count != 0 & !size_valid
+# Count forced to 7: rst_n & !packet_start & cfg_count != 0 & !size_valid
 set count_some [gate nand3 $count_point count_nonzero [dict create A $count_n(0) B $count_n(1) C $count_n(2)]]
-set force_n    [gate nand3 $count_point force_n [dict create A $start_n B $count_some C $size_bad]]
+set reset_off  [gate inv $count_point reset_off [dict create A $reset_n_n]]
+set force      [gate and4 $count_point force [dict create A $reset_off B $start_n C $count_some D $size_bad]]
+set force_n    [gate inv $count_point force_n [dict create A $force]]
 
 # D = D_old | force, as NAND2 of the inverted terms
 foreach k {0 1 2} {
