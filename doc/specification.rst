@@ -1018,13 +1018,15 @@ placement then legalizes. A register still farther than nine tenths of its
 region's reach from every cluster gets a cluster of its own. A register of
 a placement region (the top's record output stage) is taken where that
 region will hold it, and a cluster that falls in a region joins the
-region's group, since detailed placement keeps other cells out of it. The 20 um pitch puts every register within about
-22 um of a cluster (run r95), inside every reach above. Each level must
-have at least 1% of its placed standard cells as spares, taps, fill and
-decaps aside. At 20 um the slice has about 85 clusters (1,530 spares, about
-1.9%) and the top about 40. The top's clusters lie in the south band and
-the west strip, where its units are, and the slice's in the lane and
-sub-bank logic beside its SRAMs.
+region's group, since detailed placement keeps other cells out of it.
+The 20 um pitch puts every register within about 22 um of a cluster,
+inside every reach above, and four more clusters were added for reach in
+the slice. Each level must have at least 1% of its placed standard cells as
+spares, taps, fill and decaps aside. Release 1.5 has 89 clusters in the
+slice (1,602 spares, 2.00% of 79,964 cells) and 78 at the top (1,404
+spares, 4.13% of 33,984 cells), run r98. The top's clusters lie in the
+south band and the west strip, where its units are, and the slice's in the
+lane and sub-bank logic beside its SRAMs.
 
 ``scripts/check_spares.py`` reads each level's final DEF and checks the
 count and share, every cluster's mix, the reach of every region's
