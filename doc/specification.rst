@@ -1010,6 +1010,34 @@ tenth of the registers with least slack (below 36.9 ps) cannot take a
 three-gate fix at all, so a fix on the band and ray paths must be made
 within their existing logic.
 
+On release 1.5's layouts (run r99) the margins moved, and the following
+table gives each region's median and the share of its registers whose
+slack covers T(reach), which is the share of fix points where a three-gate
+fix at the full reach meets timing.
+
+=======  ========  ======  ======  ======  ========  =========
+Level    Region    Worst   p10     Median  T(reach)  Covered
+=======  ========  ======  ======  ======  ========  =========
+top      intake    30.6    82.1    138.0   129 ps    58.2%
+top      config    32.8    84.3    135.3   139 ps    47.1%
+top      dispatch  49.2    96.1    194.2   139 ps    65.6%
+top      xbar      7.3     58.5    140.2   139 ps    50.4%
+top      records   13.5    85.7    121.0   119 ps    52.7%
+slice    lane      14.6    37.0    137.6   119 ps    57.4%
+slice    subbank   12.0    58.5    148.0   129 ps    62.5%
+slice    pool      27.0    48.5    101.5   139 ps    39.0%
+slice    records   15.0    142.5   199.3   139 ps    91.7%
+slice    ports     5.5     8.8     19.6    90 ps     6.4%
+=======  ========  ======  ======  ======  ========  =========
+
+The medians of the top's configuration region and the slice's pool now
+lie below T at their reach. No register lies that far from a cluster,
+though: every pool register is within 13.5 um of one and every
+configuration register within 15.3 um (run r98), where a three-gate fix
+costs 87 and 91 ps, below both medians. The median of the slice's port
+registers fell from 51.7 to 19.6 ps, so a fix there is limited to a gate
+on a path with slack. The cause of that fall was not traced.
+
 Clusters are placed by script after the scan stitch and setup repair of the
 placement stage, ahead of detailed placement and the clock tree. The
 registers of each region are counted in bins of 20 um, and each bin with at

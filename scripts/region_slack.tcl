@@ -36,12 +36,19 @@ while {[gets $file line] >= 0} {
     continue
   }
   lappend regions [lindex $line 0] [lrange $line 2 end]
+  set reach([lindex $line 0]) [lindex $line 1]
 }
 close $file
 
 # Slack of every register data pin, by region
 set out [open $::env(OUT) w]
-puts $out [format "%-10s %6s %8s %8s %8s %8s %8s" region pins worst p01 p05 p10 median]
+# Added delay of a three-gate fix at a distance of R um (Hendaye-VBA
+# Specification, section 13.1)
+proc fix_delay {reach} {
+  return [expr {62.8 + 1.76 * $reach + 0.00386 * $reach * $reach}]
+}
+
+puts $out [format "%-10s %6s %8s %8s %8s %8s %8s %6s %8s %8s" region pins worst p01 p05 p10 median reach T_ps covered]
 foreach {region patterns} $regions {
   set slacks {}
   foreach pattern $patterns {
@@ -61,6 +68,14 @@ foreach {region patterns} $regions {
   foreach share {0.01 0.05 0.10 0.50} {
     lappend row [lindex $slacks [expr {int($share * ($count - 1))}]]
   }
-  puts $out [format "%-10s %6d %8.1f %8.1f %8.1f %8.1f %8.1f" {*}$row]
+  set delay [fix_delay $reach($region)]
+  set covered 0
+  foreach slack $slacks {
+    if {$slack >= $delay} {
+      incr covered
+    }
+  }
+  lappend row $reach($region) $delay [expr {100.0 * $covered / $count}]
+  puts $out [format "%-10s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %6.0f %8.1f %7.1f%%" {*}$row]
 }
 close $out
