@@ -97,6 +97,30 @@ foreach k {0 1 2} {
 set start_n [inverted_output "u_intake.packet_start"]
 set reset_n_n [inverted_output "u_reset.unit_stage2_n\[0\]"]
 
+# The reset is taken from the leaf of its buffer tree nearest the count
+# registers, not from the register itself, whose net also drives
+# s_axis_tready with 2 ps of flat setup to spare. Each leaf net is kept
+# with its polarity: 1 for the register's QN, 0 for rst_n itself.
+proc reset_leaves {net polarity} {
+  set leaves [list $net $polarity]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    set master [[$term getInst] getMaster]
+    set name [$master getName]
+    if {![regexp {^(BUF|INV|HB)} $name]} {
+      continue
+    }
+    foreach out [[$term getInst] getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend leaves {*}[reset_leaves [$out getNet] [expr {[string match INV* $name] ? 1 - $polarity : $polarity}]]
+      }
+    }
+  }
+  return $leaves
+}
+
 set size_names {}
 foreach k {0 1 2 3 4 5 6 7 8 9 10} {
   lappend size_names "u_config.width_word\[$k\]" "u_config.height_word\[$k\]"
@@ -200,7 +224,34 @@ set size_bad     [gate nand3 $size_point size_bad [dict create A $width_low_0 B 
 
 # Count forced to 7: rst_n & !packet_start & cfg_count != 0 & !size_valid
 set count_some [gate nand3 $count_point count_nonzero [dict create A $count_n(0) B $count_n(1) C $count_n(2)]]
-set reset_off  [gate inv $count_point reset_off [dict create A $reset_n_n]]
+set reset_net ""
+set reset_distance 0
+foreach {net polarity} [reset_leaves $reset_n_n 1] {
+  if {$net eq $reset_n_n} {
+    continue
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      lassign [[$term getInst] getLocation] x y
+      set distance [expr {abs($x - [lindex $count_point 0]) + abs($y - [lindex $count_point 1])}]
+      if {$reset_net eq "" || $distance < $reset_distance} {
+        set reset_net $net
+        set reset_polarity $polarity
+        set reset_distance $distance
+      }
+    }
+  }
+}
+if {$reset_net eq ""} {
+  error "ECO 2: the intake's reset has no buffer tree"
+}
+puts [format "ECO 2: reset taken from %s, %.1f um from the count registers" [$reset_net getName] \
+  [expr {$reset_distance / double($dbu)}]]
+if {$reset_polarity} {
+  set reset_off [gate inv $count_point reset_off [dict create A $reset_net]]
+} else {
+  set reset_off $reset_net
+}
 set force      [gate and4 $count_point force [dict create A $reset_off B $start_n C $count_some D $size_bad]]
 set force_n    [gate inv $count_point force_n [dict create A $force]]
 
