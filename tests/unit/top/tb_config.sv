@@ -12,6 +12,7 @@ module tb_config;
   logic                              accept = 1'b0;
   logic [7:0]                        width_beats;
   logic [10:0]                       height;
+  logic                              size_valid;
   logic [15:0]                       frame_number;
   logic                              frame_start;
   logic                              busy;
@@ -104,6 +105,10 @@ module tb_config;
       end
       if (width_beats != beats[0][42:35] || height != beats[0][58:48] || frame_number != beats[0][15:0]) begin
         $error("case %0d: frame parameters wrong", cases);
+        errors++;
+      end
+      if (size_valid != ((beats[0][34:32] == 3'd0) && (beats[0][42:35] != 8'd0) && (beats[0][58:48] != 11'd0))) begin
+        $error("case %0d: size_valid %0b for W %0d, H %0d", cases, size_valid, beats[0][42:32], beats[0][58:48]);
         errors++;
       end
       if (cases == 0) begin

@@ -18,6 +18,8 @@ module tb_intake;
   logic         cfg_accept;
   logic [7:0]   width_beats = 8'd1;
   logic [10:0]  height = 11'd1;
+  logic [2:0]   width_low = 3'd0;
+  logic         size_valid;
   logic         frame_start = 1'b0;
   logic         depth_valid;
   logic         depth_ready = 1'b0;
@@ -28,6 +30,9 @@ module tb_intake;
   logic         eof_sent = 1'b0;
 
   always #5 clk = ~clk;
+
+  // The configuration unit's size test, on the sizes that this bench stores
+  assign size_valid = (width_low == 3'd0) && (width_beats != 8'd0) && (height != 11'd0);
 
   vba_intake dut (.*);
 
@@ -141,6 +146,7 @@ module tb_intake;
       end
       if (cfg_beat_valid && cfg_beat_index == 3'd0) begin
         width_beats <= head_data[42:35];
+        width_low   <= head_data[34:32];
         height      <= head_data[58:48];
       end
       if (cfg_accept) begin
