@@ -822,8 +822,8 @@ ECO 2 bench is the directed testbench at the top's ports in
        it only adds delay, except where it adds a register, whose hold the
        ECO's own timing run checks. The tapped driver's other paths are
        timed in that run.
-     - region slack figures of run r95, the ECO's timing run
-     - open
+     - region slack figures of run r99 (specification, section 13.1)
+     - stated (r99)
    * - S3
      - Which clock the spare flip-flops take is not stated. A used spare
        in a gated unit would update while its neighbours hold. The skew
@@ -833,8 +833,8 @@ ECO 2 bench is the directed testbench at the top's ports in
        clock gate. An ECO that uses one in a gated unit adds the hold
        multiplexer from the same cluster. Skew, insertion delay and the
        slice's views are measured again with the spares.
-     - specification, section 13.1; clock figures of run r95
-     - open
+     - clock checks of runs r98 and r99, skew step of r99
+     - pass (r99)
    * - S4
      - A used spare flip-flop is a plain register on no chain, and it has
        no reset. The scan check would pass while coverage is lost.
@@ -862,42 +862,45 @@ ECO 2 bench is the directed testbench at the top's ports in
      - The share is of placed standard cells, taps, fill and decaps aside,
        spares included. Spares count in the SLVT share's denominator.
        Power and drop are measured again with the spares.
-     - sign-off ``power`` and ``ir`` of the release 1.5 runs
-     - open
+     - sign-off ``power`` and ``ir`` of run r99
+     - pass (r99)
    * - E1
      - A refused packet of five beats with its last flag on the fifth beat
        is a new case for the intake, which could skip the next packet.
      - high
      - None in the plan: the packet ends at its own last beat, as every
-       configuration packet does, and only the accept changes.
-     - ECO 2 bench: a refused packet, an accepted one and its depth packet
-     - open
+       configuration packet does. Only its beat count changes, to 7, until
+       that beat.
+     - ECO 2 bench, ``eof_waits`` and ``two_refused``
+     - pass (r100)
    * - E2
      - ECO 2 has no implementation plan: the size test reads 22 bits, which
        takes several clusters, far from the accept.
      - high
-     - The ECO stage maps the test onto the clusters nearest the
-       configuration unit's W and H registers and puts the final AND beside
-       the accept's driver, so that only one gate enters the accept path.
-       Its timing is checked in the ECO's timing run.
-     - release 1.6 ECO stage and its timing run
-     - open
+     - The ECO stage maps the size test onto the clusters nearest the
+       configuration unit's W and H registers, and the forced beat count
+       onto those beside the intake's count registers, so that two gates
+       enter the count registers' paths (19 spares, at most 11.5 um from
+       their registers, run r97). Its timing is checked in the whole
+       sign-off run of release 1.6.
+     - ECO 2 stage, sign-off ``equiv``, ``rtl``, ``frozen`` and ``slack``
+     - pass (r100)
    * - E3
      - Whether the discarded count restarts at a refused packet is open:
        D1, R, D2, B could give 2 or 1.
      - medium
      - The interface states that the count and the pending length error
        are cleared only by an accepted configuration and by reset.
-     - interface, section 3.3; ECO 2 bench
-     - open
+     - ECO 2 bench, ``depth_around_refused``
+     - pass (r100)
    * - E4
      - Reset between a refused packet and the next configuration: is the
        length error bit set?
      - medium
      - The interface states that reset clears the pending length error and
        the discarded count.
-     - interface, section 3.3; ECO 2 bench
-     - open
+     - ECO 2 bench, ``refused_then_reset``
+     - pass (r100)
    * - E5
      - A frame open with no depth packet, then a refused packet: the
        truncated record could carry the refused packet's frame number.
@@ -905,8 +908,8 @@ ECO 2 bench is the directed testbench at the top's ports in
      - The specification states that the first beat is taken from the FIFO
        head only after the end-of-frame record has been accepted, so the
        record carries its own frame's number.
-     - specification, section 9.3; ECO 2 bench
-     - open
+     - ECO 2 bench, ``frame_open``
+     - pass (r100)
    * - E6
      - The length error bit's definition names only packets of the frame,
        and one sentence of the interface lacks its release.
@@ -921,5 +924,5 @@ ECO 2 bench is the directed testbench at the top's ports in
        and a refused packet during the clear after reset.
      - low
      - These become cases of the ECO 2 bench.
-     - ECO 2 bench
-     - open
+     - ECO 2 bench, ``wrong_length``, ``unused_bits`` and the size cases
+     - pass (r100)

@@ -369,44 +369,65 @@ The SoC provides the following:
 11 Status
 =========
 
-The block is signed off at release 1.4, commit ``eb067f5``, at 1.50 GHz.
-``make signoff`` from a fresh clone of that commit (run r94) passed all 13
-of its steps, and the whole sign-off runs gave SIGNOFF PASS at both levels
-with release 1.4's period, power and drop goals in force. The release runs
-on the same build gave SIGNOFF PASS at both levels (run r94). Release 1.4
-has release 1.3's ports, formats and cycle behaviour. Its port budgets are
-those of section 6, the slice's budgets follow the shorter period, and its
-hand-off views replace release 1.3's.
+The block is signed off at release 1.5, commit ``2ca92bb``, at 1.50 GHz,
+and release 1.6 is ECO 2 on it. Release 1.5 has release 1.4's ports,
+formats and cycle behaviour, and spare cells in both levels' base layers
+(Hendaye-VBA Specification, section 13.1). ``make signoff`` from a fresh
+clone of its layouts' commit (run r99) gave SIGNOFF PASS at both levels
+with the period, power and drop goals in force (commit ``692d2c0``, whose
+layouts ``2ca92bb`` keeps). Release 1.4, commit ``eb067f5``, stays signed
+off at 1.50 GHz (run r94), releases 1.3 (``57b833f``) and 1.1
+(``66e8835``) at 1.35 GHz, and release 1.2 (``b950b66``) is not signed
+off. Each is built from its own commit.
 
-Release 1.3, commit ``57b833f``, stays signed off at 1.35 GHz (run r91),
-and so does release 1.1, commit ``66e8835`` (runs r79 and r80). Release
-1.2, commit ``b950b66``, is release 1.1 with functional ECO 1 and is not
-signed off by the command, whose frozen check refuses a final layout that
-equals its start. Each is built from its own commit. The items of release
-1.4 are as follows.
+Release 1.6 changes the intake's handling of a configuration packet whose
+W or H is out of range (Hendaye-VBA Interface, section 3.3), in metal and
+vias alone. Against release 1.5 its masks differ as follows.
+
+===================================  ==========================================
+Layers                               Release 1.6 against release 1.5
+===================================  ==========================================
+wells, active, gate, implants, Vt,   unchanged (the same cells in the same
+contacts and local interconnect      places, fill included)
+M1                                   unchanged
+V1 to V6, M2 to M7                   changed: 19 spare cells joined and 56 nets
+                                     rerouted
+M8, M9, V7, V8, pins and labels      unchanged
+===================================  ==========================================
+
+``make check-masks`` compares the two GDS files layer by layer and fails on
+any change below M1. The slice is unchanged in release 1.6, so its views,
+GDS and timing views are release 1.5's. The top's new views are its GDS,
+LEF, routed netlist, SPEF, timing views and the hand-off SDC, all from the
+ECO's layout. Their pins, outline and port budgets are release 1.5's.
+
+The items of both releases are as follows.
 
 ========================  ===========================================  ===========
 Item                      State                                        Run
 ========================  ===========================================  ===========
-Period                    666.7 ps at both levels, a goal of each      r94
+Period                    666.7 ps at both levels, a goal of each      r99
                           sign-off run
-Power                     slice 84.07 mW against 90.0 mW, top          r94
-                          372.96 mW against 400.0 mW
-Static drop               met at both levels at the bump feed points,  r94
-                          top 0.98% and 1.02%, slice 0.46% and 0.55%
-Routing, DRC, LVS         no router violation, DRC and LVS clean at    r94
+Power                     slice 85.69 mW against 90.0 mW, top          r99
+                          379.68 mW against 400.0 mW
+Static drop               top 1.11% and 1.04%, slice 0.36% and 0.36%   r99
+Routing, DRC, LVS         no router violation, DRC and LVS clean at    r99
                           both levels
-Sign-off timing           slice +14.7 ps setup and +13.3 ps hold, top  r94
-                          +20.7 ps and +8.3 ps
-Flat timing               setup +9.6 ps (slow), hold +8.5 ps (fast)    r94
-Skew across both levels   50.1 ps slow and 44.9 ps fast against 120    r94
-                          ps
-Hand-off views            every check passed at both levels            r94
-Equivalence with the RTL  passed at both levels inside the whole runs  r94
-Four-state simulation     both benches pass every run from an unknown  r94
-                          start on the RTL and the routed netlists
-Mutants                   28 of 30 in the slice with its own bench,    r94
-                          27 of 30 at the top
+Sign-off timing           slice +9.9 ps setup and +13.1 ps hold, top   r99
+                          +19.3 ps and +7.0 ps
+Flat timing               setup +5.6 ps (slow), hold -7.9 ps (fast)    r99
+                          on the top's outputs, a listed miss
+Skew across both levels   65.5 ps against 120 ps                       r99
+Spare cells               1,602 a slice in 89 clusters, 1,404 at the   r99
+                          top in 78 clusters
 SRAM views                typical timing only, no power and no layout
                           (section 2)
 ========================  ===========================================  ===========
+
+Flat timing of both levels times the top's outputs from the mean clock
+arrival of all registers of both levels. The slice's registers arrive
+about 15 ps later than in release 1.4, so four outputs miss hold there by
+up to 7.9 ps, while the top's own sign-off run, which times them from the
+top's mean arrival, passes. An integrator who times the outputs from the
+slices' arrival should allow 8 ps more hold at ``scan_out`` and
+``m_axis_tdata``.

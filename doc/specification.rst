@@ -1051,8 +1051,8 @@ The 20 um pitch puts every register within about 22 um of a cluster,
 inside every reach above, and four more clusters were added for reach in
 the slice. Each level must have at least 1% of its placed standard cells as
 spares, taps, fill and decaps aside. Release 1.5 has 89 clusters in the
-slice (1,602 spares, 2.00% of 79,964 cells) and 78 at the top (1,404
-spares, 4.13% of 33,984 cells), run r98. The top's clusters lie in the
+slice (1,602 spares, 1.96% of 81,796 cells) and 78 at the top (1,404
+spares, 3.99% of 35,165 cells), run r99. The top's clusters lie in the
 south band and the west strip, where its units are, and the slice's in the
 lane and sub-bank logic beside its SRAMs.
 

@@ -8,12 +8,14 @@ Hendaye-VBA Status
 Hendaye-VBA is the voxel-block hash allocator of a dense 3D mapping SoC. It
 is built in ASAP7 as a top level, ``vba_top``, holding four instances of
 one hardened slice, ``vba_slice``, with 61 SRAMs in all. Releases 1.1 and
-1.3 are signed off at both levels at 1.35 GHz (740.7 ps), and release 1.4
-at 1.50 GHz (666.7 ps). Release 1.4 is a new implementation from the RTL
-of release 1.3, with the band and ray units of each lane reshaped within
-their stages and the record output stage placed beside its pins. It draws
-84.1 mW in the slice and 373.0 mW at the top, and its worse rail drops
-1.02% at the top (run r94).
+1.3 are signed off at both levels at 1.35 GHz (740.7 ps), and releases 1.4
+and 1.5 at 1.50 GHz (666.7 ps). Release 1.5 is release 1.4 with spare
+cells in both levels' base layers, 1,602 in each slice and 1,404 at the
+top, and with the top's record FIFO logic held to its SRAMs' columns. It
+draws 85.7 mW in the slice and 379.7 mW at the top, and its worse rail
+drops 1.11% at the top (run r99). Release 1.6 is ECO 2, the refusal of a
+configuration packet whose W or H is out of range, made in metal and vias
+alone on 19 of the top's spare cells.
 
 2 Releases
 ==========
@@ -35,6 +37,9 @@ Release  Commit       State                                           Runs
                       passed
 1.4      ``eb067f5``  SIGNOFF PASS at both levels at 1.50 GHz,        r92 to r94
                       release runs passed
+1.5      ``2ca92bb``  SIGNOFF PASS at both levels at 1.50 GHz,        r95 to r99
+                      spare cells; flat hold missed by 7.9 ps
+1.6      see 2.7      ECO 2 in metal only                             r97, r100
 =======  ===========  ==============================================  ==================
 
 2.1 Release 1.0
@@ -154,8 +159,154 @@ and the release runs on the same build gave SIGNOFF PASS at both levels.
 The commits after it add the walker unit bench's directed cases from the
 review, the recorded sign-off figures, run records and documents.
 
-3 Targets of release 1.4
-========================
+2.6 Release 1.5
+---------------
+
+Release 1.5 has release 1.4's function at 666.7 ps, with spare cells in
+both levels' base layers so that a later fix can be made in metal and vias
+alone. The plan (Hendaye-VBA Specification, section 13.1) went to a
+reviewer who saw only the specification, the interface and the plans
+(Hendaye-VBA Design Review, section 8). Clusters of 18 spares and a tie
+cell are placed by script from the registers of each unit's region, after
+the placement stage's repair: 89 in the slice (1,602 spares, 1.96% of its
+placed cells) and 78 at the top (1,404, 3.99%). Every register of a region
+lies within its reach of a cluster, at most 21.5 um away (run r99).
+
+Release 1.4's top left 797 overflowed edges at global route, 680 of them in
+and beside the column west of the first record SRAM, because the placer had
+drawn the logic of record FIFOs 1 to 3 west of the row. A region for each
+column made it far worse, since the global placer then kept the FIFOs' gates
+out of the columns. Each FIFO's registers now start global placement firm in
+their own SRAM's column, and global routing leaves 3 overflowed edges (runs
+r95, r96 and r99).
+
+The first sign-off of release 1.5 (run r98) failed the slice's clock slew
+on one leaf of 36 sinks, 81 um tall beside the SRAM row, which the spare
+cells had brought together. Sink clusters of at most 40 um mended it.
+``make signoff`` from a fresh clone of commit ``692d2c0`` (run r99) gave
+SIGNOFF PASS at both levels with release 1.4's goals in force, and passed
+13 of its 14 steps. The project's floorplan check counted the top's 156
+spare flip-flops as flip-flops without scan. Commit ``2ca92bb`` counts them
+apart and fails a spare on a chain, and changes nothing else, so its
+layouts are run r99's. That check, run again on run r99's build from
+``2ca92bb``, passed at both levels, and ``2ca92bb`` is release 1.5. The
+release runs on that build gave SIGNOFF PASS at both levels: the slice's
+29 checks with record 16 of 16, and the top's 30 with record 25 of 25 and
+goals 7 of 7 (run r99).
+
+The slice's clock fix made its registers about 15 ps later against the
+top's own, and flat timing of both levels now misses hold by 7.9 ps on the
+top's outputs (``scan_out[4]`` and seven ``m_axis_tdata`` bits, 13.6 ps in
+all), which flat timing times from the mean clock arrival of both levels.
+Both whole sign-off runs, which time the top's ports from the top's own
+mean arrival, pass hold. One attempt, a second hold repair of the top's
+outputs with their minimum delay lowered by 20 ps, left the worst output at
+-7.9 ps and broke flat setup on ``m_axis_tready`` by 8.7 ps, and was
+dropped. The miss stands, as section 7 lists.
+
+The top's control survivors 100 and 109 were read. Each inverts the
+register ``lane_enable_q`` of one slice, which holds a lane's clock gate
+open for one cycle after the lane's enable falls. With it inverted, the
+cycle right after the enable falls gets no edge, and an idle lane's gate
+opens from its second idle cycle on, in every cycle. The lane's last
+update (its frame-start register after a write of register 14 clearing the
+recent-key filter, and its idle register) then happens one cycle later,
+before any job can reach the lane, since a job opens the gate in both
+designs. What a port shows is therefore the same records in the same
+order, with the slice's idle and so an end-of-frame record possibly one
+cycle later, and an idle lane clocked in every cycle. The survivors are not
+equivalent in the cycle or in power, and the locked benches, which check
+record contents and order but not the cycle of an end-of-frame record or
+the gate's activity, do not see it: a test gap. An assertion that an idle
+lane's gated clock stops would catch both. The bench is locked, so no test
+was added.
+
+2.7 Release 1.6
+---------------
+
+Release 1.6 is ECO 2 on release 1.5 (Hendaye-VBA Specification, section
+9.3). The intake refuses a configuration packet whose W is 0 or not a
+multiple of 8, or whose H is 0, and handles it as one of wrong length. The
+ECO 2 bench (``tests/eco2``, 27 cases) was written first and fails on
+release 1.5's RTL in 23 cases, each refused packet being taken as a frame.
+No locked case sends such a packet. The change in ``rtl/`` sets the
+intake's beat count to 7 after a failing first beat. On the changed RTL
+the locked benches, coverage and the mutant bars pass, with the same
+survivors.
+
+The layout is release 1.5's, rebuilt from ``rtl/`` with ECO 2's reverse
+patch (``eco2/``), and equal to run r99's byte for byte. The ECO stage is a
+written patch on that final database (``flow/vba_top/eco2.tcl``): it joins
+19 spare cells of the configuration and intake regions, the nearest free
+ones of each kind, takes their inputs off the tie nets and routes the
+touched nets incrementally, with no cell added, moved, resized or removed
+and no power wire changed. Only M2 to M7 and V1 to V6 differ in the GDS.
+The first patch left out the intake's reset and failed sign-off's ``equiv``
+and ``rtl`` checks on the three count registers (run r97).
+
+``make signoff`` from a fresh clone of commit ``5a435b7`` (run r100) passed
+all 17 of its steps. Both whole runs gave SIGNOFF PASS, the top's with the
+frozen table's six kept kinds unchanged, 0 cells added, removed, moved or
+resized and 56 nets rerouted. The mask comparison found every base layer
+and M1 unchanged. The slice's release run gave SIGNOFF PASS (29 checks,
+record 16 of 16), and the top's gave SIGNOFF PASS with the frozen
+check (31 checks, record 25 of 25, goals 11 of 11).
+
+The ECO took the intake's reset from the reset register's own net, which
+also drives ``s_axis_tready``, and the spare inverter's load cost that
+port 8 ps: flat setup fell from +5.6 to -2.4 ps. A second form of the
+stage takes the reset from the leaf of its buffer tree beside the count
+registers and gives +5.6 ps again (run r101, commit ``62744bf``). It has
+passed sign-off's ``equiv``, ``rtl``, ``frozen`` and ``structure`` checks
+on a copy of run r100's build, but not a whole sign-off run, so it is not
+part of release 1.6.
+
+The top's unit benches of the intake and the configuration unit did not
+build on release 1.6's RTL, which added the size-valid port, so commit
+``5a435b7`` fails CI's top unit step. Commit ``51ef47e`` mends both benches
+and changes nothing else.
+
+3 Targets of releases 1.5 and 1.6
+=================================
+
+Releases 1.5 and 1.6 keep every target of release 1.4. The sign-off
+configurations carry the period, power and drop goals, and release 1.6's
+top also the change-size goals. The following table gives each target
+beside release 1.4's figure.
+
+=====================================  ==============  ==================  ==================  ==================
+Target                                 Limit           1.4 (run r94)       1.5 (run r99)       1.6 (run r100)
+=====================================  ==============  ==================  ==================  ==================
+Functional period, both levels         <= 666.7 ps     666.7 ps            666.7 ps            666.7 ps
+Setup and hold slack, slice            >= 0            +14.7 / +13.3 ps    +9.9 / +13.1 ps     +9.9 / +13.1 ps
+Setup and hold slack, top              >= 0            +20.7 / +8.3 ps     +19.3 / +7.0 ps     +19.3 / +7.0 ps
+Flat setup and hold, both levels       >= 0            +9.6 / +8.5 ps      +5.6 / **-7.9** ps  **-2.4** / **-7.9**
+                                                                                               ps
+Clock skew across both levels          <= 120 ps       50.1 ps             65.5 ps             65.5 ps
+SLVT share of cells, slice / top       <= 35%          16.7% / 9.1%        16.8% / 11.4%       16.8% / 11.4%
+Slice power, own bench workload        <= 90.0 mW      84.07 mW            85.69 mW            85.69 mW
+Top power, all levels, workload run    <= 400.0 mW     372.96 mW           379.68 mW           379.68 mW
+Top static drop, VDD / VSS             <= 1.70%        0.98% / 1.02%       1.11% / 1.04%       1.11% / 1.04%
+Slice static drop, VDD / VSS           within 1.0%     0.46% / 0.55%       0.36% / 0.36%       0.36% / 0.36%
+Throughput, pixels per lane per        >= 1,500        1,535               1,535               1,535
+1,000 cycles
+Blocks walked per 1,000 bands          >= 2,000        2,229               2,229               2,229
+Coverage, lines, slice / top           >= 90%          99.32% / 99.49%     99.32% / 99.49%     99.32% / 99.49%
+Mutants, slice / top                   85% of 30       28 / 27             28 / 27             28 / 27
+Global route overflow, top             <= 79 edges     797                 3                   3 (base)
+Spare cells, slice / top               >= 1%           none                1.96% / 3.99%       1.96% / 3.99%
+Cells added, removed, moved, resized   0               -                   -                   0, 0, 0, 0
+Nets rerouted by ECO 2                 reported        -                   -                   56
+=====================================  ==============  ==================  ==================  ==================
+
+The spare cells cost the slice 447 um2 of cell area (11,255 to 11,702
+um2, 4.0%), 1.62 mW and 4.8 ps of sign-off setup slack, and the top 230
+um2 (4.5%), 6.7 mW of all levels' power, mostly the four slices', and 1.4
+ps. Part of the slack change is the slice's clock fix rather than the
+spares. Flat hold and, in release 1.6, flat setup are missed (section 7).
+
+3.1 Targets of release 1.4
+--------------------------
 
 Release 1.4 keeps every bar of release 1.3 at the shorter period, with
 power goals that allow for it. The sign-off configurations carry the period,
@@ -182,7 +333,7 @@ Coverage, lines, slice / top           >= 90%                99.32% / 99.49%    
 Mutants, slice / top                   85% of 30             28 / 27            28 / 27
 =====================================  ====================  =================  =================
 
-3.1 Targets of release 1.3
+3.2 Targets of release 1.3
 --------------------------
 
 The targets of release 1.3 keep every bar of release 1.1 and tighten the
@@ -326,14 +477,14 @@ The following items are open or not checked, each with its reason.
   an unchanged layout (runs r82 to r87). It stays as it is.
 - The locked testbench leaves three survivors of the slice's draw (9, 23,
   and 99 in control logic) and six of the top's (6, 9 and 28, with 98, 100
-  and 109 in control logic) in run r94. Both levels meet their bars with
-  them (28 and 27 of 30, 19 and 17 of 20 in control). Survivor 6 keeps a
-  lane's clock gate open and 28 loads the sub-bank's decision stage in more
-  cycles, and neither changes what a port shows. Survivors 100 and 109
-  invert a slice's lane clock-gate enable register, as release 1.3's 101
-  did, and were not analysed further. The slice's 9, 23 and 99 are those of
-  release 1.1's draw (Hendaye-VBA testbench, sections 7 and 9.6). No test
-  was added, since the testbench is locked.
+  and 109 in control logic) in runs r94 and r99, and on release 1.6's RTL.
+  Both levels meet their bars with them. Survivor 6 keeps a lane's clock
+  gate open and 28 loads the sub-bank's decision stage in more cycles, and
+  neither changes what a port shows. Survivors 100 and 109 are a test gap
+  in the cycle of an end-of-frame record and in an idle lane's clock
+  (section 2.6). The slice's 9, 23 and 99 are those of release 1.1's draw
+  (Hendaye-VBA testbench, sections 7 and 9.6). No test was added, since
+  the testbench is locked.
 - The top's survivor 9 is equivalent, by reading alone. It inverts bit 0 of
   the constant HASH_P3 in the hash of a lane's recent-key filter, which
   uses only the home field, bits [31:28] of the hash. The mutated product
@@ -369,12 +520,24 @@ The following items are open or not checked, each with its reason.
   r74).
 - The throughput margin is small, 1,535 against 1,500 pixels per lane per
   1,000 cycles (run r94).
-- The timing margin at 1.50 GHz is small: +9.6 ps in flat timing, on the
-  slice's band and ray units, with 1,072 of the slice's endpoints within
-  40 ps of failing (runs r93 and r94). The top's global route leaves 797
-  overflowed edges (release 1.3: 79), 576 of them on M6 around the record
-  SRAMs and the east column, which the detailed router clears with no
-  violation.
+- Flat timing of both levels misses hold by 7.9 ps on the top's outputs
+  (``scan_out[4]`` and seven ``m_axis_tdata`` bits, 13.6 ps in all) in
+  releases 1.5 and 1.6 (run r99), since the slice's clock fix made its
+  registers about 15 ps later against the top's own. Both whole sign-off
+  runs pass hold. One attempt at it failed (section 2.6), and no other was
+  made.
+- The timing margin at 1.50 GHz is small: +5.6 ps of setup in flat timing
+  (run r99), and +9.9 ps in the slice's sign-off run.
+- Spare cells: the reach of registers outside the named regions (the
+  slice's reset and idle registers, its hash stage) is not checked. A
+  three-gate fix at the full reach meets timing at between 6.4% (the
+  slice's port registers) and 91.7% of a region's registers (Hendaye-VBA
+  Specification, section 13.1). A used spare flip-flop would be a register
+  on no scan chain. The ECO flow has been used once, for ECO 2, which uses
+  no flip-flop.
+- The ECO 2 bench checks record contents and order at the ports, not the
+  frame counter, the slice registers or cycle counts. Its key sets come
+  from the reference model.
 - The upper slices' wires cross the lower slices on M7 unbuffered, with the
   slices' outputs sized for 36 fF. Repeaters in the central channel
   overflowed global routing and were dropped.
@@ -421,3 +584,13 @@ an empty HOME and the machine to itself passed all 25 steps in 20 minutes
 (1,175 s) on 15 cores, with at most 27 GiB of memory in use. The slice's
 layout sign-off is the longest step, at 975 s
 (``runs/excerpts/ci_ddd3f0f.txt``).
+
+Release 1.6 adds four steps: the spare check of both levels, the ECO 2
+bench on ``rtl/`` and on the routed netlists, and the mask comparison of
+release 1.5's and 1.6's top GDS, 29 steps in all. Its top flow builds
+release 1.5's netlist and layout and makes the ECO on them, and its
+equivalence step proves the ECO's routed top against ``rtl/``. A run from
+a fresh clone of commit ``51ef47e`` with an empty HOME passed all 29 steps
+in 24 minutes (1,452 s) on 15 cores, beside a release run of the top, with
+at most 35 GiB of memory in use on the machine
+(``runs/excerpts/ci_51ef47e.txt``).

@@ -50,6 +50,16 @@ r88     Where the power and the static drop go, ahead of release 1.3's fixes
 r89     SRAM clock gates, register-bank gates and the top's M9 phase
 r90     First make signoff of release 1.3, and the outline it lost
 r91     make signoff of release 1.3, and its release runs
+r92     Timing record of release 1.3 at 666.7 ps
+r93     Fixes F1 to F3 at 666.7 ps, the first attempt
+r94     make signoff of release 1.4, and its release runs
+r95     Region margins for the spare plan, and the cause of the top's overflow
+r96     Five placements of the record FIFOs, to global route
+r97     ECO 2 trials on copies of run r98's build
+r98     First make signoff of release 1.5, and the slice's clock slew
+r99     make signoff of release 1.5, its floorplan check and release runs
+r100    make signoff of release 1.6, its frozen check and release runs
+r101    A second form of ECO 2's reset, to flat timing
 ======  =====================================================================
 
 Pictures of the layouts are in ``doc/figures`` and short excerpts of the

@@ -83,3 +83,17 @@ r94,slice,signoff,14.7,0.0,13.3,11,0,11255,"make signoff from a fresh clone of e
 r94,top,signoff,20.7,0.0,8.3,797,0,5106,"make signoff from a fresh clone of eb067f5: vba_top SIGNOFF PASS at 666.7 ps, 372.96 mW, drop 0.98% / 1.02%; flat +9.6 / +8.5 ps, skew 50.1 ps"
 r94,slice,release,14.7,0.0,13.3,11,0,11255,"signoff run --release of vba_slice on the build of r94: SIGNOFF PASS, 29 passed, record 16 of 16"
 r94,top,release,20.7,0.0,8.3,797,0,5106,"signoff run --release of vba_top on the build of r94: SIGNOFF PASS, 30 passed, record 25 of 25, goals 7 of 7"
+r95,top,grt,,,,797,,,"release 1.4 rebuilt on this machine for the spare plan's margins; 680 of the overflowed edges between x = 380 and 420 um, in and beside the first record SRAM's column"
+r96,top,grt,,,,259340,,,"record FIFO SRAM-side registers in a region per column; their gates stayed west of the row"
+r96,top,grt,,,,287872,,,"every FIFO register in a region per column, firm through global placement"
+r96,top,grt,3.7,0.0,7.5,17,,,"FIFO registers firm in their columns through global placement, released after it, no region; spare clusters"
+r98,slice,signoff,,,,,,,"make signoff of 7337934: vba_slice SIGNOFF FAIL on clocks, 35 register clock pins at up to 95.4 ps of slew at TT against 60"
+r99,slice,signoff,9.9,0.0,13.1,8,0,11702,"make signoff from a fresh clone of 692d2c0: vba_slice SIGNOFF PASS, 85.69 mW, drop 0.36% / 0.36%, 1,602 spares in 89 clusters (1.96%)"
+r99,top,signoff,19.3,0.0,7.0,3,0,5336,"make signoff from a fresh clone of 692d2c0: vba_top SIGNOFF PASS, 379.68 mW, drop 1.11% / 1.04%, 1,404 spares in 78 clusters (3.99%); flat +5.6 / -7.9 ps (output hold against both levels' mean), skew 65.5 ps; floorplan step failed on spare flip-flops, fixed in 2ca92bb and rerun"
+r99,slice,release,9.9,0.0,13.1,8,0,11702,"signoff run --release of vba_slice on the build of r99 from 2ca92bb: SIGNOFF PASS, 29 passed, record 16 of 16"
+r99,top,release,19.3,0.0,7.0,3,0,5336,"signoff run --release of vba_top on the build of r99 from 2ca92bb: SIGNOFF PASS, 30 passed, record 25 of 25, goals 7 of 7"
+r100,slice,signoff,9.9,0.0,13.1,8,0,11702,"make signoff from a fresh clone of 5a435b7 (release 1.6): vba_slice SIGNOFF PASS, layouts equal to r99's"
+r100,top,signoff,19.3,0.0,7.0,3,0,5336,"make signoff from a fresh clone of 5a435b7: vba_top SIGNOFF PASS with frozen 6 of 6, 0 cells added, removed, moved or resized, 56 nets rerouted; masks differ on M2 to M7 and V1 to V6 only; flat -2.4 / -7.9 ps"
+r101,top,final,,,,,,,"second form of the ECO's reset (62744bf) on a copy of r100's build: flat setup +5.6 ps, hold -7.9 ps; equiv, rtl, frozen and structure pass"
+r100,slice,release,9.9,0.0,13.1,8,0,11702,"signoff run --release of vba_slice on the build of r100: SIGNOFF PASS, 29 passed, record 16 of 16"
+r100,top,release,19.3,0.0,7.0,3,0,5336,"signoff run --release of vba_top on the build of r100: SIGNOFF PASS, 31 passed with frozen, record 25 of 25, goals 11 of 11"

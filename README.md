@@ -6,51 +6,59 @@ pixel's truncation band through 8x8x8 voxel blocks, finds or allocates each bloc
 in a hash table of four-way buckets with overflow chains, and returns one record
 per block and frame on a 64-bit AXI4-Stream. It is built in ASAP7 as a top
 level, `vba_top`, holding four instances of one hardened slice, `vba_slice`,
-with 61 SRAMs in all. Release 1.4 is signed off at 1.50 GHz (666.7 ps), and
-release 1.3 at 1.35 GHz (740.7 ps).
+with 61 SRAMs in all. Release 1.5 is signed off at 1.50 GHz (666.7 ps),
+with spare cells in both levels' base layers, and release 1.6 makes ECO 2
+on those spares in metal and vias alone.
 
 ![vba_top routed: the four slices with their SRAMs, the south band's units
 coloured by module, the intake SRAM in the west strip, the record SRAMs at the
 band's east end, and the top's M7 wires crossing the lower slices](doc/figures/vba_top_routing.png)
 
-The picture was drawn by `make picture` from the build of run r94, release
-1.4.
+The picture was drawn by `make picture` from the build of run r100,
+release 1.6. Black marks are the spare cell clusters of the top and of
+each slice.
 
 ## Targets
 
-Release 1.4 is the 1.50 GHz speed grade of release 1.3, with the same
-function, outline, memories, pins, layers and scan. The sign-off
-configurations hold the period, power and drop targets as goals. The table
-gives each target beside release 1.3's figure.
+Release 1.5 is release 1.4 with spare cells in both levels' base layers,
+and release 1.6 makes ECO 2 (a configuration packet whose W or H is out of
+range is refused) on them in metal and vias alone. Both keep every target
+of release 1.4. The table gives each target beside release 1.4's figure.
 
-| Target | Limit | Release 1.3 (run r91) | Release 1.4 (run r94) |
-|---|---|---|---|
-| Functional period, both levels | <= 666.7 ps | 740.7 ps | 666.7 ps |
-| Setup and hold slack, slice | >= 0 | +17.3 / +12.1 ps | +14.7 / +13.3 ps |
-| Setup and hold slack, top | >= 0 | +50.5 / +9.2 ps | +20.7 / +8.3 ps |
-| Flat setup and hold across both levels | >= 0 | +11.9 / +10.0 ps | +9.6 / +8.5 ps |
-| Clock skew across both levels | <= 120 ps | 45.0 ps | 50.1 ps |
-| SLVT share of cells, slice / top | <= 35% | 11.1% / 4.4% | 16.7% / 9.1% |
-| Slice power, own bench workload | <= 90.0 mW | 79.88 mW | 84.07 mW |
-| Top power, all levels, workload run | <= 400.0 mW | 354.2 mW | 372.96 mW |
-| Top static drop, each rail | <= 1.70% | 0.93% VDD, 0.97% VSS | 0.98% VDD, 1.02% VSS |
-| Slice static drop, each rail | within 1.0% | 0.43% VDD, 0.41% VSS | 0.46% VDD, 0.55% VSS |
-| Throughput, pixels per lane per 1,000 cycles | >= 1,500 | 1,535 | 1,535 |
-| Blocks walked per 1,000 bands | >= 2,000 | 2,229 | 2,229 |
-| Coverage, lines and branches | >= 90% | 99.32% / 99.23% slice, 99.49% / 99.26% top | 99.32% / 99.23% slice, 99.49% / 99.26% top |
+| Target | Limit | 1.4 (run r94) | 1.5 (run r99) | 1.6 (run r100) |
+|---|---|---|---|---|
+| Functional period, both levels | <= 666.7 ps | 666.7 ps | 666.7 ps | 666.7 ps |
+| Setup and hold slack, slice | >= 0 | +14.7 / +13.3 ps | +9.9 / +13.1 ps | +9.9 / +13.1 ps |
+| Setup and hold slack, top | >= 0 | +20.7 / +8.3 ps | +19.3 / +7.0 ps | +19.3 / +7.0 ps |
+| Flat setup and hold across both levels | >= 0 | +9.6 / +8.5 ps | +5.6 / **-7.9** ps | **-2.4** / **-7.9** ps |
+| Clock skew across both levels | <= 120 ps | 50.1 ps | 65.5 ps | 65.5 ps |
+| SLVT share of cells, slice / top | <= 35% | 16.7% / 9.1% | 16.8% / 11.4% | 16.8% / 11.4% |
+| Slice power, own bench workload | <= 90.0 mW | 84.07 mW | 85.69 mW | 85.69 mW |
+| Top power, all levels, workload run | <= 400.0 mW | 372.96 mW | 379.68 mW | 379.68 mW |
+| Top static drop, VDD / VSS | <= 1.70% | 0.98% / 1.02% | 1.11% / 1.04% | 1.11% / 1.04% |
+| Slice static drop, VDD / VSS | within 1.0% | 0.46% / 0.55% | 0.36% / 0.36% | 0.36% / 0.36% |
+| Throughput, pixels per lane per 1,000 cycles | >= 1,500 | 1,535 | 1,535 | 1,535 |
+| Blocks walked per 1,000 bands | >= 2,000 | 2,229 | 2,229 | 2,229 |
+| Top global route overflow | <= 79 edges | 797 | 3 | 3 |
+| Spare cells, slice / top | >= 1% | none | 1.96% / 3.99% | 1.96% / 3.99% |
+| Cells added, removed, moved, resized by ECO 2 | 0 | | | 0 |
 
-Power and drop rest on the SRAM models, which carry only their clock pins'
-energy, and on the specification's SRAM figures, so they are estimates.
-The timing margin at 1.50 GHz is small, +9.6 ps in flat timing; the
-Hendaye-VBA Status document in `doc/` lists it with the other open items.
+Flat timing misses hold by 7.9 ps on the top's outputs in both releases,
+and setup by 2.4 ps on `s_axis_tready` in release 1.6; both whole
+sign-off runs of each level pass. Commit `62744bf`, after release 1.6,
+takes the ECO's reset from another net and brings flat setup back to
++5.6 ps (run r101), but has no whole sign-off run yet. Power and drop rest
+on the SRAM models, which carry only their clock pins' energy, and on the
+specification's SRAM figures, so they are estimates. The Hendaye-VBA
+Status document in `doc/` lists these with the other open items.
 
 ## Releases
 
 The table gives each release by commit, since only the branch is kept. The
 commits after a release change only documents, run records, recorded
-figures and, after release 1.4, the walker unit bench's directed cases. The
-Hendaye-VBA Status document in `doc/` gives the figures, what is closed and
-open, and the notes of each release.
+figures and tests, except where the table says otherwise. The Hendaye-VBA
+Status document in `doc/` gives the figures, what is closed and open, and
+the notes of each release.
 
 | Release | Commit | State | Runs |
 |---|---|---|---|
@@ -59,9 +67,12 @@ open, and the notes of each release.
 | 1.2 | `b950b66` | functional ECO 1, not signed off because the command's frozen check fails as a fault of the command | r81 to r87 |
 | 1.3 | `57b833f` | SIGNOFF PASS at both levels at 1.35 GHz, release runs passed; SRAM clock gates, the top's M9 straps fed alike, ECO 1 in `rtl/` | r88 to r91 |
 | 1.4 | `eb067f5` | SIGNOFF PASS at both levels at 1.50 GHz, release runs passed; the period in one clock file, the lanes' band and ray units reshaped within their stages, the record output stage beside its pins | r92 to r94 |
+| 1.5 | `2ca92bb` | SIGNOFF PASS at both levels at 1.50 GHz, release runs passed; spare cells at both levels, the record FIFOs in their SRAMs' columns; flat hold missed by 7.9 ps | r95 to r99 |
+| 1.6 | `5a435b7` | SIGNOFF PASS at both levels with the top's frozen check and 0 cells changed, release runs passed; ECO 2 in metal only; flat setup missed by 2.4 ps and hold by 7.9 ps | r97, r100 |
 
 Release 1.2 is built from its own commit, which holds its patches and
-sign-off configurations.
+sign-off configurations. Release 1.6 rebuilds release 1.5's layout from
+`rtl/` with ECO 2's reverse patch (`eco2/`) and makes the ECO on it.
 
 ## Build and test
 
@@ -82,6 +93,9 @@ is free.
 | `make fourstate-traffic`, `make fourstate-gates` | both benches in four states from an unknown start, on `rtl/` and on the routed netlists |
 | `make model` | the protocol models |
 | `make picture` | the routed top's picture in `doc/figures` |
+| `make check-spares` | spare count, share, mix, reach and ties at both levels |
+| `make check-masks` | the mask layers that ECO 2 changed, failing on any base layer |
+| `make eco2-bench`, `make eco2-gates` | the ECO 2 bench on `rtl/` and on the routed netlists |
 
 The release runs are `signoff run signoff/vba_slice.toml --release` and then
 the same for `signoff/vba_top.toml`, on the build that `make signoff` made.
@@ -98,7 +112,10 @@ installed.
   their clock pins, which the SRAM clock gates save in idle cycles, and
   the SRAMs' own power is the specification's assumed figure.
 - The drop is judged at one phase of the SoC's bump lattices.
-- The throughput margin is small, 1,535 against 1,500 (run r91).
+- Flat timing of both levels misses hold by 7.9 ps on the top's outputs
+  (releases 1.5 and 1.6) and setup by 2.4 ps on `s_axis_tready` (release
+  1.6), against the mean clock arrival of both levels (run r100).
+- The throughput margin is small, 1,535 against 1,500 (run r99).
 - Release 1.2 is not signed off, since the command's frozen check refuses
   an unchanged layout; it is kept as it was.
 - The Hendaye-VBA Status document lists the other open items and what was
