@@ -146,12 +146,32 @@ $(ECO2_START)/vba_top.def: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/6_final.def $(@D)/vba_top.def
 	cp $(TOP_RESULTS)/6_final.gds $(@D)/vba_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(@D)/vba_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(@D)/vba_top_slow.spef
+	cp $(TOP_RESULTS)/6_final.spef $(@D)/vba_top_fast.spef
 
-$(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_START)/vba_top.def $(TOP_FLOW)/eco2.tcl
+# Flat timing of release 1.5's top with the final slices, each mode in a
+# session of its own. The ECO stage reads each output's hold from it.
+ECO2_FLAT_PORTS := $(ECO2_START)/flat/func.ports.txt $(ECO2_START)/flat/shift.ports.txt
+ECO2_FLAT = cd $(ECO2_START) && mkdir -p flat && MODE=$(1) FLOW_HOME=$(FLOW_HOME) \
+    TOP_NETLIST=$(ECO2_START)/vba_top.v SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+    TOP_SPEF=$(ECO2_START)/vba_top SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+    SDC=$(CURDIR)/constraints/vba_top.$(1).sdc OUT=flat/$(1) \
+    $(LAYPNR) -exit -threads $(THREADS) $(CURDIR)/$(TOP_FLOW)/flat_timing.tcl > flat/$(1).log 2>&1 \
+    || (tail -40 flat/$(1).log; exit 1); cat flat/$(1).summary.txt
+
+$(ECO2_START)/flat/func.ports.txt: $(ECO2_START)/vba_top.def $(TOP_FLOW)/flat_timing.tcl \
+    $(SLICE_BUILD)/final/vba_slice.def constraints/vba_top.func.sdc constraints/vba_top.shift.sdc $(CLOCK_SDC)
+	$(call ECO2_FLAT,func)
+	$(call ECO2_FLAT,shift)
+	test -s $@ -a -s $(ECO2_START)/flat/shift.ports.txt
+
+$(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_START)/vba_top.def $(ECO2_START)/flat/func.ports.txt $(TOP_FLOW)/eco2.tcl
 	rm -f $@
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/vba_clock.sdc $(@D)/
 	$(TOP_ORFS) FLOW_VARIANT=eco2 ECO_START_DB=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc \
+	    ECO_FLAT_PORTS="$(ECO2_FLAT_PORTS)" \
 	    run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/eco2.tcl RUN_LOG_NAME_STEM=6_eco2
 	test -s $@
 
