@@ -211,6 +211,201 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
+# ------------------------------------------------------------------------------
+# Output hold in flat timing
+# ------------------------------------------------------------------------------
+# Flat timing of release 1.5 missed hold at outputs by up to 7.9 ps. It times
+# them against the clock pin nearest the mean arrival of all registers, which
+# lies in a slice and shares no clock buffer with the top's output registers,
+# so the tree's whole early and late spread counts; and the slices' registers
+# are clocked about 25 ps after the top's at the fast corner. The top's own
+# timing read the same outputs 59 ps better (scan_out[4]: +51.4 against
+# -7.9 ps), so a fix chosen there would not see them.
+#
+# Each output that misses hold in release 1.5's flat timing, in either mode
+# (ECO_FLAT_PORTS), gets the nearest free spare buffer within spare_reach
+# ahead of its output buffer, or else the two inverters of the nearest
+# cluster, if its flat set-up is at least setup_need. In the trials of run
+# r102, a spare buffer within 20 um added 13 to 32 ps of flat hold and took
+# 29 to 68 ps of flat set-up, the more the further away, and an inverter pair
+# 5 um away 11.5 and 27.5 ps; the x1 gates of the mix (OR4, XOR2, AND4) took
+# up to 90 ps of set-up, so they serve no hold fix. An output left as it is
+# is listed. Flat timing of the result checks the outputs.
+set hold_target 0.0
+set setup_need  70.0
+set spare_reach 20.0
+
+foreach file $::env(ECO_FLAT_PORTS) {
+  set handle [open $file]
+  gets $handle header
+  if {$header ne "port setup_slow hold_fast"} {
+    error "ECO 2: $file does not start with the flat ports header"
+  }
+  while {[gets $handle line] >= 0} {
+    if {[llength $line] != 3} {
+      error "ECO 2: unparsed line in $file: $line"
+    }
+    lassign $line port setup hold
+    foreach {key value} [list setup $setup hold $hold] {
+      if {$value eq "-"} {
+        continue
+      }
+      if {![string is double -strict $value]} {
+        error "ECO 2: unparsed line in $file: $line"
+      }
+      if {![info exists flat($key,$port)] || $value < $flat($key,$port)} {
+        set flat($key,$port) $value
+      }
+    }
+  }
+  close $handle
+}
+
+# The nearest free spare buffer, with its distance
+proc nearest_buffer {point} {
+  global block used
+  set best ""
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match "spare_*_buf_*" $name] || [info exists used($name)]} {
+      continue
+    }
+    set free 1
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        set free 0
+      }
+    }
+    if {!$free} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $inst $distance]
+    }
+  }
+  return $best
+}
+
+# The two free inverters of the nearest cluster that has both, with the
+# distance of the first
+proc nearest_inverters {point} {
+  global block used
+  set free_of [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(spare_\w+_\d+)_inv_\d+$} $name -> cluster] || [info exists used($name)]} {
+      continue
+    }
+    set free 1
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        set free 0
+      }
+    }
+    if {$free} {
+      dict lappend free_of $cluster $inst
+    }
+  }
+  set best ""
+  dict for {cluster insts} $free_of {
+    if {[llength $insts] < 2} {
+      continue
+    }
+    lassign [[lindex $insts 0] getLocation] x y
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$best eq "" || $distance < [lindex $best 2]} {
+      set best [list [lindex $insts 0] [lindex $insts 1] $distance]
+    }
+  }
+  return $best
+}
+
+# The spare's output drives a new net; the inputs named in pins leave the
+# tie for input.
+proc join_delay {inst pins label input} {
+  global block touched patch_count used
+  set used([$inst getName]) 1
+  set net [odb::dbNet_create $block "eco2_$label"]
+  $inst setDoNotTouch 0
+  foreach term [$inst getITerms] {
+    set pin [[$term getMTerm] getName]
+    if {[$term isOutputSignal]} {
+      $term connect $net
+    } elseif {$pin in $pins} {
+      set old [$term getNet]
+      if {$old ne "NULL"} {
+        $old setDoNotTouch 0
+        lappend touched $old
+      }
+      $term disconnect
+      $term connect $input
+    }
+  }
+  $inst setDoNotTouch 1
+  lappend touched $net $input
+  incr patch_count
+  return $net
+}
+
+set hold_ports {}
+set left_ports {}
+# The worst first, so that it gets the nearest spare
+set outputs {}
+foreach key [array names flat hold,*] {
+  lappend outputs [list [string range $key 5 end] $flat($key)]
+}
+foreach pair [lsort -real -index 1 [lsort -index 0 $outputs]] {
+  set port [lindex $pair 0]
+  set term [$block findBTerm $port]
+  if {$term eq "NULL" || [$term getIoType] ne "OUTPUT" || $flat(hold,$port) >= $hold_target} {
+    continue
+  }
+  set output_buffer ""
+  foreach pin [[$term getNet] getITerms] {
+    if {[$pin isOutputSignal]} {
+      set output_buffer [$pin getInst]
+    }
+  }
+  if {$output_buffer eq "" || ![string match BUF* [[$output_buffer getMaster] getName]]} {
+    error "ECO 2: $port has no output buffer"
+  }
+  if {$flat(setup,$port) < $setup_need} {
+    puts [format "ECO 2: %-18s flat hold %6.1f ps, left: flat set-up %.1f ps is under %.1f" \
+      $port $flat(hold,$port) $flat(setup,$port) $setup_need]
+    lappend left_ports $port
+    continue
+  }
+  set label "hold_[string map {[ _ ] {}} $port]"
+  set input [$output_buffer findITerm A]
+  set old [$input getNet]
+  lassign [nearest_buffer [$output_buffer getLocation]] inst distance
+  if {$inst ne "" && $distance <= $spare_reach * $dbu} {
+    set net [join_delay $inst {A} $label $old]
+    set names [$inst getName]
+  } else {
+    # Else the two inverters of the nearest cluster that has both free
+    set inverters [nearest_inverters [$output_buffer getLocation]]
+    if {$inverters eq "" || [lindex $inverters 2] > $spare_reach * $dbu} {
+      puts "ECO 2: $port: no free spare buffer or inverter pair within $spare_reach um"
+      lappend left_ports $port
+      continue
+    }
+    lassign $inverters first second distance
+    set net [join_delay $first {A} ${label}_n $old]
+    set net [join_delay $second {A} $label $net]
+    set names "[$first getName] [$second getName]"
+  }
+  $input disconnect
+  $input connect $net
+  puts [format "ECO 2: %-18s flat hold %6.1f ps, set-up %6.1f ps: %s, %.1f um from its output buffer" \
+    $port $flat(hold,$port) $flat(setup,$port) $names [expr {$distance / double($dbu)}]]
+  lappend hold_ports $port
+}
+puts "ECO 2: $patch_count spare cells as delay at [llength $hold_ports] outputs; left: [llength $left_ports] $left_ports"
+set patch_count 0
+
 # Size test: !size_valid = W[2:0] != 0 | W[10:3] == 0 | H == 0
 set width_high_a [gate and4 $size_point width_high_a [dict create A $width_n(3) B $width_n(4) C $width_n(5) D $width_n(6)]]
 set width_high_b [gate and4 $size_point width_high_b [dict create A $width_n(7) B $width_n(8) C $width_n(9) D $width_n(10)]]
@@ -267,6 +462,7 @@ foreach k {0 1 2} {
   lappend touched $data_old
 }
 puts "ECO 2: $patch_count spare cells joined"
+
 
 # ------------------------------------------------------------------------------
 # Routing of the touched nets

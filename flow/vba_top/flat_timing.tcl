@@ -118,3 +118,21 @@ report_checks -corner fast -path_delay min -through $boundary -group_path_count 
 report_checks -corner slow -path_delay max -group_path_count 10 -digits 1 > $out.setup_paths.txt
 report_checks -corner fast -path_delay min -group_path_count 10 -digits 1 > $out.hold_paths.txt
 report_checks -corner slow -path_delay min -group_path_count 10 -digits 1 > $out.hold_paths_slow.txt
+
+# Each port's worst set-up at the slow corner and hold at the fast one, for
+# the ECO stage that mends the outputs' hold; "-" where no path is timed.
+set ports [open $out.ports.txt w]
+puts $ports "port setup_slow hold_fast"
+foreach port [lsort [lmap port [concat [all_inputs] [all_outputs]] {get_full_name $port}]] {
+  set row $port
+  foreach {corner side} {slow max fast min} {
+    set paths [find_timing_paths -through [get_ports $port] -corner $corner -path_delay $side -group_path_count 1]
+    if {[llength $paths]} {
+      append row [format " %.1f" [get_property [lindex $paths 0] slack]]
+    } else {
+      append row " -"
+    }
+  }
+  puts $ports $row
+}
+close $ports
