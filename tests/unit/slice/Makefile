@@ -30,7 +30,7 @@ GATE_SOURCES   := $(filter-out tb_slice.sv,$(SOURCES)) tb_lane_gate.sv
 MUTANT_SOURCES := $(patsubst $(RTL)/vba_slice.sv,$(BUILD)/mutant/vba_slice.sv,$(GATE_SOURCES))
 
 # Registers start from random values, so the reset path is exercised.
-run: gate $(BUILD)/Vtb_slice
+run: gate gate-mutant $(BUILD)/Vtb_slice
 	$(BUILD)/Vtb_slice +verilator+rand+reset+2 +verilator+seed+$(SEED)
 
 $(BUILD)/Vtb_slice: $(SOURCES)
