@@ -1069,6 +1069,19 @@ spare flip-flop with an open output does not. Run r95 confirms this at
 both levels. The power analysis counts the spares' leakage and the spare
 flip-flops' clock pins, and the drop analysis their current.
 
+The mix was sized for logic fixes. Its first timing fix, release 1.6.1's
+hold at four of the top's outputs in flat timing, showed what it lacks for
+hold (run r102). A spare cell adds hold in steps of 10 to 35 ps, against
+the 1.4 to 7.9 ps that were missing, and costs about twice its hold in
+set-up at the slow corner, since it drives the output buffer's input
+through the detour's wire. The x1 gates (OR4, XOR2, AND4 with joined
+inputs) cost up to 90 ps of set-up and serve no hold fix. The buffer and
+an inverter pair serve, and within 20 um of the record data outputs'
+buffers four clusters hold four buffers and eight inverters, of which the
+fix took three buffers and two inverters. A later base should add a delay
+cell to the mix, or a second buffer and inverter pair to the clusters
+beside the output pins.
+
 14 Clock, power and layers
 ==========================
 

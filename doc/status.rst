@@ -196,7 +196,7 @@ goals 7 of 7 (run r99).
 
 The slice's clock fix made its registers about 15 ps later against the
 top's own, and flat timing of both levels now misses hold by 7.9 ps on the
-top's outputs (``scan_out[4]`` and seven ``m_axis_tdata`` bits, 13.6 ps in
+top's outputs (``scan_out[4]`` and three ``m_axis_tdata`` bits, 13.6 ps in
 all), which flat timing times from the mean clock arrival of both levels.
 Both whole sign-off runs, which time the top's ports from the top's own
 mean arrival, pass hold. One attempt, a second hold repair of the top's
@@ -521,7 +521,7 @@ The following items are open or not checked, each with its reason.
 - The throughput margin is small, 1,535 against 1,500 pixels per lane per
   1,000 cycles (run r94).
 - Flat timing of both levels misses hold by 7.9 ps on the top's outputs
-  (``scan_out[4]`` and seven ``m_axis_tdata`` bits, 13.6 ps in all) in
+  (``scan_out[4]`` and three ``m_axis_tdata`` bits, 13.6 ps in all) in
   releases 1.5 and 1.6 (run r99), since the slice's clock fix made its
   registers about 15 ps later against the top's own. Both whole sign-off
   runs pass hold. One attempt at it failed (section 2.6), and no other was

@@ -46,7 +46,7 @@ on that build:
     SIGNOFF PASS vba_top: 30 passed; ... record 25 of 25, goals 7 of 7
 
 Flat timing of both levels gave setup +5.6 ps and hold -7.9 ps at the fast
-corner, 13.6 ps in all over ``scan_out[4]`` and seven ``m_axis_tdata``
+corner, 13.6 ps in all over ``scan_out[4]`` and three ``m_axis_tdata``
 bits. Flat timing times the top's outputs from the mean clock arrival of
 both levels, and the slices' registers now arrive about 15 ps later than
 the top's, after the slice's clock fix. An attempt to repair the outputs'
