@@ -602,6 +602,24 @@ def run(args, report):
             reach_problems.append("%s: %d of %d registers beyond %g um, worst %s at %.1f um"
                                   % (region, beyond, len(distances), reach, worst_name, worst))
 
+    # Registers outside every region have no reach of their own, so they are
+    # only measured.
+    others = []
+    for name, (master, status, x, y) in layout.components.items():
+        if not FLOP.match(master) or name.startswith("spare_") or status not in PLACED:
+            continue
+        plain = unescape(name)
+        if any(pattern.match(plain) for _, _, pattern, _ in regions):
+            continue
+        others.append((nearest(points, xs, x, y) / dbu, plain))
+    if others:
+        worst, worst_name = max(others)
+        report.say("  %-10s %8s %9d %8s %8.1f %8.1f  registers of no region, worst %s"
+                   % ("other", "-", len(others), "-", worst,
+                      percentile([distance for distance, _ in others], 0.99), worst_name))
+    else:
+        report.say("  %-10s %8s %9d %8s %8s %8s  registers of no region" % ("other", "-", 0, "-", "-", "-"))
+
     if used:
         report.say()
         report.say("  used spares")

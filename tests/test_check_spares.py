@@ -193,6 +193,15 @@ class CheckSparesTest(unittest.TestCase):
         self.assertIn("FAIL  reach", output)
         self.assertIn("unit: 1 of 21 registers beyond 40 um, worst u_unit.far_reg[3] at 138.0 um", output)
 
+    def test_register_of_no_region_is_measured(self):
+        layout = good_layout()
+        code, output = self.check(layout)
+        self.assertIn("other             -         0", output)
+        layout.add("rst_q$_DFF_P_", "DFFHQNx1_ASAP7_75t_L", 160, 80)
+        code, output = self.check(layout)
+        self.assertEqual(code, 0, output)
+        self.assertRegex(output, r"other\s+-\s+1\s+-\s+138.0\s+138.0\s+registers of no region, worst rst_q")
+
     def test_region_without_registers(self):
         regions = self.write("other_regions.txt", REGIONS + "xbar 40 u_xbar.*\n")
         code, output = self.check(good_layout(), regions=regions)
