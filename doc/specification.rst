@@ -1036,7 +1036,12 @@ though: every pool register is within 13.5 um of one and every
 configuration register within 15.3 um (run r98), where a three-gate fix
 costs 87 and 91 ps, below both medians. The median of the slice's port
 registers fell from 51.7 to 19.6 ps, so a fix there is limited to a gate
-on a path with slack. The cause of that fall was not traced.
+on a path with slack. Hold buffers cost it: 313 of the 336 port inputs
+carry one in release 1.5, against 153 in release 1.4, at about 31 ps each
+at the slow corner. The slice's tree is deeper with the spare clusters
+(644 clock buffers against 358), so the early and late spread between an
+input's reference pin and its register is about 9 ps larger at the fast
+corner (run r104).
 
 Clusters are placed by script after the scan stitch and setup repair of the
 placement stage, ahead of detailed placement and the clock tree. The
