@@ -851,10 +851,11 @@ ECO 2 bench is the directed testbench at the top's ports in
        reset unit has too few registers for a cluster of its own.
      - medium
      - The top's reset registers belong to the configuration region. The
-       reach of registers outside the regions is not checked, and the
-       status document lists it.
-     - status document
-     - open
+       spare check measures the registers outside every region: none at
+       the top, and five in the slice, at most 13.4 um from a cluster.
+       They have no reach of their own to pass or fail.
+     - ``make check-spares`` on run r102's layouts
+     - measured
    * - S6
      - The drop and power figures predate the spares, and the share's
        denominator is not stated.

@@ -370,7 +370,9 @@ The SoC provides the following:
 =========
 
 The block is signed off at release 1.5, commit ``2ca92bb``, at 1.50 GHz,
-and release 1.6 is ECO 2 on it. Release 1.5 has release 1.4's ports,
+and releases 1.6 and 1.6.1 are ECO 2 on it. Release 1.6.1, commit
+``71fc602``, is the one to integrate: it also meets flat timing of both
+levels. Release 1.5 has release 1.4's ports,
 formats and cycle behaviour, and spare cells in both levels' base layers
 (Hendaye-VBA Specification, section 13.1). ``make signoff`` from a fresh
 clone of its layouts' commit (run r99) gave SIGNOFF PASS at both levels
@@ -385,18 +387,19 @@ W or H is out of range (Hendaye-VBA Interface, section 3.3), in metal and
 vias alone. Against release 1.5 its masks differ as follows.
 
 ===================================  ==========================================
-Layers                               Release 1.6 against release 1.5
+Layers                               Releases 1.6 and 1.6.1 against release 1.5
 ===================================  ==========================================
 wells, active, gate, implants, Vt,   unchanged (the same cells in the same
 contacts and local interconnect      places, fill included)
 M1                                   unchanged
-V1 to V6, M2 to M7                   changed: 19 spare cells joined and 56 nets
-                                     rerouted
+V1 to V6, M2 to M7                   changed: in release 1.6, 19 spare cells
+                                     joined and 56 nets rerouted; in release
+                                     1.6.1, 23 spare cells and 68 nets
 M8, M9, V7, V8, pins and labels      unchanged
 ===================================  ==========================================
 
 ``make check-masks`` compares the two GDS files layer by layer and fails on
-any change below M1. The slice is unchanged in release 1.6, so its views,
+any change below M1. The slice is unchanged in releases 1.6 and 1.6.1, so its views,
 GDS and timing views are release 1.5's. The top's new views are its GDS,
 LEF, routed netlist, SPEF, timing views and the hand-off SDC, all from the
 ECO's layout. Their pins, outline and port budgets are release 1.5's.
@@ -416,7 +419,8 @@ Routing, DRC, LVS         no router violation, DRC and LVS clean at    r99
 Sign-off timing           slice +9.9 ps setup and +13.1 ps hold, top   r99
                           +19.3 ps and +7.0 ps
 Flat timing               setup +5.6 ps (slow), hold -7.9 ps (fast)    r99
-                          on the top's outputs, a listed miss
+                          on the top's outputs in releases 1.5 and
+                          1.6; +5.6 and +0.3 ps in release 1.6.1       r103
 Skew across both levels   65.5 ps against 120 ps                       r99
 Spare cells               1,602 a slice in 89 clusters, 1,404 at the   r99
                           top in 78 clusters
@@ -425,9 +429,13 @@ SRAM views                typical timing only, no power and no layout
 ========================  ===========================================  ===========
 
 Flat timing of both levels times the top's outputs from the mean clock
-arrival of all registers of both levels. The slice's registers arrive
-about 15 ps later than in release 1.4, so four outputs miss hold there by
-up to 7.9 ps, while the top's own sign-off run, which times them from the
-top's mean arrival, passes. An integrator who times the outputs from the
-slices' arrival should allow 8 ps more hold at ``scan_out`` and
-``m_axis_tdata``.
+arrival of all registers of both levels, against a pin that shares only the
+root of the tree with the top's output registers, and the slices'
+registers arrive about 22 ps after the top's at the fast corner. In
+releases 1.5 and 1.6 four outputs miss hold there by up to 7.9 ps, while
+the top's own sign-off run passes. Release 1.6.1 puts a spare buffer or a
+pair of spare inverters ahead of each of them (``scan_out[4]`` and
+``m_axis_tdata`` bits 13, 40 and 41) and keeps +0.3 ps of flat hold at the
+fast corner. An integrator who times the outputs from the slices' arrival
+has that much to spare, and should treat release 1.5's outputs as 8 ps
+short.

@@ -15,7 +15,10 @@ top, and with the top's record FIFO logic held to its SRAMs' columns. It
 draws 85.7 mW in the slice and 379.7 mW at the top, and its worse rail
 drops 1.11% at the top (run r99). Release 1.6 is ECO 2, the refusal of a
 configuration packet whose W or H is out of range, made in metal and vias
-alone on 19 of the top's spare cells.
+alone on 19 of the top's spare cells. Release 1.6.1 makes ECO 2 on 18
+spares, with the intake's reset taken from its buffer tree, and mends the
+hold of four of the top's outputs in flat timing on five more, so that
+every target is met.
 
 2 Releases
 ==========
@@ -40,6 +43,9 @@ Release  Commit       State                                           Runs
 1.5      ``2ca92bb``  SIGNOFF PASS at both levels at 1.50 GHz,        r95 to r99
                       spare cells; flat hold missed by 7.9 ps
 1.6      see 2.7      ECO 2 in metal only                             r97, r100
+1.6.1    ``71fc602``  ECO 2 and the flat hold fix in metal only on    r101 to r103
+                      release 1.5's base; SIGNOFF PASS at both
+                      levels, release runs passed
 =======  ===========  ==============================================  ==================
 
 2.1 Release 1.0
@@ -266,6 +272,55 @@ build on release 1.6's RTL, which added the size-valid port, so commit
 ``5a435b7`` fails CI's top unit step. Commit ``51ef47e`` mends both benches
 and changes nothing else.
 
+2.8 Release 1.6.1
+-----------------
+
+Release 1.6.1 is ECO 2 on release 1.5's base layers, as release 1.6, with
+two changes in its ECO stage. The intake's reset is taken from the leaf of
+its buffer tree beside the count registers, so the ECO no longer loads the
+net that drives ``s_axis_tready`` (run r101). The outputs that miss hold in
+flat timing of release 1.5 get spare cells as delay ahead of their output
+buffers.
+
+Flat timing times the top's outputs against the clock pin nearest the mean
+arrival of all registers of both levels, an SRAM clock pin in a slice,
+which shares only the root of the tree with the top's output registers. The
+slices' registers are also clocked later than the top's, by about 22 ps at
+the fast corner. The top's own timing picks a register that shares most of
+the tree with them, and reads the same outputs 59 ps better (run r102). A
+fix chosen from the top's own timing, as in release 1.5's attempt, cannot
+see them, so the stage reads each output's flat set-up and hold from flat
+timing of release 1.5's top, which the flow now runs first. Each output
+that misses hold gets the nearest free spare buffer within 20 um, or the
+two inverters of the nearest cluster, where its flat set-up is at least
+70 ps. Four trials led to this form (run r102), and the following table
+gives its result.
+
+====================  ===========  ========  ==========  =============  ===============
+Output                Spare cells  Distance  Cluster     Flat hold, ps  Flat set-up, ps
+====================  ===========  ========  ==========  =============  ===============
+``scan_out[4]``       BUFx4        18.4 um   xbar_03     -7.9 to +12.1  248.8 to 205.8
+``m_axis_tdata[13]``  BUFx4        5.5 um    records_13  -2.7 to +14.7  72.7 to 34.2
+``m_axis_tdata[41]``  BUFx4        6.1 um    records_11  -1.7 to +17.0  77.9 to 36.9
+``m_axis_tdata[40]``  2 x INVx2    4.8 um    records_13  -1.4 to +10.1  70.2 to 42.7
+====================  ===========  ========  ==========  =============  ===============
+
+The spare mix was sized for logic, and this first timing fix showed its
+limits (Hendaye-VBA Specification, section 13.1). A spare x1 gate used as
+delay cost up to 90 ps of set-up, and the four clusters beside the record
+outputs hold one buffer each. Flat hold is met with +0.3 ps, on outputs
+that needed no fix, and flat set-up keeps +5.6 ps.
+
+``make signoff`` from a fresh clone of commit ``71fc602`` (run r103) passed
+all 17 of its steps. Both whole runs gave SIGNOFF PASS, the top's with the
+frozen table's six kept kinds unchanged, 0 cells added, removed, moved or
+resized and 68 nets rerouted. The base layers and M1 equal release 1.5's,
+and release 1.5's layout was rebuilt byte for byte. The ECO 2 bench passes
+27 of 27 on the routed netlists. The release runs on that build gave
+SIGNOFF PASS at both levels: the slice's 29 checks with record 16 of 16,
+and the top's 31 with the frozen check, record 25 of 25 and goals 11 of
+11.
+
 3 Targets of releases 1.5 and 1.6
 =================================
 
@@ -304,6 +359,9 @@ um2, 4.0%), 1.62 mW and 4.8 ps of sign-off setup slack, and the top 230
 um2 (4.5%), 6.7 mW of all levels' power, mostly the four slices', and 1.4
 ps. Part of the slack change is the slice's clock fix rather than the
 spares. Flat hold and, in release 1.6, flat setup are missed (section 7).
+Release 1.6.1 (run r103) gives every figure of release 1.6 to within
+0.01 mW and 0.1 ps, except flat timing, +5.6 ps of setup and +0.3 ps of
+hold, and 68 nets rerouted, so it meets every target of the table.
 
 3.1 Targets of release 1.4
 --------------------------
@@ -482,9 +540,12 @@ The following items are open or not checked, each with its reason.
   gate open and 28 loads the sub-bank's decision stage in more cycles, and
   neither changes what a port shows. Survivors 100 and 109 are a test gap
   in the cycle of an end-of-frame record and in an idle lane's clock
-  (section 2.6). The slice's 9, 23 and 99 are those of release 1.1's draw
-  (Hendaye-VBA testbench, sections 7 and 9.6). No test was added, since
-  the testbench is locked.
+  (section 2.6). A slice unit bench in new files (``tb_lane_gate.sv``)
+  now requires every idle lane's gated clock to stop, and fails on a copy
+  of the slice with ``lane_enable_q`` inverted, in every CI run. The
+  sign-off mutant run uses the locked testbench, so its count is
+  unchanged. The slice's 9, 23 and 99 are those of release 1.1's draw
+  (Hendaye-VBA testbench, sections 7 and 9.6).
 - The top's survivor 9 is equivalent, by reading alone. It inverts bit 0 of
   the constant HASH_P3 in the hash of a lane's recent-key filter, which
   uses only the home field, bits [31:28] of the hash. The mutated product
@@ -522,19 +583,32 @@ The following items are open or not checked, each with its reason.
   1,000 cycles (run r94).
 - Flat timing of both levels misses hold by 7.9 ps on the top's outputs
   (``scan_out[4]`` and three ``m_axis_tdata`` bits, 13.6 ps in all) in
-  releases 1.5 and 1.6 (run r99), since the slice's clock fix made its
-  registers about 15 ps later against the top's own. Both whole sign-off
-  runs pass hold. One attempt at it failed (section 2.6), and no other was
-  made.
-- The timing margin at 1.50 GHz is small: +5.6 ps of setup in flat timing
-  (run r99), and +9.9 ps in the slice's sign-off run.
-- Spare cells: the reach of registers outside the named regions (the
-  slice's reset and idle registers, its hash stage) is not checked. A
-  three-gate fix at the full reach meets timing at between 6.4% (the
-  slice's port registers) and 91.7% of a region's registers (Hendaye-VBA
-  Specification, section 13.1). A used spare flip-flop would be a register
-  on no scan chain. The ECO flow has been used once, for ECO 2, which uses
-  no flip-flop.
+  releases 1.5 and 1.6 (run r99). Release 1.6.1 mends it in metal with
+  five spare cells (section 2.8), and release 1.5's base keeps it. The
+  slices' registers are clocked 13 to 47 ps after the top's at the slow
+  corner, slices 0 and 1 the most, and the base's post-route stage only
+  delays a slice that comes early (run r102). Balancing them would change
+  the base layers and take the same time from the outputs' flat set-up.
+- Flat timing reads no LEF, so the port budgets' mean counts the SRAMs'
+  clock pins, and its reference pin is one of them. Sign-off's own port
+  timing leaves macros out (run r102).
+- The timing margin at 1.50 GHz is small: +5.6 ps of setup and +0.3 ps of
+  hold in flat timing (run r103), and +9.9 ps of setup in the slice's
+  sign-off run.
+- Spare cells: registers outside the named regions have no reach of their
+  own. The spare check measures them: none at the top, and five in the
+  slice (its reset and lane enable registers) at most 13.4 um from a
+  cluster. A three-gate fix at the full reach meets timing at between 6.4%
+  (the slice's port registers) and 91.7% of a region's registers
+  (Hendaye-VBA Specification, section 13.1). A used spare flip-flop would
+  be a register on no scan chain. The ECO flow has been used for ECO 2,
+  which uses no flip-flop, and for release 1.6.1's hold fix, which showed
+  that the mix has no cell made for a hold fix (run r102).
+- The slice's port registers lost their margin in release 1.5 (median 51.7
+  to 19.6 ps) to hold buffers on 313 of their 336 input paths, after the
+  slice's tree deepened with the spare clusters (run r104). Whether the
+  spares deepen the tree without the 40 um sink clusters, and how much the
+  count of those buffers varies from build to build, was not checked.
 - The ECO 2 bench checks record contents and order at the ports, not the
   frame counter, the slice registers or cycle counts. Its key sets come
   from the reference model.
@@ -594,3 +668,10 @@ a fresh clone of commit ``51ef47e`` with an empty HOME passed all 29 steps
 in 24 minutes (1,452 s) on 15 cores, beside a release run of the top, with
 at most 35 GiB of memory in use on the machine
 (``runs/excerpts/ci_51ef47e.txt``).
+
+Release 1.6.1 keeps the 29 steps. Its top flow also runs flat timing of
+release 1.5's top, and the slice unit step also runs the lane gate bench,
+on the slice and on its copy with ``lane_enable_q`` inverted. A run from a
+fresh clone of commit ``57ef564`` with an empty HOME passed all 29 steps
+in 23 minutes (1,401 s) on 15 cores, beside a release run of the top
+(``runs/excerpts/ci_57ef564.txt``). Its memory was not measured.

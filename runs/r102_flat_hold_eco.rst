@@ -64,7 +64,7 @@ corner for set-up and the fast one for hold.
 =====  ===========================================  =======  =======  ====================================
 Trial  Form                                          Setup    Hold     Result
 =====  ===========================================  =======  =======  ====================================
-(r101) ECO 2 only                                    +5.6     -7.9     the start
+start  ECO 2 only (r101)                             +5.6     -7.9     the start
 A      a spare buffer at each output whose hold in   -0.7     -2.7     The stage's own timer read outputs
        the top's own timing is under 68 ps, set-up                     up to 37 ps worse than sign-off,
        kept at 60 ps (9 spares)                                        so it chose the wrong ports:

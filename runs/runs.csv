@@ -97,3 +97,9 @@ r100,top,signoff,19.3,0.0,7.0,3,0,5336,"make signoff from a fresh clone of 5a435
 r101,top,final,,,,,,,"second form of the ECO's reset (62744bf) on a copy of r100's build: flat setup +5.6 ps, hold -7.9 ps; equiv, rtl, frozen and structure pass"
 r100,slice,release,9.9,0.0,13.1,8,0,11702,"signoff run --release of vba_slice on the build of r100: SIGNOFF PASS, 29 passed, record 16 of 16"
 r100,top,release,19.3,0.0,7.0,3,0,5336,"signoff run --release of vba_top on the build of r100: SIGNOFF PASS, 31 passed with frozen, record 25 of 25, goals 11 of 11"
+r102,top,final,,,,,,,"trials of a metal fix for flat hold on a copy of r101's build: own-timing choice -0.7 / -2.7 ps flat; one spare per 8 ps with x1 gates -19.8 / -1.7 ps; buffers only +5.6 / -1.4 ps; buffers or inverter pairs +5.6 / +0.3 ps (committed as 71fc602)"
+r103,slice,signoff,9.9,0.0,13.1,8,0,11702,"make signoff from a fresh clone of 71fc602 (release 1.6.1): vba_slice SIGNOFF PASS, layouts equal to r99's"
+r103,top,signoff,19.3,0.0,7.0,3,0,5336,"make signoff from a fresh clone of 71fc602: vba_top SIGNOFF PASS with frozen 6 of 6, 0 cells added, removed, moved or resized, 68 nets rerouted; base layers equal release 1.5's; flat +5.6 / +0.3 ps in both modes"
+r104,slice,final,,,,,,,"release 1.4's slice rebuilt and release 1.5's without spares: port register margin 51.7 / 19.6 / 27.9 ps median; 153 / 313 / 269 port inputs with a hold buffer; 358 / 644 / 322 clock buffers"
+r103,slice,release,9.9,0.0,13.1,8,0,11702,"signoff run --release of vba_slice on the build of r103: SIGNOFF PASS, 29 passed, record 16 of 16"
+r103,top,release,19.3,0.0,7.0,3,0,5336,"signoff run --release of vba_top on the build of r103: SIGNOFF PASS, 31 passed with frozen, record 25 of 25, goals 11 of 11"

@@ -31,8 +31,8 @@ vba_top,hold_slack_ns,0.006956
 vba_top,max_delays_ns,0.6667
 vba_top,period_ns,0.6667
 vba_top,pixels_per_lane_kcycle,1535
-vba_top,power_mw,379.684
-vba_top,setup_slack_ns,0.019292
+vba_top,power_mw,379.685
+vba_top,setup_slack_ns,0.019293
 vba_top,synth_cells,24601
 vba_top,timed_endpoints,31826
-vba_top,wire_length_um,548338
+vba_top,wire_length_um,548342
