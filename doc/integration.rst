@@ -182,7 +182,10 @@ Release                            at any time, not timed to ``clk``
 Path from the pin                  one ``func`` period by set_max_delay,
                                    clock latency ignored, no input delay,
                                    hold not timed
-``s_axis_tready`` after release    23 cycles
+``s_axis_tready`` after release    high from the cycle that begins at edge
+                                   R + 21, R being the first rising edge
+                                   that samples ``rst_n`` high (Hendaye-VBA
+                                   Interface, section 10)
 During scan shift                  held high
 =================================  ==========================================
 

@@ -540,10 +540,12 @@ it is asserted the following hold:
 ``rst_n`` held low for two periods always resets the design, and a pulse
 that spans one rising edge usually does. When reset ends, every sender holds
 its receiver's full depth in credits, no frame is open and the frame
-counter is 0. ``s_axis_tready`` is high from the second cycle after reset
-ends, which is 23 cycles after ``rst_n`` rises, and a beat offered from the
-first cycle is taken as soon as it is. The testbench checks the 23 cycles
-after every reset.
+counter is 0. Counting the first rising edge that samples ``rst_n`` high as
+edge R, ``s_axis_tready`` is high from the cycle that begins at edge R + 21.
+Every unit leaves reset at edge R + 20, and ``s_axis_tready`` is still low in
+the cycle that begins there. A beat offered from edge R on is taken at edge
+R + 22. The testbench measures this release after the power-on reset and
+checks that every later reset gives the same.
 The map is cleared in the 256 cycles after reset. A configuration packet may
 be taken during the clear, but no key is looked up before it ends. The
 abandoned frame has no end-of-frame record.

@@ -719,10 +719,10 @@ registers behind them see the reset. The gates of the SRAMs follow their
 chip enables in reset, because nothing behind them has a reset.
 
 After reset the map is cleared (section 9.4), no frame is open and the frame
-counter is 0. ``s_axis_tready`` rises in the second cycle after reset ends,
-which is 23 cycles after ``rst_n`` rises. The testbench checks this figure
-after every reset. A beat offered from the first cycle after reset is taken
-as soon as ``s_axis_tready`` is high.
+counter is 0. Counting the first rising edge that samples ``rst_n`` high as
+edge R, every unit leaves reset at edge R + 20, and ``s_axis_tready`` is
+high from the cycle that begins at edge R + 21 (Hendaye-VBA Interface,
+section 10). A beat offered from edge R on is taken at edge R + 22.
 
 ``rst_n`` is asynchronous at the pin and drives only the first synchronizer
 stage. It has no input delay. A set_max_delay of one ``func`` period, with
