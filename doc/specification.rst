@@ -512,9 +512,10 @@ empties the lanes' recent-key filters and starts the scrub (section 9.5), or
 the clear if its clear bit is set.
 
 The dispatch then hands the depth beats, in stream order, to lanes that have
-a job credit, in turn, so the first 4L beats of a frame go to different
-lanes and beat k + 4L to the lane of beat k. Which lane walks a beat does
-not change the set of records of the frame. A job passes two registers on its way to a slice,
+a job credit, in turn, passing over a lane without one. Every lane holds
+both of its job credits when a frame starts, so the first 8L beats go to the
+lanes in turn, beat k + 4L to the lane of beat k. Which lane walks a beat
+does not change the set of records of the frame. A job passes two registers on its way to a slice,
 a stage register beside the lane choice and a job register beside that
 slice's pins. Neither has a load enable, because ``job_valid`` alone
 qualifies the data. The job credit loop is then about 7 cycles, against at
