@@ -436,8 +436,12 @@ key on ``kout_valid`` at the source slice       2        the key on ``kin_valid`
 key on ``kout_valid`` at the source slice       4        filter SRAM enabled for the key
 key on ``kout_valid`` at the source slice       5        filter read data registered at
                                                          the end of the cycle
-lone depth beat taken on ``s_axis``, non-zero   38 + i   first record shown on
-pixel in position i                                      ``m_axis``
+lone depth beat taken on ``s_axis``             38 + i   first record shown on
+                                                         ``m_axis``, the non-zero pixel
+                                                         in position i and every key
+                                                         resolved in its bucket
+lone depth beat taken on ``s_axis``             longer   the same, a key resolved in the
+                                                         pool: not specified
 ==============================================  =======  ===============================
 
 Applying a configuration packet takes about 320 cycles, because the divide
@@ -445,8 +449,11 @@ and the multiplies of the camera set-up are serial. A frame's first beat is
 walked only after that.
 
 The first-record latency is the Hendaye-VBA Specification's figure (section
-9.6). The testbench checks it exactly for lone beats, offered when the
-design is idle and the configuration and any clear have ended. The key path
+9.6). It holds where every key of the lone beat is resolved in its bucket,
+by a way hit or a way insert. A key resolved in the pool takes longer, by
+the pool accesses, and that latency is not specified. The testbench checks
+the figure exactly for lone beats, offered when the design is idle and the
+configuration and any clear have ended. The key path
 from ``kout_valid`` to the filter read is checked by concurrent assertions
 inside the RTL (``vba_xbar`` and ``vba_subbank``), not by the testbench,
 which sees only the top's ports.

@@ -638,12 +638,14 @@ one.
 9.6 Latency
 -----------
 
-The first-record latency of a lone beat is specified as follows, and the
-testbench checks it exactly. A lone beat is a depth packet of one beat with
-one non-zero pixel, offered when the design is idle, the configuration and
-any clear have ended, and no other key is in flight. The latency is counted
-from the cycle in which the beat is taken on ``s_axis`` to the first cycle
-in which its first record is shown on ``m_axis``.
+The first-record latency of a lone beat whose keys are all resolved in their
+buckets (a way hit or a way insert, section 7.3, steps 3 and 4) is specified
+as follows, and the testbench checks it exactly. A lone beat is a depth
+packet of one beat with one non-zero pixel, offered when the design is idle,
+the configuration and any clear have ended, and no other key is in flight.
+The latency is counted from the cycle in which the beat is taken on
+``s_axis`` to the first cycle in which its first record is shown on
+``m_axis``.
 
 ========================================  =============
 Non-zero pixel                            Cycles
@@ -651,6 +653,10 @@ Non-zero pixel                            Cycles
 position 0                                38
 position i (1 to 7)                       38 + i
 ========================================  =============
+
+A key resolved in the pool (section 7.3, steps 5 and 6) takes longer, by
+the pool accesses of those steps. No requirement bounds it, and the
+first-record latency of a lone beat with such a key is not specified.
 
 10 Shared resources and ordering
 ================================
