@@ -148,11 +148,13 @@ Depth packet of wrong length      records of the walked beats (all of a short
                                   the length error bit
 Configuration of wrong length     closes an open frame as truncated, is then
                                   ignored, and sets the length error bit of
-                                  the next frame that opens
+                                  the next frame that opens, not of the
+                                  frame it closes
 Configuration refused for its W   as a configuration of wrong length: closes
 or H (from release 1.6)           an open frame as truncated, is then
                                   ignored, and sets the length error bit of
-                                  the next frame that opens
+                                  the next frame that opens, not of the
+                                  frame it closes
 Configuration with clear bit      earlier slots are forgotten and this frame's
                                   keys are inserted anew
 Repeated frame number             both frames list their blocks
@@ -196,12 +198,14 @@ length                                 length error bit on the next frame
 Depth packet after a refused packet    no record; counted in the next frame's
                                        discarded field, like any depth packet
                                        with no frame open
-Refused packet, reset, then an        no length error bit: reset clears
+Refused packet, reset, then an         no length error bit: reset clears
 accepted configuration                 the pending length error and the
                                        discarded count
 Refused packet after a frame that is   that frame's truncated end-of-frame
 open (no depth packet yet)             record carries that frame's own
-                                       number, not the refused packet's
+                                       number, not the refused packet's,
+                                       and its length error bit is 0; the
+                                       next frame's is set
 Frame number and stamp                 the refused packet's frame number
                                        appears in no record, and the frame
                                        counter does not advance: the next
@@ -260,9 +264,11 @@ Bits       Field
 =========  ===========================================================
 [63:62]    3
 [61]       truncated: a configuration packet closed the frame
-[60]       length error: a packet of the frame had the wrong length,
-           or a configuration packet since the previous frame was of
-           the wrong length or (from release 1.6) refused
+[60]       length error: the frame's depth packet had the wrong
+           length, or a configuration packet taken after the previous
+           accepted one (or after reset, whichever is later) and before
+           this frame's own was of the wrong length or (from release
+           1.6) refused
 [59:44]    frame number (the configuration packet's)
 [43:28]    listed records (hit and insert), saturating at 65535
 [27:16]    full records, saturating at 4095

@@ -134,9 +134,11 @@ Bits       Field
 =========  ===========================================================
 [63:62]    3
 [61]       truncated: a configuration packet closed the frame
-[60]       length error: a packet of the frame had the wrong length,
-           or a configuration packet since the previous frame was of
-           the wrong length or (from release 1.6) refused
+[60]       length error: the frame's depth packet had the wrong
+           length, or a configuration packet taken after the previous
+           accepted one (or after reset, whichever is later) and before
+           this frame's own was of the wrong length or (from release
+           1.6) refused
 [59:44]    frame number (the configuration packet's)
 [43:28]    listed records (hit and insert), saturating at 65535
 [27:16]    full records, saturating at 4095
@@ -574,7 +576,8 @@ its length error bit set.
 A configuration packet whose ``tlast`` is not on its fifth beat closes an
 open frame like any configuration packet, and is then discarded. It opens no
 frame and does not advance the frame counter. The length error bit is set in
-the end-of-frame record of the next frame that opens.
+the end-of-frame record of the next frame that opens, not in that of the
+frame it closes.
 
 From release 1.6 (ECO 2) a configuration packet is accepted only if it has
 five beats and its word 1 gives W with bits [2:0] at 0 and bits [10:3] not
