@@ -55,9 +55,9 @@ set_max_transition $top_output_slew [all_outputs]
 # Port budgets
 # ----------------------------------------------------------------------------
 # Every data port is registered next to its pin. The worst placement is an
-# upper slice whose wires run south over a lower slice on M7. Of the 390 ps
+# upper slice whose wires run south over a lower slice on M7. Of the 316 ps
 # that such a register-to-register wire path gets, the slice keeps 90 ps
-# between pin and port register and the top takes 300 ps. Budgets count from
+# between pin and port register and the top takes 226 ps. Budgets count from
 # the mean clock arrival at the slice registers, and no pessimism is removed
 # against that mean, so the 5% early and late derates on a tree of about
 # 400 ps cost the slice another 40 ps at each port. The top carries the

@@ -135,7 +135,8 @@ The findings are as follows.
        a crossbar stage with landing registers in the central channel needs
        570 to 620 ps against 526 ps.
      - serious
-     - The budgets are 520 ps within a level and 390 ps across levels, an
+     - The budgets are 520 ps within a level and 390 ps across levels at
+       740.7 ps (446 and 316 ps at 666.7 ps from release 1.4), an
        SRAM input has one mux at most, all landing registers sit in the
        band beside the arbiter, and the tree aims at 60 ps between levels
        (specification, section 15.3).

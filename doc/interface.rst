@@ -312,7 +312,7 @@ The slice ports are as follows, with L = ``LANES`` = 1. Budgets are the
 maximum input or output delays outside the slice in ``func``, counted from
 the mean clock arrival at the slice's registers. The slice keeps 90 ps
 between its pin and its boundary register and 40 ps for the derates on its
-own tree, and the top takes 300 ps of wire (Hendaye-VBA Specification,
+own tree, and the top takes 226 ps of wire (Hendaye-VBA Specification,
 section 15.3). Every port has a minimum delay of 40 ps outside the slice,
 which the top holds on its own wires. In ``shift`` every port has 30% of
 the 10 ns period. All ports lie on the slice's south edge. For an input,
