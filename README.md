@@ -60,7 +60,9 @@ Status document in `doc/` lists these with the other open items.
 
 The table gives each release by commit, since only the branch is kept. The
 commits after a release change only documents, run records, recorded
-figures and tests, except where the table says otherwise. The Hendaye-VBA
+figures and tests, except where the table says otherwise. After release
+1.6.1 the slice's functional constraints changed in one comment, on the
+split of the port budget between the levels; no constraint value changed. The Hendaye-VBA
 Status document in `doc/` gives the figures, what is closed and open, and
 the notes of each release.
 
