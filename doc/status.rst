@@ -677,7 +677,8 @@ in 23 minutes (1,401 s) on 15 cores, beside a release run of the top
 (``runs/excerpts/ci_57ef564.txt``). Its memory was not measured. A run from
 a fresh clone of commit ``55fa940`` with an empty HOME, on a newly set-up
 machine that it had to itself, passed all 29 steps in 40 minutes (2,416 s)
-on 15 cores, with at most 23 GiB of memory in use. Every step took longer
-than in the run of ``57ef564``, and the slice's layout sign-off took 2,050 s
-against about 1,100 s (``runs/excerpts/ci_55fa940.txt``). The cause of the
-difference was not looked into.
+on 15 cores, with at most 23 GiB of memory in use. Its steps ended later
+than in the run of ``57ef564``: the top's flow took 568 s against about
+360 s, and the slice's layout sign-off 2,050 s against about 1,100 s
+(``runs/excerpts/ci_55fa940.txt``). The cause of the difference was not
+looked into.
