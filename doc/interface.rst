@@ -204,8 +204,9 @@ accepted configuration                 the pending length error and the
 Refused packet after a frame that is   that frame's truncated end-of-frame
 open (no depth packet yet)             record carries that frame's own
                                        number, not the refused packet's,
-                                       and its length error bit is 0; the
-                                       next frame's is set
+                                       and the refused packet sets the
+                                       length error bit of the next frame,
+                                       not of this one
 Frame number and stamp                 the refused packet's frame number
                                        appears in no record, and the frame
                                        counter does not advance: the next

@@ -575,9 +575,8 @@ its length error bit set.
 
 A configuration packet whose ``tlast`` is not on its fifth beat closes an
 open frame like any configuration packet, and is then discarded. It opens no
-frame and does not advance the frame counter. The length error bit is set in
-the end-of-frame record of the next frame that opens, not in that of the
-frame it closes.
+frame and does not advance the frame counter. It sets the length error bit
+of the next frame that opens, not of the frame it closes.
 
 From release 1.6 (ECO 2) a configuration packet is accepted only if it has
 five beats and its word 1 gives W with bits [2:0] at 0 and bits [10:3] not
